@@ -1,0 +1,362 @@
+Bastia-FFD interface
+====================
+
+Bastia-FFD takes FAST 1.1 messages from the session parser as 32-byte windows, decodes each field with its template's descriptor and dictionary entry, and hands one 96-bit record per field to the book builder. Firmware loads the templates, descriptors and dictionary over APB. This document gives what is seen at the ports and registers. The plan (doc/plan.rst) says how it is built.
+
+``LANES`` is the number of decode lanes and records per transfer. It is 8 in this revision, and the widths below use it.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - port
+     - dir
+     - clock
+     - description
+   * - ``clk_core``
+     - in
+     - 
+     - core clock, 1.0 GHz in function, 100 MHz in scan shift
+   * - ``clk_apb``
+     - in
+     - 
+     - APB clock, 100 MHz, asynchronous to ``clk_core``
+   * - ``core_rst_n``
+     - in
+     - async
+     - core reset, active low
+   * - ``apb_rst_n``
+     - in
+     - async
+     - APB reset, active low
+   * - ``s_axis_tdata[255:0]``
+     - in
+     - core
+     - window bytes, byte ``i`` in bits ``8i+7:8i``, byte 0 first on the wire
+   * - ``s_axis_tkeep[31:0]``
+     - in
+     - core
+     - valid bytes of the last window of a message (see below)
+   * - ``s_axis_tlast``
+     - in
+     - core
+     - last window of a message
+   * - ``s_axis_tvalid``
+     - in
+     - core
+     - window valid
+   * - ``s_axis_tready``
+     - out
+     - core
+     - window accepted when ``tvalid`` and ``tready`` are both high
+   * - ``rec_data[96*LANES-1:0]``
+     - out
+     - core
+     - records, lane ``l`` in bits ``96l+95:96l``
+   * - ``rec_mask[LANES-1:0]``
+     - out
+     - core
+     - lanes that carry a record in this transfer
+   * - ``rec_valid``
+     - out
+     - core
+     - transfer valid
+   * - ``rec_ready``
+     - in
+     - core
+     - transfer taken when ``rec_valid`` and ``rec_ready`` are both high
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - APB
+     - APB control
+   * - ``apb_paddr[11:0]``
+     - in
+     - APB
+     - byte address, bits 1:0 ignored
+   * - ``apb_pwdata[31:0]``
+     - in
+     - APB
+     - write data
+   * - ``apb_prdata[31:0]``
+     - out
+     - APB
+     - read data, valid with ``apb_pready``
+   * - ``apb_pready``
+     - out
+     - APB
+     - ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - APB
+     - the access was refused, valid with ``apb_pready``
+   * - ``irq_error``
+     - out
+     - APB
+     - high while any unmasked error status bit is set
+   * - ``scan_en``
+     - in
+     - 
+     - scan shift enable, low in function
+   * - ``scan_in[15:0]``, ``scan_out[15:0]``
+     - in, out
+     - 
+     - scan chains 0 to 14 on ``clk_core``, chain 15 on ``clk_apb``
+
+Window stream
+-------------
+
+A message is a run of windows that ends with ``s_axis_tlast``. Every message starts at byte 0 of a window. All 32 bytes of a window without ``tlast`` belong to the message, whatever ``tkeep`` says. On the window with ``tlast``, the message holds bytes 0 to ``n-1``, where ``n`` is the index of the lowest clear bit of ``tkeep`` (32 when all are set), so only a contiguous mask from byte 0 is meaningful. A last window with ``n`` = 0 ends the message with no further bytes.
+
+``s_axis_tready`` comes from a register. It is low while the core is in reset and while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect. ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A parser that was idle at the reset loses the first message after it.
+
+Encoding
+--------
+
+Every field is a run of bytes whose last byte has bit 7 set (the stop bit). The remaining seven bits of each byte form the field's value, most significant group first.
+
+A message is its presence map, then the template ID when presence bit 0 is set, then the fields of its template in order.
+
+Presence map
+   Up to ten bytes, so at most 70 bits. Bit ``i`` of the map is bit ``6 - i mod 7`` of byte ``i / 7``. Bits past the end of the map are 0. A map of more than ten bytes is an error.
+
+Template ID
+   Presence bit 0 belongs to the template ID, which has the copy operator. When bit 0 is set, the ID follows the map as an unsigned integer field and is stored as the current template ID. Every sent ID replaces the stored one, known or not. When bit 0 is clear, the stored ID is used. Core reset clears the stored ID, and a message with bit 0 clear and no stored ID is an error. IDs above 0xFFFF match no template.
+
+Field presence bits
+   The ``k``-th descriptor of the template that uses a presence bit takes map bit ``k + 1``. A template may use at most 64 presence bits. The operators that use one are default, copy and increment, and constant on a nullable field.
+
+Integers
+   An integer field is at most 10 bytes. Its value is the concatenation of its 7-bit groups, taken modulo 2^64. A signed type takes bit 6 of the first byte as the sign and sign-extends. A nullable field codes null as 0 and every value ``v >= 0`` as ``v + 1``, so the decoder subtracts 1 from a positive wire value. The packed value of a 32-bit type is the low 32 bits of the decoded value, zero-extended for ``uint32`` and sign-extended for ``int32``. The 64-bit types keep all 64 bits.
+
+Strings
+   An ASCII field is at most 16 bytes. Its characters are its bytes with the stop bit cleared. A mandatory string of the single byte 0x80 is the empty string. A nullable string codes null as 0x80 and the empty string as 0x00 0x80. Characters after the last one sent read as 0.
+
+Operators
+---------
+
+Each descriptor names a type, an operator, whether the field is nullable, and a dictionary key. The key of an integer field is a bank (0 to ``2*LANES - 1``) and an entry (0 to 127). The key of a string field is a pair (0 or 1) and an entry (0 to 63). Each dictionary entry holds a value and an empty flag. The empty flag marks a previous value that is absent, either because firmware loaded it so or because a null was assigned.
+
+The table gives the record for each case. ``P`` is the dictionary entry, ``pbit`` the field's presence bit and ``wire`` the decoded field bytes. Where the table says *null or error*, a nullable field gives a null record and a mandatory field gives an error record and sets ``EMPTY_PREVIOUS``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 20 28
+
+   * - operator
+     - pbit
+     - record
+     - bytes
+     - dictionary after
+   * - none
+     - no
+     - ``wire`` (null if a nullable field sends null)
+     - always
+     - unchanged
+   * - constant
+     - nullable only
+     - value of ``P`` (the empty flag is ignored); null when a nullable field's pbit is clear
+     - never
+     - unchanged
+   * - default
+     - yes
+     - pbit set: ``wire`` or null. pbit clear: ``P``, or null or error when ``P`` is empty
+     - when pbit set
+     - unchanged
+   * - copy
+     - yes
+     - pbit set: ``wire`` or null. pbit clear: ``P``, or null or error when ``P`` is empty
+     - when pbit set
+     - pbit set: the value, or empty on null
+   * - increment
+     - yes
+     - pbit set: ``wire`` or null. pbit clear: ``P + 1``, or null or error when ``P`` is empty
+     - when pbit set
+     - the value, or empty on null
+   * - delta
+     - no
+     - ``P + wire``; null when a nullable field sends null; error when ``P`` is empty
+     - always
+     - the value; unchanged on null or error
+
+Increment and delta are 64-bit two's complement additions, and the 32-bit types carry into the upper word (``0xFFFF_FFFF + 1`` of a ``uint32`` gives ``0x1_0000_0000``). A delta of a 32-bit type is its low 32 bits, sign-extended, so ``5`` with a delta of ``-3`` gives ``2``. Strings take the operators none, constant, default and copy only.
+
+A key resolved by one group is the base for the same key in the next group, with no stall, so a message decodes as if its fields were taken one at a time.
+
+Records
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - bits
+     - content
+   * - 63:0
+     - value. Integers as packed or computed. A string's first record holds characters 0 to 7 and its second characters 8 to 15, character ``i`` in bits ``8i+7:8i``. 0 in null and error records
+   * - 79:64
+     - template ID
+   * - 85:80
+     - field slot, the descriptor's index in its template
+   * - 86
+     - null
+   * - 87
+     - string, set in both records of a string field
+   * - 88
+     - last record of the message
+   * - 89
+     - error
+   * - 95:90
+     - 0
+
+Every descriptor of a decoded message gives one record, or two for a string, in template order. A string's two records are in consecutive lanes of one transfer. The lanes of a transfer that carry records are ``rec_mask``'s low bits, and records leave in field order within and across transfers. ``rec_valid`` does not wait for ``rec_ready``, and ``rec_data`` and ``rec_mask`` hold their values while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_ready`` may fall in any cycle without a record being lost or repeated.
+
+Errors
+------
+
+Each case sets its bit in ``ERR_STATUS``. None of them leaves ``s_axis_tready`` low, and the next message decodes normally.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 22 73
+
+   * - bit
+     - name
+     - case and outcome
+   * - 0
+     - ``UNFINISHED``
+     - bytes after the last stop bit of a message's last window. They are discarded. A message whose header is cut short this way is dropped
+   * - 1
+     - ``SURPLUS``
+     - fields left after the template's last descriptor. They are dropped up to ``tlast``
+   * - 2
+     - ``MISSING``
+     - the message ends while descriptors still need bytes. Each of them gives an error record. Descriptors that need no bytes decode as usual
+   * - 3
+     - ``UNKNOWN_TEMPLATE``
+     - no valid template has the message's ID. The message is dropped with no record
+   * - 4
+     - ``NO_TEMPLATE_ID``
+     - presence bit 0 clear and no ID stored since core reset. The message is dropped
+   * - 5
+     - ``PMAP_LONG``
+     - presence map longer than ten bytes. The message is dropped
+   * - 6
+     - ``FIELD_LONG``
+     - an integer field of more than 10 bytes or a string of more than 16. Its descriptor gives an error record, and the field's bytes count as its field
+   * - 7
+     - ``EMPTY_PREVIOUS``
+     - an operator needs a previous or initial value and the entry is empty. The descriptor gives an error record
+
+Registers
+---------
+
+Registers are 32 bits wide and word addressed. Reserved bits read 0. An access to an address not listed, a write to a read-only register, or a write that the table calls refused completes with ``apb_pslverr`` and changes nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 16 8 66
+
+   * - offset
+     - name
+     - access
+     - fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4646_4401
+   * - 0x004
+     - ``CONFIG``
+     - RO
+     - [3:0] ``LANES``, [9:4] integer banks (``2*LANES``)
+   * - 0x008
+     - ``ERR_STATUS``
+     - RW1C
+     - sticky error bits as above. Writing 1 clears a bit. An event in the same cycle as the clearing write sets it again
+   * - 0x00C
+     - ``ERR_MASK``
+     - RW
+     - a set bit lets its status bit drive ``irq_error``
+   * - 0x010
+     - ``DESC_ROW``
+     - RW
+     - [7:0] descriptor row for ``DESC_CMD``
+   * - 0x014
+     - ``DESC_CMD``
+     - WO
+     - bit 0 writes the eight staging words to the row, bit 1 reads the row into them. Both set is refused
+   * - 0x020 to 0x03C
+     - ``DESC_STAGE0`` to ``7``
+     - RW
+     - one descriptor each, word ``w`` at column ``w`` of the row. A descriptor with a reserved type or operator, an increment or delta on a string, or a key outside its dictionary is refused
+   * - 0x040
+     - ``DICT_SEL``
+     - RW
+     - [6:0] entry, [12:8] bank, [16] string. A bank of ``2*LANES`` or more, or a string pair above 1 or entry above 63, is refused
+   * - 0x044
+     - ``DICT_CMD``
+     - WO
+     - bit 0 writes ``DICT_DATA`` and ``DICT_FLAGS`` to the selected entry, bit 1 reads the entry into them. Both set is refused
+   * - 0x048
+     - ``DICT_FLAGS``
+     - RW
+     - bit 0 empty
+   * - 0x050 to 0x05C
+     - ``DICT_DATA0`` to ``3``
+     - RW
+     - entry value, ``DICT_DATA0`` least significant. An integer uses words 0 and 1, a string all four (character 0 in bits 7:0 of word 0)
+   * - 0x100 to 0x17C
+     - ``TEMPLATE0`` to ``31``
+     - RW
+     - [15:0] template ID, [23:16] first descriptor row, [29:24] field count minus 1, [31] valid
+
+Descriptor word
+   [2:0] type (0 ``uint32``, 1 ``int32``, 2 ``uint64``, 3 ``int64``, 4 ASCII), [5:3] operator (0 none, 1 constant, 2 default, 3 copy, 4 increment, 5 delta), [6] nullable, [12:8] bank or string pair, [19:13] entry. Other bits are reserved and must be 0.
+
+Template table
+   Field ``s`` of a template is column ``s mod 8`` of row ``first + s / 8``. When two valid templates share an ID, the lower index is used. A template of 64 fields spans eight rows.
+
+Reset values
+   Core reset clears ``ERR_STATUS``, ``ERR_MASK``, the valid bits of the template table, ``DESC_ROW``, ``DICT_SEL`` and the stored template ID. The other template fields, the staging words, the descriptor RAMs and the dictionary keep their contents and are undefined after power-up, so firmware loads every entry that its templates use.
+
+The APB slave adds no wait state of its own but takes the core's answer across the clock boundary, so an access lasts about four APB cycles. ``DESC_CMD`` and ``DICT_CMD`` complete once the RAM access is done.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - ``DESC_CMD`` against a sequencer read of the descriptor RAM
+     - the sequencer has the port. The command waits for a cycle in which the sequencer does not read, then completes. A message in flight whose rows are rewritten may decode with old or new descriptors, so firmware clears a template's valid bit before loading its rows
+   * - ``DICT_CMD`` write against a write-back to the same bank and entry
+     - write-back has the port. The APB write is done in the next cycle without a write-back to that bank, and the later write stands. The order against groups in flight that use the key is free, so firmware loads keys whose templates are idle
+   * - ``DICT_CMD`` read against a group's read of the same bank
+     - the group has the port. The APB read waits for a free cycle and returns the entry as written at that time
+   * - two fields of one group in one bank or string pair
+     - never: the group is cut before the second field, which goes to the next group
+   * - the same key in consecutive groups, or in any later group
+     - the later field sees the earlier field's result, with no stall
+   * - an APB access while the core is in reset, or pending when the core reset arrives
+     - completes with ``apb_pslverr`` and changes nothing, ``apb_prdata`` 0
+   * - an APB access while the APB side is in reset
+     - not accepted (``apb_pready`` stays low)
+   * - an access while the handshake reset is active on the APB side
+     - completes with ``apb_pslverr``. Either reset starts the handshake reset on both sides within 3 cycles of their clocks, and it ends on the APB side 7 APB cycles after the later release, so an access in the first cycle after either reset ends is refused this way
+   * - an access after the handshake reset has ended
+     - completes normally, exactly once
+   * - a window in the first cycle after the core reset ends
+     - ``s_axis_tready`` is low until the core reset has ended. The first accepted window starts the drop up to ``tlast``
+   * - ``rec_ready`` falling in any cycle
+     - the pipeline stops within two cycles and no record is lost or repeated. A core reset during a stall empties the pipeline, and no group from before the reset leaves after it
+   * - the core reset alone
+     - pipeline, window queue, stored template ID and the registers listed above are cleared. Dictionary and descriptor RAMs keep their contents. The APB side refuses core accesses until the reset ends
+   * - the APB reset alone
+     - the core keeps decoding. ``irq_error`` is low while the APB side is in reset. A pending access is done on the core side at most once, and its answer is dropped
+   * - reset length
+     - each reset input must stay asserted for at least 4 APB cycles (40 ns), so that both sides see it
