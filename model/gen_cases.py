@@ -1,0 +1,1063 @@
+#!/usr/bin/env python3
+"""Write the testbench cases to tests/cases/<test>/ from the reference model."""
+
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from ffd_model import (  # noqa: E402
+    ABSENT, ASCII, CONSTANT, COPY, DEFAULT, DELTA, INCREMENT, INT32, INT64, NONE, NULL, PRESENT,
+    UINT32, UINT64, ConfigWriter, Descriptor, Raw, Sized, Template, encode_message,
+)
+from ffd_model.casefile import Case  # noqa: E402
+from ffd_model.codes import (  # noqa: E402
+    ERR_EMPTY_PREVIOUS, MASK64, REG_CONFIG, REG_DESC_CMD, REG_DESC_ROW, REG_DESC_STAGE,
+    REG_DICT_CMD, REG_DICT_DATA, REG_DICT_FLAGS, REG_DICT_SEL, REG_ERR_MASK, REG_ERR_STATUS,
+    REG_ID, REG_TEMPLATE, ID_VALUE, CONFIG_VALUE, WINDOW_BYTES,
+)
+from ffd_model.wire import field_bytes, integer_bytes, pmap_bytes  # noqa: E402
+
+GENERATOR = "model/gen_cases.py"
+INT_TYPES = (UINT32, INT32, UINT64, INT64)
+OPERATORS = (NONE, CONSTANT, DEFAULT, COPY, INCREMENT, DELTA)
+PRINTABLE = bytes(range(0x20, 0x7F))
+
+
+# values
+
+def type_range(desc):
+    if desc.op == DELTA:
+        return (-(1 << 31), (1 << 31) - 1) if desc.ftype in (UINT32, INT32) else (-(1 << 63), (1 << 63) - 1)
+    return {UINT32: (0, (1 << 32) - 1), INT32: (-(1 << 31), (1 << 31) - 1),
+            UINT64: (0, (1 << 64) - 1), INT64: (-(1 << 63), (1 << 63) - 1)}[desc.ftype]
+
+
+def encoded_length(desc, value):
+    return len(field_bytes(desc, value))
+
+
+def value_of_length(rng, desc, length):
+    """A wire value that the field sends in exactly `length` bytes, padded when it is shorter."""
+    low, high = type_range(desc)
+    signed = low < 0
+    for natural in range(length, 0, -1):
+        if signed:
+            top = 1 << (7 * natural - 1)
+            bottom = 1 << (7 * (natural - 1) - 1) if natural > 1 else 0
+            span = [(max(bottom, low), min(top - 2, high)), (max(-top, low), min(-bottom - 1, high))]
+        else:
+            bottom = 1 << (7 * (natural - 1)) if natural > 1 else 0
+            span = [(max(bottom, low), min((1 << (7 * natural)) - 2, high))]
+        span = [(a, b) for a, b in span if a <= b]
+        if not span or (natural == length and rng.random() < 0.3 and length > 1):
+            continue
+        a, b = rng.choice(span)
+        value = rng.randint(a, b)
+        if encoded_length(desc, value) <= length:
+            return value if encoded_length(desc, value) == length else Sized(value, length)
+    return Sized(0, length)
+
+
+def random_int(rng, desc, null_rate=0.15):
+    """Wire value for an integer field, edges more often than not."""
+    if desc.nullable and rng.random() < null_rate:
+        return NULL
+    low, high = type_range(desc)
+    pick = rng.random()
+    if pick < 0.25:
+        return rng.choice([low, high, 0, 1, -1 if low < 0 else 2, low + 1, high - 1])
+    if pick < 0.5:
+        return rng.randint(max(low, -300), min(high, 300))
+    bits = rng.randint(1, 64)
+    value = rng.getrandbits(bits) - (rng.getrandbits(bits) if low < 0 else 0)
+    return max(low, min(high, value))
+
+
+def random_string(rng, length=None):
+    length = rng.randint(0, 16) if length is None else length
+    return bytes(rng.choice(PRINTABLE) for _ in range(length))
+
+
+def random_value(rng, desc, present_rate=0.6, null_rate=0.15):
+    if desc.uses_pbit and rng.random() > present_rate:
+        return ABSENT
+    if desc.op == CONSTANT:
+        return PRESENT if desc.nullable else ABSENT
+    if desc.is_string:
+        if desc.nullable and rng.random() < null_rate:
+            return NULL
+        return random_string(rng)
+    return random_int(rng, desc, null_rate)
+
+
+def random_initial(rng, empty_rate=0.0, wide_rate=0.2):
+    """Initial entries, mostly below 2^32 so that DICT_DATA1 seldom needs a write."""
+    def initial(desc):
+        empty = rng.random() < empty_rate
+        if desc.is_string:
+            return random_string(rng, rng.randint(0, 16)), empty
+        if rng.random() < wide_rate:
+            return random_int(rng, Descriptor(UINT64)) & MASK64, empty
+        return rng.getrandbits(32), empty
+    return initial
+
+
+def sacrificial_message(template, rng):
+    """A one-window message that would give records if the block failed to drop it."""
+    values = []
+    for desc in template.descriptors:
+        if desc.uses_pbit:
+            values.append(ABSENT)
+        elif desc.op == CONSTANT:
+            values.append(ABSENT)
+        elif desc.is_string:
+            values.append(b"X")
+        else:
+            values.append(rng.randint(0, 40))
+    message = encode_message(template.descriptors, values, template_id=template.template_id)
+    if len(message) > WINDOW_BYTES:
+        cut = max(i + 1 for i in range(WINDOW_BYTES) if message[i] & 0x80)
+        message = message[:cut]
+    return message
+
+
+def load(phase, templates, initial):
+    writer = ConfigWriter(phase)
+    for template in templates:
+        writer.load_template(template)
+    writer.load_keys(templates, initial)
+    return writer
+
+
+def status_check(phase):
+    """Read ERR_STATUS, clear it with a W1C write and read it again as 0."""
+    phase.read(REG_ERR_STATUS)
+    phase.write(REG_ERR_STATUS, 0xFFFFFFFF, expect_ok=True)
+    phase.read(REG_ERR_STATUS, expect=0)
+
+
+def lengths_for_windows(rng, header, windows=8, per_window=8, low=2, high=6):
+    """Field lengths such that exactly `per_window` stop bits fall in each window."""
+    lengths = []
+    end = header
+    for number in range(windows):
+        slack = rng.randint(0, 3) if number < windows - 1 else rng.randint(0, 2)
+        target = WINDOW_BYTES * (number + 1) - slack
+        total = target - end
+        first_min = max(low, (WINDOW_BYTES * number - end) + 1)
+        while True:
+            chunk = [rng.randint(low, high) for _ in range(per_window)]
+            chunk[0] = max(chunk[0], first_min)
+            diff = total - sum(chunk)
+            for _ in range(200):
+                if diff == 0:
+                    break
+                i = rng.randrange(per_window)
+                step = 1 if diff > 0 else -1
+                floor = first_min if i == 0 else low
+                if floor <= chunk[i] + step <= high:
+                    chunk[i] += step
+                    diff -= step
+            if diff == 0:
+                break
+        lengths += chunk
+        end = target
+    return lengths
+
+
+# workload
+
+def gen_workload(rng):
+    case = Case("workload", GENERATOR)
+    types = (UINT32, INT32, UINT64, INT64)
+    ops = (NONE, DELTA, DELTA, COPY, DELTA, NONE, DELTA, INCREMENT)
+    descriptors = []
+    for slot in range(64):
+        op = ops[slot % 8]
+        key = (slot % 16, slot // 16) if op != NONE else (0, 0)
+        descriptors.append(Descriptor(types[slot % 4], op, False, *key))
+    template = Template(0, 1, 0, descriptors)
+
+    p0 = case.phase()
+    load(p0, [template], lambda d: (rng.randint(0, 1 << 20), False))
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(template, rng))
+    for number in range(100):
+        send_id = number % 6 == 0
+        bits = set(range(1, template.pbit_count() + 1)) | ({0} if send_id else set())
+        header = len(pmap_bytes(bits)) + (len(integer_bytes(1, False)) if send_id else 0)
+        lengths = lengths_for_windows(rng, header)
+        values = [value_of_length(rng, d, n) for d, n in zip(descriptors, lengths)]
+        message = encode_message(descriptors, values, template_id=1 if send_id else None)
+        assert len(message) <= 8 * WINDOW_BYTES
+        result = p1.send(message)
+        assert not result.status
+    assert all(word >> 24 == 8 for word in p1.wmap[1:])
+    return case
+
+
+# fields
+
+def gen_fields(rng):
+    case = Case("fields", GENERATOR)
+    ops = (NONE, DELTA, COPY, NONE, INCREMENT, DELTA, NONE, DEFAULT)
+    descriptors = [Descriptor(UINT32, ops[s % 8], False, s % 16, 20 + s // 16) for s in range(64)]
+    first = Template(0, 10, 0, descriptors)
+    second = Template(1, 11, 0, descriptors)
+
+    p0 = case.phase()
+    writer = load(p0, [first], lambda d: (rng.randint(0, 5000), False))
+    writer.template(second)
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(first, rng))
+
+    def send(lengths, template_id, **options):
+        values = [value_of_length(rng, d, n) for d, n in zip(descriptors, lengths)]
+        return p1.send(encode_message(descriptors, values, template_id=template_id), **options)
+
+    # 3-byte fields: 10, 10, 11, 11, 10, 11 and 1 fields a window
+    for number in range(4):
+        send([3] * 64, (10, None, 11, None)[number])
+    # 2, 3, 4, 5 bytes
+    for number in range(4):
+        send([2, 3, 4, 5] * 16, 10 if number == 0 else None)
+    # 4, 4, 4, 3 bytes
+    for number in range(4):
+        send([4, 4, 4, 3] * 16, 11 if number == 0 else None)
+    # eight fields, 32 one-byte fields, then windows of eight
+    for number in range(4):
+        template_id = 10 if number % 2 == 0 else None
+        bits = set(range(1, first.pbit_count() + 1)) | ({0} if template_id else set())
+        header = len(pmap_bytes(bits)) + (1 if template_id else 0)
+        head = [4] * 8
+        while sum(head) > WINDOW_BYTES - header:
+            head[head.index(max(head))] -= 1
+        assert sum(head) == WINDOW_BYTES - header
+        result = send(head + [1] * 32 + [4] * 24, template_id, empty_last=number == 3)
+        assert result.length == 5 * WINDOW_BYTES
+    return case
+
+
+# header
+
+def gen_header(rng):
+    case = Case("header", GENERATOR)
+    small = Template(0, 20, 0, [
+        Descriptor(UINT32), Descriptor(INT32, COPY, False, 0, 1), Descriptor(UINT64, DEFAULT, True, 1, 1),
+        Descriptor(INT64, DELTA, False, 2, 1), Descriptor(UINT32, INCREMENT, False, 3, 1),
+        Descriptor(UINT32, CONSTANT, True, 4, 1)])
+    other = Template(2, 300, 1, [
+        Descriptor(INT64, COPY, True, 5, 1), Descriptor(UINT32, DELTA, False, 6, 1),
+        Descriptor(ASCII, COPY, False, 0, 1), Descriptor(INT32, DEFAULT, False, 7, 1),
+        Descriptor(UINT64)])
+    wide_ops = (COPY, DEFAULT, INCREMENT, CONSTANT)
+    wide = Template(4, 0xFFFF, 2, [
+        Descriptor(INT_TYPES[s % 4], wide_ops[(s // 4) % 4], wide_ops[(s // 4) % 4] == CONSTANT or s % 3 == 0,
+                   s % 16, 40 + (s // 16) % 2)
+        for s in range(64)])
+    # two valid templates with ID 25: the lower index is used
+    duplicate_low = Template(6, 25, 10, [Descriptor(UINT32), Descriptor(INT32)])
+    duplicate_high = Template(9, 25, 11, [Descriptor(UINT64, NONE, True)])
+    # an invalid entry with ID 30 ahead of the valid one
+    stale = Template(1, 30, 11, [Descriptor(UINT64, NONE, True)])
+    valid30 = Template(8, 30, 10, [Descriptor(UINT32), Descriptor(INT32)])
+    templates = [small, other, wide, duplicate_low, duplicate_high, valid30]
+    assert wide.pbit_count() == 64
+
+    p0 = case.phase()
+    writer = load(p0, templates, random_initial(rng))
+    writer.template(stale, valid=False)
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(small, rng))
+
+    def values_for(template, present_rate=0.6):
+        return [random_value(rng, d, present_rate) for d in template.descriptors]
+
+    def send(template, send_id, **options):
+        values = options.pop("values", None) or values_for(template)
+        message = encode_message(template.descriptors, values,
+                                 template_id=template.template_id if send_id else None, **options)
+        result = p1.send(message)
+        assert not result.dropped, result.dropped
+        return result
+
+    # runs of one template with the ID omitted
+    send(small, True)
+    for _ in range(5):
+        send(small, False)
+    send(small, True, id_length=3)
+    send(small, False, pmap_length=4)
+
+    # alternating one-window messages of two templates
+    def short_value(desc):
+        value = random_value(rng, desc, 0.6, 0.2)
+        if isinstance(value, bytes):
+            return value[:4]
+        if isinstance(value, int):
+            return rng.randint(-500, 500) if desc.op == DELTA or desc.ftype in (INT32, INT64) else rng.randint(0, 900)
+        return value
+
+    for number in range(8):
+        template = small if number % 2 == 0 else other
+        result = send(template, True, values=[short_value(d) for d in template.descriptors])
+        assert result.length <= WINDOW_BYTES
+
+    # 64 presence bits
+    send(wide, True, values=values_for(wide, 1.0))
+    send(wide, False, values=values_for(wide, 0.0))
+    only_last = [ABSENT] * 63 + [random_value(rng, wide.descriptors[63], 1.0)]
+    result = send(wide, False, values=only_last)
+    assert result.length >= 10
+    send(wide, False, values=values_for(wide, 0.5))
+    send(wide, False, values=[ABSENT] * 64, pmap_length=10)
+
+    # ID sent, then omitted, across templates
+    for template in (other, small, wide, other, small):
+        send(template, True)
+        send(template, False)
+        send(template, False)
+
+    # presence bits past the template's own are ignored
+    send(small, False, extra_pbits=(20, 40))
+
+    # duplicate and invalid table entries
+    for template in (duplicate_low, valid30, duplicate_low):
+        send(template, True, values=[rng.randint(0, 1000), rng.randint(-1000, 1000)])
+        send(template, False, values=[rng.randint(0, 1000), rng.randint(-1000, 1000)])
+    return case
+
+
+# operators
+
+def gen_operators(rng):
+    case = Case("operators", GENERATOR)
+    descriptors = []
+    for ftype in INT_TYPES:
+        for op in OPERATORS:
+            for nullable in (False, True):
+                index = len(descriptors)
+                descriptors.append(Descriptor(ftype, op, nullable, index % 16, 10 + index // 16))
+    main = Template(0, 40, 0, descriptors)
+
+    # mandatory fields on the keys of the nullable copy and increment fields
+    def twin(op, ftype):
+        source = next(d for d in descriptors if d.ftype == ftype and d.op == op and d.nullable)
+        return source, Descriptor(ftype, op, False, source.bank, source.entry)
+
+    pairs = [twin(op, ftype) for ftype in INT_TYPES for op in (COPY, INCREMENT)]
+    shadow_descs = [m for _, m in pairs]
+    # constant on the key of a nullable copy field reads the entry whatever its empty flag
+    copy_u32 = pairs[0][0]
+    shadow_descs.append(Descriptor(UINT32, CONSTANT, False, copy_u32.bank, copy_u32.entry))
+    shadow = Template(1, 41, 8, shadow_descs)
+
+    initial_rng = random.Random(rng.random())
+
+    def initial(desc):
+        return random_int(initial_rng, Descriptor(desc.ftype)) & MASK64, initial_rng.random() < 0.2
+
+    p0 = case.phase()
+    load(p0, [main, shadow], initial)
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(shadow, rng))
+
+    def slot_of(ftype, op, nullable):
+        return next(i for i, d in enumerate(descriptors) if (d.ftype, d.op, d.nullable) == (ftype, op, nullable))
+
+    def send_main(phase, values, send_id=False):
+        return phase.send(encode_message(descriptors, values, template_id=40 if send_id else None))
+
+    # every operator, type and nullability, present and absent
+    send_main(p1, [random_value(rng, d, 1.0, 0.0) for d in descriptors], True)
+    send_main(p1, [random_value(rng, d, 0.0) for d in descriptors])
+    for _ in range(10):
+        send_main(p1, [random_value(rng, d, 0.5, 0.25) for d in descriptors])
+    all_null = [NULL if d.nullable and d.op != CONSTANT else random_value(rng, d, 1.0, 0.0) for d in descriptors]
+    send_main(p1, all_null)
+    send_main(p1, [random_value(rng, d, 0.0) for d in descriptors])
+
+    # null assigned by copy and increment, then the field absent
+    values = [random_value(rng, d, 0.0) for d in descriptors]
+    for nullable_desc, _ in pairs:
+        values[descriptors.index(nullable_desc)] = NULL
+    send_main(p1, values)
+    send_main(p1, [ABSENT if d.uses_pbit else random_value(rng, d, 0.0, 0.0) for d in descriptors])
+    p1.send(encode_message(shadow_descs, [ABSENT] * len(shadow_descs), template_id=41))
+
+    # carries, wraps and deltas that need care
+    p2 = case.phase()
+    writer = ConfigWriter(p2)
+    edges = {
+        (UINT32, INCREMENT, False): 0xFFFF_FFFF, (UINT32, INCREMENT, True): 0xFFFF_FFFF,
+        (UINT32, DELTA, False): 0xFFFF_FFFF, (UINT32, DELTA, True): 5,
+        (INT32, INCREMENT, False): 0x7FFF_FFFF, (INT32, DELTA, False): (-(1 << 31)) & MASK64,
+        (INT32, DELTA, True): 5,
+        (UINT64, INCREMENT, False): MASK64, (UINT64, DELTA, False): MASK64 - 1,
+        (INT64, INCREMENT, False): (1 << 63) - 1, (INT64, DELTA, False): 1 << 63,
+        (INT64, DELTA, True): 0,
+    }
+    for (ftype, op, nullable), value in edges.items():
+        writer.entry(descriptors[slot_of(ftype, op, nullable)], value)
+    values = [random_value(rng, d, 0.0, 0.0) for d in descriptors]
+    values[slot_of(UINT32, DELTA, False)] = 1
+    values[slot_of(UINT32, DELTA, True)] = -3
+    values[slot_of(INT32, DELTA, False)] = -1
+    values[slot_of(INT32, DELTA, True)] = -3
+    values[slot_of(UINT64, DELTA, False)] = 3
+    values[slot_of(INT64, DELTA, False)] = -1
+    values[slot_of(INT64, DELTA, True)] = -(1 << 63)
+    send_main(p2, values, True)
+    values = [random_value(rng, d, 0.0, 0.0) for d in descriptors]
+    values[slot_of(UINT32, DELTA, False)] = Sized(-1, 10)
+    values[slot_of(UINT32, DELTA, True)] = -3
+    values[slot_of(INT32, DELTA, False)] = (1 << 32) + 5
+    send_main(p2, values)
+
+    # ten-byte integers, 32-bit packing and long encodings
+    values = [random_value(rng, d, 1.0, 0.0) for d in descriptors]
+    values[slot_of(UINT64, NONE, False)] = MASK64
+    values[slot_of(UINT64, NONE, True)] = MASK64
+    values[slot_of(INT64, NONE, False)] = -(1 << 63)
+    values[slot_of(INT64, NONE, True)] = (1 << 63) - 1
+    values[slot_of(UINT64, COPY, False)] = Sized(7, 10)
+    values[slot_of(INT64, COPY, True)] = Sized(-2, 10)
+    values[slot_of(UINT32, NONE, False)] = (1 << 32) + 7
+    values[slot_of(INT32, NONE, False)] = 0xFFFF_FFFF
+    values[slot_of(UINT32, NONE, True)] = Sized(NULL, 3)
+    values[slot_of(INT64, DELTA, False)] = Sized(1, 10)
+    values[slot_of(UINT64, DEFAULT, True)] = (1 << 64) - 2
+    send_main(p2, values)
+    send_main(p2, [random_value(rng, d, 0.0) for d in descriptors])
+
+    # read back some entries, and the status
+    p3 = case.phase()
+    writer = ConfigWriter(p3)
+    for desc in (descriptors[slot_of(UINT32, INCREMENT, False)], copy_u32,
+                 descriptors[slot_of(INT64, DELTA, False)], descriptors[slot_of(UINT64, INCREMENT, True)]):
+        writer.read_entry(False, desc.bank, desc.entry)
+    status_check(p3)
+    return case
+
+
+# strings
+
+def gen_strings(rng):
+    case = Case("strings", GENERATOR)
+    plain = Template(0, 50, 0, [Descriptor(ASCII, NONE, s % 2 == 1) for s in range(8)])
+    ops = Template(1, 51, 1, [
+        Descriptor(ASCII, COPY, False, 0, 1), Descriptor(ASCII, COPY, True, 1, 1),
+        Descriptor(ASCII, DEFAULT, False, 0, 2), Descriptor(ASCII, DEFAULT, True, 1, 2),
+        Descriptor(ASCII, CONSTANT, False, 0, 3), Descriptor(ASCII, CONSTANT, True, 1, 3),
+        Descriptor(ASCII, COPY, False, 0, 4), Descriptor(ASCII, COPY, True, 1, 4)])
+    last_lane = Template(2, 52, 2, [Descriptor(UINT32, DELTA, False, s, 1) for s in range(7)]
+                         + [Descriptor(ASCII, COPY, False, 0, 5)]
+                         + [Descriptor(INT32, NONE), Descriptor(ASCII, NONE, True),
+                            Descriptor(UINT64, COPY, False, 9, 1), Descriptor(ASCII, DEFAULT, False, 1, 6),
+                            Descriptor(INT64), Descriptor(INT64), Descriptor(INT64),
+                            Descriptor(ASCII, COPY, True, 0, 6)])
+    pairs = Template(3, 53, 4, [
+        Descriptor(ASCII, COPY, False, 0, 7), Descriptor(ASCII, COPY, False, 1, 7),
+        Descriptor(ASCII, COPY, False, 0, 8), Descriptor(ASCII, COPY, False, 0, 9),
+        Descriptor(UINT32), Descriptor(ASCII, DEFAULT, True, 1, 8), Descriptor(ASCII, DEFAULT, True, 1, 9)])
+    templates = [plain, ops, last_lane, pairs]
+
+    def initial(desc):
+        if desc.is_string:
+            if (desc.bank, desc.entry) in ((0, 2), (1, 4), (1, 9)):
+                return random_string(rng, 5), True
+            return random_string(rng, rng.choice([0, 3, 8, 9, 16])), False
+        return rng.randint(0, 1000), False
+
+    p0 = case.phase()
+    load(p0, templates, initial)
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(plain, rng))
+
+    def send(template, values, send_id=False):
+        return p1.send(encode_message(template.descriptors, values,
+                                      template_id=template.template_id if send_id else None))
+
+    # lengths 1 to 16, null and empty
+    send(plain, [random_string(rng, n) for n in range(1, 9)], True)
+    send(plain, [random_string(rng, n) for n in range(9, 17)])
+    send(plain, [b"", NULL, b"", b"", random_string(rng, 16), NULL, b"A", NULL])
+    send(plain, [random_string(rng, 16) for _ in range(8)])
+    send(plain, [random_string(rng, rng.randint(0, 16)) for _ in range(8)])
+
+    # operators on strings
+    send(ops, [random_string(rng, 7), random_string(rng, 12), random_string(rng, 3), NULL,
+               ABSENT, PRESENT, random_string(rng, 16), NULL], True)
+    send(ops, [ABSENT] * 8)
+    send(ops, [b"", b"", ABSENT, ABSENT, ABSENT, ABSENT, ABSENT, ABSENT])
+    send(ops, [ABSENT, ABSENT, random_string(rng, 1), b"", ABSENT, PRESENT, b"", ABSENT])
+    send(ops, [ABSENT] * 8)
+    for _ in range(4):
+        send(ops, [random_value(rng, d, 0.5, 0.3) for d in ops.descriptors])
+
+    # a string that would start in the last lane
+    for number in range(6):
+        values = [random_value(rng, d, 0.7, 0.2) for d in last_lane.descriptors]
+        send(last_lane, values, number == 0)
+
+    # two strings of one message in both pairs and in one pair
+    for number in range(6):
+        values = [random_value(rng, d, 0.8, 0.2) for d in pairs.descriptors]
+        send(pairs, values, number == 0)
+
+    p2 = case.phase()
+    writer = ConfigWriter(p2)
+    writer.read_entry(True, 0, 1)
+    writer.read_entry(True, 1, 1)
+    status_check(p2)
+    return case
+
+
+# banks
+
+def gen_banks(rng):
+    case = Case("banks", GENERATOR)
+
+    # groups of eight in banks 0 to 7: lane j of group g uses entry reuse[j][g]
+    reuse = [
+        [0, 0, 1, 2, 3],        # distance 1
+        [0, 1, 0, 2, 3],        # distance 2
+        [0, 1, 2, 0, 3],        # distance 3
+        [0, 1, 2, 3, 0],        # distance 4
+        [0, 0, 0, 0, 0],        # every group
+        [0, 1, 2, 1, 3],        # distance 2 from group 1
+        [0, 1, 2, 3, 1],        # distance 3 from group 1
+        [0, 1, 0, 2, 0],        # distance 2, twice
+    ]
+    ops = (DELTA, INCREMENT, DELTA, COPY, DELTA, INCREMENT, COPY, DELTA)
+    distance = []
+    for group in range(5):
+        for lane in range(8):
+            op = ops[(lane + group) % 8]
+            distance.append(Descriptor((UINT64, INT64, UINT32, INT32)[lane % 4], op, False,
+                                       lane, 30 + reuse[lane][group]))
+    distance_t = Template(0, 60, 0, distance)
+
+    # several fields of a group on one bank, and one key twice in a group
+    conflict = Template(1, 61, 5, [
+        Descriptor(UINT64, DELTA, False, 3, 40), Descriptor(UINT64, DELTA, False, 3, 41),
+        Descriptor(UINT64, DELTA, False, 3, 42), Descriptor(UINT64, DELTA, False, 4, 40),
+        Descriptor(UINT64, DELTA, False, 4, 40), Descriptor(UINT64, INCREMENT, False, 4, 40),
+        Descriptor(UINT64, DELTA, False, 5, 40), Descriptor(UINT64, COPY, False, 3, 40),
+        Descriptor(INT64, DELTA, False, 3, 40), Descriptor(INT64, DELTA, False, 6, 40),
+        Descriptor(INT64, DELTA, False, 6, 41), Descriptor(INT64, DELTA, False, 6, 40),
+        Descriptor(INT32, INCREMENT, False, 7, 40), Descriptor(INT32, INCREMENT, False, 7, 40),
+        Descriptor(INT32, INCREMENT, False, 7, 40), Descriptor(INT32, INCREMENT, False, 7, 40)])
+
+    # the same keys in consecutive groups, all sixteen banks
+    chain = Template(2, 62, 7, [Descriptor(UINT64, DELTA, False, s % 16, 50) for s in range(48)])
+    templates = [distance_t, conflict, chain]
+
+    p0 = case.phase()
+    load(p0, templates, lambda d: (rng.getrandbits(32), False))
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(conflict, rng))
+
+    def small(desc):
+        if desc.uses_pbit and rng.random() < 0.5:
+            return ABSENT
+        return rng.randint(-60, 60) if desc.op == DELTA or desc.ftype in (INT32, INT64) else rng.randint(0, 120)
+
+    def send(template, send_id, size=1):
+        values = [small(d) if size == 1 else value_of_length(rng, d, size) for d in template.descriptors]
+        return p1.send(encode_message(template.descriptors, values,
+                                      template_id=template.template_id if send_id else None))
+
+    for template in (distance_t, conflict, chain):
+        send(template, True)
+        for _ in range(3):
+            send(template, False)
+        send(template, False, 2)
+    for number in range(8):
+        send((distance_t, conflict, chain)[number % 3], True, 1 + number % 2)
+    return case
+
+
+# backpressure
+
+def gen_backpressure(rng):
+    case = Case("backpressure", GENERATOR)
+    wide = Template(0, 70, 0, [Descriptor((UINT32, INT64)[s % 2], (DELTA, COPY, INCREMENT, NONE)[s % 4], False,
+                                          s % 16, 60 + (s // 16) % 2) for s in range(64)])
+    chain = Template(1, 71, 8, [Descriptor(UINT64, (DELTA, INCREMENT)[s % 2], False, s % 5, 70) for s in range(40)])
+    strings = Template(2, 72, 13, [Descriptor(ASCII, COPY, False, s % 2, 10 + s // 2) if s % 3 == 0
+                                   else Descriptor(UINT32, DELTA, False, 8 + s % 8, 61) for s in range(20)])
+    templates = [wide, chain, strings]
+
+    p0 = case.phase()
+    load(p0, templates, lambda d: (random_string(rng, 8) if d.is_string else rng.randint(0, 1 << 30), False))
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(chain, rng))
+    current = None
+    for number in range(42):
+        template = templates[number % 3] if number % 5 else templates[(number // 5) % 3]
+        send_id = template.template_id != current or number % 7 == 0
+        current = template.template_id
+        if template is wide:
+            lengths = [rng.choice((1, 2, 3, 3, 4)) for _ in range(64)]
+            values = []
+            for desc, length in zip(wide.descriptors, lengths):
+                values.append(ABSENT if desc.uses_pbit and rng.random() < 0.2 else value_of_length(rng, desc, length))
+        elif template is chain:
+            values = [ABSENT if d.uses_pbit and rng.random() < 0.5
+                      else rng.randint(-60, 60) if d.op == DELTA else rng.randint(0, 120) for d in chain.descriptors]
+        else:
+            values = [random_value(rng, d, 0.7) for d in strings.descriptors]
+        p1.send(encode_message(template.descriptors, values, template_id=template.template_id if send_id else None))
+    return case
+
+
+# core reset
+
+def core_reset_templates():
+    traffic = Template(0, 80, 0, [Descriptor(INT_TYPES[s % 4], (DELTA, COPY, NONE, INCREMENT)[s % 4], s % 5 == 0,
+                                             s % 16, 80) for s in range(20)])
+    short = Template(3, 81, 3, [Descriptor(UINT32, COPY, False, 0, 81), Descriptor(ASCII, COPY, True, 1, 20),
+                                Descriptor(INT64, DELTA, False, 1, 81)])
+    return [traffic, short]
+
+
+def gen_core_reset(rng):
+    case = Case("core_reset", GENERATOR)
+    templates = core_reset_templates()
+    traffic, short = templates
+
+    def initial(desc):
+        return (random_string(rng, 6) if desc.is_string else rng.randint(0, 1 << 33)), False
+
+    p0 = case.phase()
+    writer = load(p0, templates, initial)
+    writer.err_mask(0x0F)
+    # An odd number of accesses leaves both handshake toggles at 1 when the core reset
+    # falls, the case in which an access that starts at once must still be refused.
+    if len(p0.apb) % 2 == 0:
+        p0.read(REG_ID, expect=ID_VALUE)
+
+    def traffic_messages(phase, count, current=None):
+        for number in range(count):
+            template = traffic if number % 3 else short
+            values = [random_value(rng, d, 0.7, 0.1) for d in template.descriptors]
+            send_id = template.template_id != current or number % 4 == 0
+            phase.send(encode_message(template.descriptors, values,
+                                      template_id=template.template_id if send_id else None))
+            current = template.template_id
+        return current
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(short, rng))
+    traffic_messages(p1, 4)
+    values = [random_value(rng, d, 0.7, 0.1) for d in short.descriptors]
+    p1.send(encode_message(short.descriptors, values, template_id=81, surplus=[b"\x81", b"\x05\x85"]))
+    traffic_messages(p1, 36, 81)
+
+    # the testbench resets the core during p1
+    case.core_reset()
+    p2 = case.phase()
+    p2.read(REG_ERR_STATUS, expect=0)
+    p2.read(REG_ERR_MASK, expect=0)
+    p2.read(REG_DESC_ROW, expect=0)
+    p2.read(REG_DICT_SEL, expect=0)
+    p2.read(REG_TEMPLATE + 4 * traffic.index)
+    p2.read(REG_DESC_STAGE + 4 * 2)
+    writer = ConfigWriter(p2)
+    for template in templates:
+        writer.template(template)
+    writer.load_keys(templates, initial)
+    p2.sacrifice(sacrificial_message(traffic, rng))
+    traffic_messages(p2, 24)
+    return case
+
+
+# APB reset
+
+def gen_apb_reset(rng):
+    case = Case("apb_reset", GENERATOR)
+    template = Template(0, 90, 0, [Descriptor(ASCII, COPY, False, s % 2, 30 + s // 2) if s % 2 == 0
+                                   else Descriptor(UINT64, DELTA, False, s, 90) for s in range(8)])
+    empty_key = Template(1, 91, 1, [Descriptor(UINT32), Descriptor(INT64, COPY, False, 12, 91)])
+
+    def initial(desc):
+        if desc.is_string:
+            return random_string(rng, 16), False
+        return rng.randint(0, 1 << 30), desc.bank == 12
+
+    p0 = case.phase()
+    writer = load(p0, [template, empty_key], initial)
+    writer.err_mask(0xFF)
+
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(empty_key, rng))
+    error_at = 84
+    for number in range(90):
+        if number == error_at:
+            result = p1.send(encode_message(empty_key.descriptors, [7, ABSENT], template_id=91))
+            assert result.status == 1 << ERR_EMPTY_PREVIOUS
+            continue
+        values = [random_string(rng, 16) if d.is_string else value_of_length(rng, d, 10)
+                  for d in template.descriptors]
+        p1.send(encode_message(template.descriptors, values,
+                               template_id=90 if number in (0, error_at + 1) else None))
+
+    p2 = case.phase()
+    p2.read(REG_ERR_STATUS, expect=1 << ERR_EMPTY_PREVIOUS)
+    p2.read(REG_ERR_MASK, expect=0xFF)
+    p2.write(REG_ERR_STATUS, 1 << ERR_EMPTY_PREVIOUS, expect_ok=True)
+    p2.read(REG_ERR_STATUS, expect=0)
+    return case
+
+
+# APB register map
+
+def gen_apb(rng):
+    case = Case("apb", GENERATOR)
+    p0 = case.phase()
+    writer = ConfigWriter(p0)
+
+    # identification
+    p0.read(REG_ID, expect=ID_VALUE)
+    p0.read(REG_CONFIG, expect=CONFIG_VALUE)
+    p0.write(REG_ID, 0, expect_ok=False)
+    p0.write(REG_CONFIG, 0x1234, expect_ok=False)
+    p0.read(REG_ID, expect=ID_VALUE)
+    p0.read(REG_CONFIG, expect=CONFIG_VALUE)
+
+    # unmapped addresses
+    for address in (0x018, 0x01C, 0x04C, 0x060, 0x0FC, 0x180, 0xFFC):
+        p0.write(address, 0xFFFFFFFF, expect_ok=False)
+        p0.read(address)
+
+    # reserved bits and reset values
+    p0.read(REG_ERR_STATUS, expect=0)
+    p0.read(REG_ERR_MASK, expect=0)
+    p0.read(REG_DESC_ROW, expect=0)
+    p0.read(REG_DICT_SEL, expect=0)
+    p0.write(REG_ERR_MASK, 0xFFFFFFFF, expect_ok=True)
+    p0.read(REG_ERR_MASK, expect=0xFF)
+    p0.write(REG_ERR_MASK, 0, expect_ok=True)
+    p0.write(REG_DESC_ROW, 0xFFFFFF5A, expect_ok=True)
+    p0.read(REG_DESC_ROW, expect=0x5A)
+    p0.read(REG_DESC_CMD, expect=0)
+    p0.read(REG_DICT_CMD, expect=0)
+    p0.write(REG_DICT_FLAGS, 0xFFFFFFFF, expect_ok=True)
+    p0.read(REG_DICT_FLAGS, expect=1)
+    p0.write(REG_DICT_SEL, 0xFFFEE07F, expect_ok=True)
+    p0.read(REG_DICT_SEL, expect=0x7F)
+
+    # refused dictionary selects
+    for value in (16 << 8, 31 << 8 | 5, 1 << 16 | 2 << 8, 1 << 16 | 64, 1 << 16 | 1 << 8 | 127):
+        p0.write(REG_DICT_SEL, value, expect_ok=False)
+        p0.read(REG_DICT_SEL, expect=0x7F)
+    p0.write(REG_DICT_SEL, 1 << 16 | 1 << 8 | 63, expect_ok=True)
+    p0.write(REG_DICT_SEL, 15 << 8 | 127, expect_ok=True)
+    p0.read(REG_DICT_SEL, expect=15 << 8 | 127)
+
+    # refused descriptors
+    good = Descriptor(INT64, DELTA, True, 15, 127).word()
+    p0.write(REG_DESC_STAGE + 4 * 3, good, expect_ok=True)
+    refused = [5, 6, 7, DELTA << 3 | 6, 6 << 3, 7 << 3, Descriptor(UINT32, NONE, False, 16, 0).word(),
+               Descriptor(INT32, COPY, False, 31, 3).word(), Descriptor(ASCII, INCREMENT).word(),
+               Descriptor(ASCII, DELTA, True).word(), Descriptor(ASCII, COPY, False, 2, 0).word(),
+               Descriptor(ASCII, NONE, False, 0, 64).word(), Descriptor(ASCII, DEFAULT, True, 1, 100).word()]
+    for word in refused:
+        p0.write(REG_DESC_STAGE + 4 * 3, word, expect_ok=False)
+    p0.read(REG_DESC_STAGE + 4 * 3, expect=good)
+    p0.write(REG_DESC_STAGE + 4 * 3, Descriptor(ASCII, CONSTANT, True, 1, 63).word(), expect_ok=True)
+    p0.read(REG_DESC_STAGE + 4 * 3, expect=Descriptor(ASCII, CONSTANT, True, 1, 63).word())
+
+    # descriptor row write and read-back
+    row_words = [Descriptor(INT_TYPES[c % 4], OPERATORS[c % 6], c % 2 == 1, c, c + 100).word() for c in range(8)]
+    row_words[5] = Descriptor(ASCII, COPY, True, 1, 33).word()
+    writer.row(200, row_words)
+    other_words = [Descriptor(UINT32, NONE, False, 0, c).word() for c in range(8)]
+    writer.row(201, other_words)
+    writer.read_row(200)
+    p0.write(REG_DESC_CMD, 3, expect_ok=False)
+    writer.read_row(201)
+    p0.write(REG_DESC_ROW, 200, expect_ok=True)
+    p0.write(REG_DESC_CMD, 3, expect_ok=False)
+    for column in range(8):
+        p0.read(REG_DESC_STAGE + 4 * column, expect=other_words[column])
+
+    # dictionary write and read-back
+    writer.int_entry(9, 77, 0x0123_4567_89AB_CDEF)
+    writer.int_entry(15, 127, 0xFEDC_BA98_7654_3210, empty=True)
+    writer.string_entry(1, 63, b"0123456789ABCDEF")
+    writer.string_entry(0, 5, b"", empty=True)
+    writer.int_entry(0, 0, 1)
+    writer.read_entry(False, 9, 77)
+    writer.read_entry(False, 15, 127)
+    writer.read_entry(True, 1, 63)
+    writer.read_entry(True, 0, 5)
+    p0.write(REG_DICT_CMD, 3, expect_ok=False)
+    for number in range(4):
+        p0.read(REG_DICT_DATA + 4 * number)
+
+    # the traffic of p1 and p2
+    first = Template(0, 100, 0, [Descriptor(UINT64, DELTA, False, s % 16, 1) if s % 2 == 0
+                                 else Descriptor(ASCII, COPY, True, s % 4 // 2, 2 + s // 4) for s in range(12)])
+    second = Template(5, 0xABCD, 2, [Descriptor(INT32, INCREMENT, True, s % 16, 2) for s in range(10)])
+    later = Template(6, 101, 4, [Descriptor(UINT64, DELTA, False, s % 16, 3) for s in range(9)]
+                     + [Descriptor(ASCII, DEFAULT, False, 1, 40), Descriptor(INT64, COPY, False, 2, 5)])
+    late_too = Template(7, 102, 6, [Descriptor(INT32, COPY, False, 3, 4), Descriptor(ASCII, NONE, True)])
+
+    def initial(desc):
+        if desc.is_string:
+            return random_string(rng, rng.randint(0, 16)), desc.entry == 40
+        return rng.randint(0, 1 << 40), False
+
+    writer = load(p0, [first, second], initial)
+
+    # template table read-back
+    for template in (first, second):
+        p0.read(REG_TEMPLATE + 4 * template.index, expect=template.table_word())
+    p0.write(REG_TEMPLATE + 4 * 31, 0x7FFF_FFFF, expect_ok=True)
+    p0.read(REG_TEMPLATE + 4 * 31, expect=0x3FFF_FFFF)
+
+    # loads beside traffic, to rows, templates and entries that it does not use
+    p1 = case.phase(concurrent=True)
+    p1.sacrifice(sacrificial_message(first, rng))
+    writer = ConfigWriter(p1)
+    for template in (later, late_too):
+        writer.load_template(template)
+    writer.load_keys([later, late_too], initial)
+    writer.read_row(later.first_row)
+    writer.read_entry(False, 4, 3)
+    writer.read_entry(True, 1, 40)
+    p1.read(REG_TEMPLATE + 4 * later.index, expect=later.table_word())
+    for number in range(16):
+        template = (first, second)[number % 2]
+        values = [random_value(rng, d, 0.7, 0.2) for d in template.descriptors]
+        p1.send(encode_message(template.descriptors, values,
+                               template_id=template.template_id))
+
+    # traffic on what p1 loaded, with one error
+    p2 = case.phase()
+    for number in range(10):
+        template = (later, late_too)[number % 2]
+        values = [random_value(rng, d, 0.7, 0.2) for d in template.descriptors]
+        if template is later:
+            values[9] = ABSENT if number == 4 else random_string(rng)
+        p2.send(encode_message(template.descriptors, values, template_id=template.template_id))
+
+    # status and mask
+    p3 = case.phase()
+    status = p3.read(REG_ERR_STATUS)
+    assert status == 1 << ERR_EMPTY_PREVIOUS
+    p3.write(REG_ERR_MASK, 0x7F, expect_ok=True)
+    p3.write(REG_ERR_MASK, 0x80, expect_ok=True)
+    p3.read(REG_ERR_MASK, expect=0x80)
+    p3.write(REG_ERR_STATUS, 0x7F, expect_ok=True)
+    p3.read(REG_ERR_STATUS, expect=status)
+    p3.write(REG_ERR_STATUS, 0x80, expect_ok=True)
+    p3.read(REG_ERR_STATUS, expect=0)
+    p3.write(REG_ERR_MASK, 0, expect_ok=True)
+    return case
+
+
+# errors
+
+def gen_errors(rng):
+    case = Case("errors", GENERATOR)
+    main = Template(0, 5, 0, [
+        Descriptor(UINT32), Descriptor(INT64, COPY, False, 1, 5), Descriptor(ASCII, NONE, True),
+        Descriptor(UINT64, DELTA, False, 2, 5), Descriptor(INT32, INCREMENT, False, 3, 5),
+        Descriptor(ASCII, COPY, False, 0, 5)])
+    empties = Template(1, 6, 1, [
+        Descriptor(INT64, COPY, False, 4, 6), Descriptor(UINT32, DELTA, False, 5, 6),
+        Descriptor(ASCII, DEFAULT, False, 1, 6), Descriptor(UINT64, INCREMENT, True, 6, 6),
+        Descriptor(INT32, DEFAULT, False, 7, 6), Descriptor(UINT32)])
+    hidden = Template(2, 7, 2, [Descriptor(UINT32)])
+
+    def initial(desc):
+        if desc.key[1:] in ((4, 6), (5, 6), (1, 6), (6, 6)):
+            return (b"old" if desc.is_string else 3), True
+        return (random_string(rng, 4) if desc.is_string else rng.randint(0, 1000)), False
+
+    p0 = case.phase()
+    writer = load(p0, [main, empties], initial)
+    writer.load_template(hidden)
+    writer.template(hidden, valid=False)
+
+    def good(phase, send_id=True):
+        values = [random_value(rng, d, 0.8, 0.1) for d in main.descriptors]
+        result = phase.send(encode_message(main.descriptors, values, template_id=5 if send_id else None))
+        assert not result.status and not result.dropped
+        return result
+
+    def main_message(values=None, **options):
+        values = values or [rng.randint(0, 100), 44, b"abc", 9, ABSENT, b"xyz"]
+        return encode_message(main.descriptors, values, **options)
+
+    first = [True]
+
+    def next_phase():
+        phase = case.phase()
+        if first[0]:
+            first[0] = False
+        else:
+            status_check(phase)
+        return phase
+
+    # no template ID since the core reset
+    p = next_phase()
+    p.sacrifice(sacrificial_message(main, rng))
+    assert p.send(main_message()).dropped == "no template ID"
+    good(p)
+
+    # bytes after the last stop bit: after the last field, inside it, inside the header,
+    # and over a window boundary
+    p = next_phase()
+    p.send(main_message(template_id=5, tail=b"\x01\x02"), rng=rng, fill_noise=True)
+    good(p, False)
+    p = next_phase()
+    p.send(main_message(template_id=5)[:-2])
+    good(p, False)
+    p = next_phase()
+    assert p.send(bytes([0x40, 0x00, 0x01])).dropped == "header cut short"
+    assert p.send(bytes([0xC0, 0x00, 0x05])).dropped == "header cut short"
+    good(p, False)
+    p = next_phase()
+    p.send(main_message(template_id=5, tail=bytes(40)))
+    good(p, False)
+
+    # fields after the last descriptor
+    p = next_phase()
+    p.send(main_message(template_id=5, surplus=[b"\x81", b"\x01\x02\x83"]))
+    good(p, False)
+    p = next_phase()
+    p.send(main_message(template_id=5, surplus=[b"\x81"] * 70))
+    good(p, False)
+
+    # empty previous values: mandatory copy, delta and string default, then a nullable increment
+    p = next_phase()
+    p.send(encode_message(empties.descriptors, [ABSENT, 6, ABSENT, ABSENT, ABSENT, 7], template_id=6))
+    good(p, True)
+
+    # the message ends while descriptors need bytes; fields that need none still decode
+    p = next_phase()
+    message = encode_message(main.descriptors, [1, 2, b"q", 3, 4, b"r"], template_id=5)
+    p.send(message[:message.index(ord("q") | 0x80) + 1])
+    good(p, False)
+    p = next_phase()
+    message = encode_message(empties.descriptors, [5, 6, b"s", ABSENT, ABSENT, 7], template_id=6)
+    p.send(message[:message.index(0x85) + 1])
+    good(p, True)
+
+    # unknown template: an unknown ID, the stored unknown ID, an ID above 0xFFFF whose low
+    # half is a known one, and a template whose valid bit is clear
+    p = next_phase()
+    assert p.send(main_message(template_id=999)).dropped == "unknown template"
+    assert p.send(main_message()).dropped == "unknown template"
+    assert p.send(main_message(template_id=0x10005)).dropped == "unknown template"
+    assert p.send(encode_message(hidden.descriptors, [1], template_id=7)).dropped == "unknown template"
+    good(p, True)
+
+    # presence map of more than ten bytes, in one window and over two
+    p = next_phase()
+    assert p.send(bytes(10) + b"\xC0\x85\x81").dropped == "presence map long"
+    assert p.send(bytes([0x40]) + bytes(60) + b"\x80\x85").dropped == "presence map long"
+    good(p, False)
+
+    # long fields: two integers, then two strings
+    p = next_phase()
+    values = [Raw(bytes(10) + b"\x81"), 44, b"abc", Raw(bytes(12) + b"\x81"), ABSENT, b"xyz"]
+    p.send(main_message(values, template_id=5))
+    good(p, False)
+    p = next_phase()
+    values = [1, 44, Raw(b"ABCDEFGHIJKLMNOP\xD1"), 9, ABSENT, Raw(b"0123456789abcdef\xB0")]
+    p.send(main_message(values, template_id=5))
+    good(p, False)
+
+    # header cut on a field boundary, and a message of no bytes, both UNFINISHED
+    p = next_phase()
+    assert p.send(bytes([0xC0])).dropped == "header cut short"
+    assert p.send(b"").dropped == "header cut short"
+    good(p, False)
+
+    last = case.phase()
+    status_check(last)
+    return case
+
+
+# random
+
+def random_template(rng, index, template_id, first_row):
+    count = rng.choice([3, 5, 8, 11, 16, 23, 40])
+    descriptors = []
+    for _ in range(count):
+        if rng.random() < 0.2:
+            op = rng.choice((NONE, CONSTANT, DEFAULT, COPY))
+            descriptors.append(Descriptor(ASCII, op, rng.random() < 0.5, rng.randrange(2), rng.randrange(4)))
+        else:
+            op = rng.choice(OPERATORS)
+            descriptors.append(Descriptor(rng.choice(INT_TYPES), op, rng.random() < 0.4,
+                                          rng.randrange(16), rng.randrange(3)))
+    return Template(index, template_id, first_row, descriptors)
+
+
+def gen_random(rng):
+    case = Case("random", GENERATOR)
+    templates = []
+    row = 0
+    for index in range(6):
+        template = random_template(rng, index * 5, rng.randrange(0x10000), row)
+        templates.append(template)
+        row += (len(template.descriptors) + 7) // 8
+    p0 = case.phase()
+    load(p0, templates, random_initial(rng, 0.1))
+    p1 = case.phase()
+    p1.sacrifice(sacrificial_message(templates[0], rng))
+    current = None
+    for _ in range(54):
+        template = rng.choice(templates)
+        send_id = current != template.template_id or rng.random() < 0.3
+        values = [random_value(rng, d, rng.random(), 0.2) for d in template.descriptors]
+        message = encode_message(template.descriptors, values,
+                                 template_id=template.template_id if send_id else None)
+        p1.send(message, rng=rng, keep_noise=True, fill_noise=True, empty_last=rng.random() < 0.5)
+        current = template.template_id
+    p2 = case.phase()
+    status_check(p2)
+    return case
+
+
+GENERATORS = {
+    "workload": gen_workload, "fields": gen_fields, "header": gen_header, "operators": gen_operators,
+    "strings": gen_strings, "banks": gen_banks, "errors": gen_errors, "backpressure": gen_backpressure,
+    "core_reset": gen_core_reset, "apb_reset": gen_apb_reset, "apb": gen_apb, "random": gen_random,
+}
+SEEDS = {name: 0xFFD0 + number for number, name in enumerate(GENERATORS)}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)),
+                                                      "..", "tests", "cases"))
+    parser.add_argument("--only", nargs="*", help="tests to write (default every test)")
+    parser.add_argument("-v", "--verbose", action="store_true")
+    args = parser.parse_args()
+    for name, generate in GENERATORS.items():
+        if args.only and name not in args.only:
+            continue
+        case = generate(random.Random(SEEDS[name]))
+        case.write(args.out)
+        for line in case.summary() if args.verbose else []:
+            print(line)
+
+
+if __name__ == "__main__":
+    main()
