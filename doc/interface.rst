@@ -120,16 +120,16 @@ Every field is a run of bytes whose last byte has bit 7 set (the stop bit). The 
 A message is its presence map, then the template ID when presence bit 0 is set, then the fields of its template in order.
 
 Presence map
-   Up to ten bytes, so at most 70 bits. Bit ``i`` of the map is bit ``6 - i mod 7`` of byte ``i / 7``. Bits past the end of the map are 0. A map of more than ten bytes is an error.
+   Up to ten bytes, so at most 70 bits. Bit ``i`` of the map is bit ``6 - i mod 7`` of byte ``i / 7``. Bits past the end of the map are 0, and set bits past the template's own presence bits are ignored. A map is too long when none of its first ten bytes has a stop bit and an eleventh byte exists.
 
 Template ID
-   Presence bit 0 belongs to the template ID, which has the copy operator. When bit 0 is set, the ID follows the map as an unsigned integer field and is stored as the current template ID. Every sent ID replaces the stored one, known or not. When bit 0 is clear, the stored ID is used. Core reset clears the stored ID, and a message with bit 0 clear and no stored ID is an error. IDs above 0xFFFF match no template.
+   Presence bit 0 belongs to the template ID, which has the copy operator. When bit 0 is set, the ID follows the map as an unsigned integer field and is stored as the current template ID. Every sent ID replaces the stored one, known or not, and a message dropped before its ID is read leaves the stored ID as it was. An ID field longer than 10 bytes sets ``FIELD_LONG``, the message is dropped, and the stored ID then matches no template. When bit 0 is clear, the stored ID is used. Core reset clears the stored ID, and a message with bit 0 clear and no stored ID is an error. IDs above 0xFFFF match no template.
 
 Field presence bits
    The ``k``-th descriptor of the template that uses a presence bit takes map bit ``k + 1``. A template may use at most 64 presence bits. The operators that use one are default, copy and increment, and constant on a nullable field.
 
 Integers
-   An integer field is at most 10 bytes. Its value is the concatenation of its 7-bit groups, taken modulo 2^64. A signed type takes bit 6 of the first byte as the sign and sign-extends. A nullable field codes null as 0 and every value ``v >= 0`` as ``v + 1``, so the decoder subtracts 1 from a positive wire value. The packed value of a 32-bit type is the low 32 bits of the decoded value, zero-extended for ``uint32`` and sign-extended for ``int32``. The 64-bit types keep all 64 bits.
+   An integer field is at most 10 bytes. Its value is the concatenation of its 7-bit groups, taken modulo 2^64. A signed type takes bit 6 of the first byte as the sign and sign-extends. A nullable field codes null as 0 and every value ``v >= 0`` as ``v + 1``, so the decoder subtracts 1 from a positive wire value. A nullable field is null when all its 7-bit groups are zero, whatever its length, and the subtraction comes before the packing, so the largest nullable ``uint64`` is sent as 2^64 in 10 bytes. The packed value of a 32-bit type is the low 32 bits of the decoded value, zero-extended for ``uint32`` and sign-extended for ``int32``. The 64-bit types keep all 64 bits. A delta's wire value is always signed, as in FAST 1.1, whatever the field's type, and nullable when the field is.
 
 Strings
    An ASCII field is at most 16 bytes. Its characters are its bytes with the stop bit cleared. A mandatory string of the single byte 0x80 is the empty string. A nullable string codes null as 0x80 and the empty string as 0x00 0x80. Characters after the last one sent read as 0.
@@ -181,7 +181,7 @@ The table gives the record for each case. ``P`` is the dictionary entry, ``pbit`
      - always
      - the value; unchanged on null or error
 
-Increment and delta are 64-bit two's complement additions, and the 32-bit types carry into the upper word (``0xFFFF_FFFF + 1`` of a ``uint32`` gives ``0x1_0000_0000``). A delta of a 32-bit type is its low 32 bits, sign-extended, so ``5`` with a delta of ``-3`` gives ``2``. Strings take the operators none, constant, default and copy only.
+Dictionary values are used as stored, all 64 bits, with no repacking for 32-bit types. A null assigned by copy or increment stores the value 0 (sixteen zero characters for a string) with the empty flag, which a constant on the same key then reads as 0. A nullable delta that sends null gives a null record even when the entry is empty. Error records leave the dictionary unchanged. Increment and delta are 64-bit two's complement additions, and the 32-bit types carry into the upper word (``0xFFFF_FFFF + 1`` of a ``uint32`` gives ``0x1_0000_0000``). A delta of a 32-bit type is its low 32 bits, sign-extended, so ``5`` with a delta of ``-3`` gives ``2``. Strings take the operators none, constant, default and copy only.
 
 A key resolved by one group is the base for the same key in the next group, with no stall, so a message decodes as if its fields were taken one at a time.
 
@@ -211,7 +211,7 @@ Records
    * - 95:90
      - 0
 
-Every descriptor of a decoded message gives one record, or two for a string, in template order. A string's two records are in consecutive lanes of one transfer. The lanes of a transfer that carry records are ``rec_mask``'s low bits, and records leave in field order within and across transfers. ``rec_valid`` does not wait for ``rec_ready``, and ``rec_data`` and ``rec_mask`` hold their values while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_ready`` may fall in any cycle without a record being lost or repeated.
+Every descriptor of a decoded message gives one record, or two for a string, in template order. A string's two records are in consecutive lanes of one transfer, and a null or error string gives two null or error records, both with the string bit set. The lanes of a transfer that carry records are ``rec_mask``'s low bits, and records leave in field order within and across transfers. ``rec_valid`` does not wait for ``rec_ready``, and ``rec_data`` and ``rec_mask`` hold their values while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_ready`` may fall in any cycle without a record being lost or repeated.
 
 Errors
 ------
@@ -227,7 +227,7 @@ Each case sets its bit in ``ERR_STATUS``. None of them leaves ``s_axis_tready`` 
      - case and outcome
    * - 0
      - ``UNFINISHED``
-     - bytes after the last stop bit of a message's last window. They are discarded. A message whose header is cut short this way is dropped
+     - bytes after the last stop bit of a message's last window, also in a message dropped for another reason. They are discarded. A field with no stop bit at ``tlast`` is unfinished, never ``FIELD_LONG``. A message that ends before its header is complete (no presence map, or presence bit 0 set and no template ID) is dropped and sets this bit too
    * - 1
      - ``SURPLUS``
      - fields left after the template's last descriptor. They are dropped up to ``tlast``
@@ -253,7 +253,7 @@ Each case sets its bit in ``ERR_STATUS``. None of them leaves ``s_axis_tready`` 
 Registers
 ---------
 
-Registers are 32 bits wide and word addressed. Reserved bits read 0. An access to an address not listed, a write to a read-only register, or a write that the table calls refused completes with ``apb_pslverr`` and changes nothing.
+Registers are 32 bits wide and word addressed. Reserved bits are ignored on write and read 0, and the write-only command registers read 0. A command write with neither command bit set completes and does nothing. An access to an address not listed, a write to a read-only register, or a write that the table calls refused completes with ``apb_pslverr`` and changes nothing.
 
 .. list-table::
    :header-rows: 1
@@ -298,7 +298,7 @@ Registers are 32 bits wide and word addressed. Reserved bits read 0. An access t
    * - 0x044
      - ``DICT_CMD``
      - WO
-     - bit 0 writes ``DICT_DATA`` and ``DICT_FLAGS`` to the selected entry, bit 1 reads the entry into them. Both set is refused
+     - bit 0 writes ``DICT_DATA`` and ``DICT_FLAGS`` to the selected entry, bit 1 reads the entry into them. An integer read leaves ``DICT_DATA2`` and ``3`` as they were. Both set is refused
    * - 0x048
      - ``DICT_FLAGS``
      - RW
@@ -316,7 +316,7 @@ Descriptor word
    [2:0] type (0 ``uint32``, 1 ``int32``, 2 ``uint64``, 3 ``int64``, 4 ASCII), [5:3] operator (0 none, 1 constant, 2 default, 3 copy, 4 increment, 5 delta), [6] nullable, [12:8] bank or string pair, [19:13] entry. Other bits are reserved and must be 0.
 
 Template table
-   Field ``s`` of a template is column ``s mod 8`` of row ``first + s / 8``. When two valid templates share an ID, the lower index is used. A template of 64 fields spans eight rows.
+   Field ``s`` of a template is column ``s mod 8`` of row ``first + s / 8``, modulo 256. When two valid templates share an ID, the lower index is used. A template of 64 fields spans eight rows.
 
 Reset values
    Core reset clears ``ERR_STATUS``, ``ERR_MASK``, the valid bits of the template table, ``DESC_ROW``, ``DICT_SEL`` and the stored template ID. The other template fields, the staging words, the descriptor RAMs and the dictionary keep their contents and are undefined after power-up, so firmware loads every entry that its templates use.
