@@ -1,0 +1,852 @@
+// Self-checking top-level testbench of ffd_top, driven by the case files in tests/cases
+`timescale 1ns/1ps
+
+module ffd_tb;
+
+  localparam int LANES = 8;
+  localparam int MAX_PHASES = 64;
+  localparam int MAX_WINDOWS = 16384;
+  localparam int MAX_RECORDS = 65536;
+  localparam int MAX_APB = 8192;
+  localparam int WATCHDOG_CYCLES = 4000;
+  localparam int RUN_LIMIT_CYCLES = 4000000;
+  localparam int DRAIN_CYCLES = 40;
+  localparam int LATENCY_LIMIT = 12;
+
+  // Synchronized resets take effect a few edges after the input falls, so
+  // outputs are judged against a reset only from this many edges on.
+  localparam int RESET_LAG = 4;
+
+  // The handshake reset ends 7 APB cycles after a release, so ordinary
+  // accesses wait a little longer than that.
+  localparam int HANDSHAKE_CYCLES = 12;
+
+  // register offsets
+  localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_ERR_STATUS = 12'h008;
+  localparam logic [11:0] ADDR_ERR_MASK = 12'h00C;
+  localparam logic [31:0] ID_VALUE = 32'h4646_4401;
+
+  // rec_ready patterns
+  localparam int READY_ALWAYS = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_RANDOM = 2;
+
+  // clocks and resets
+  real period_ns = 1.0;
+  logic clk_core = 1'b0;
+  logic clk_apb = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic apb_rst_n = 1'b0;
+
+  // window stream
+  logic [255:0] s_axis_tdata = '0;
+  logic [31:0] s_axis_tkeep = '0;
+  logic s_axis_tlast = 1'b0;
+  logic s_axis_tvalid = 1'b0;
+  logic s_axis_tready;
+
+  // record bus
+  logic [96*LANES-1:0] rec_data;
+  logic [LANES-1:0] rec_mask;
+  logic rec_valid;
+  logic rec_ready = 1'b1;
+
+  // APB and interrupt
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [11:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+  logic irq_error;
+
+  // scan, idle in function
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  ffd_top dut (
+    .clk_core     (clk_core),
+    .clk_apb      (clk_apb),
+    .core_rst_n   (core_rst_n),
+    .apb_rst_n    (apb_rst_n),
+    .s_axis_tdata (s_axis_tdata),
+    .s_axis_tkeep (s_axis_tkeep),
+    .s_axis_tlast (s_axis_tlast),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .rec_data     (rec_data),
+    .rec_mask     (rec_mask),
+    .rec_valid    (rec_valid),
+    .rec_ready    (rec_ready),
+    .apb_psel     (apb_psel),
+    .apb_penable  (apb_penable),
+    .apb_pwrite   (apb_pwrite),
+    .apb_paddr    (apb_paddr),
+    .apb_pwdata   (apb_pwdata),
+    .apb_prdata   (apb_prdata),
+    .apb_pready   (apb_pready),
+    .apb_pslverr  (apb_pslverr),
+    .irq_error    (irq_error),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in),
+    .scan_out     (scan_out)
+  );
+
+  // run settings
+  string test_name = "";
+  int seed = 1;
+  bit random_ready = 1'b0;
+  bit random_gaps = 1'b0;
+
+  // case data of the current phase
+  logic [79:0] meta_words [MAX_PHASES];
+  logic [295:0] window_words [MAX_WINDOWS];
+  logic [95:0] record_words [MAX_RECORDS];
+  logic [63:0] apb_words [MAX_APB];
+  logic [31:0] wmap_words [MAX_WINDOWS];
+  bit pair_first [MAX_RECORDS];
+  bit wmap_loaded = 1'b0;
+  int n_phases = 0;
+  int phase = -1;
+  int n_apb = 0;
+  int n_win = 0;
+  int n_rec = 0;
+  int n_msg = 0;
+  bit flag_concurrent = 1'b0;
+  bit flag_sacrificial = 1'b0;
+
+  // progress of the current phase
+  longint cycle = 0;
+  longint idle = 0;
+  longint phase_start_cycle = 0;
+  longint window_cycle [MAX_WINDOWS];
+  longint record_cycle [MAX_RECORDS];
+  int window_index = 0;
+  int window_stop = 0;
+  bit window_enable = 1'b0;
+  int presented_index = -1;
+  int record_index = 0;
+  bit records_closed = 1'b0;
+  int apb_index = -1;
+  int transfers = 0;
+  int empty_transfers = 0;
+  int stall_cycles = 0;
+
+  // reset tracking
+  int core_reset_age = 0;
+  int apb_reset_age = 0;
+  bit core_reset_seen = 1'b0;
+  bit apb_reset_seen = 1'b0;
+  bit drop_pending = 1'b0;
+  bit irq_expect_high = 1'b0;
+
+  // record bus history for the stall check
+  bit stall_previous = 1'b0;
+  logic [96*LANES-1:0] data_previous;
+  logic [LANES-1:0] mask_previous;
+
+  int ready_mode = READY_ALWAYS;
+  int ready_pattern = 0;
+  int ready_pattern_left = 0;
+  int ready_run_left = 0;
+
+  bit failed = 1'b0;
+
+  // reporting
+  function automatic string record_text(logic [95:0] record);
+    string flags = "";
+    if (record[86]) flags = {flags, " null"};
+    if (record[87]) flags = {flags, " string"};
+    if (record[88]) flags = {flags, " last"};
+    if (record[89]) flags = {flags, " error"};
+    return $sformatf("%024h (template %0d slot %0d%s value %016h)", record, record[79:64], record[85:80], flags,
+                     record[63:0]);
+  endfunction
+
+  function automatic void fail(string reason);
+    if (!failed) begin
+      failed = 1'b1;
+      $display("BENCH FAIL test=%s phase=%0d record=%0d cycle=%0d: %s", test_name, phase, record_index, cycle,
+               reason);
+      $finish;
+    end
+  endfunction
+
+  function automatic void case_error(string reason);
+    fail($sformatf("case data: %s", reason));
+  endfunction
+
+  // case files
+  function automatic string case_path(string name);
+    return $sformatf("tests/cases/%s/%s", test_name, name);
+  endfunction
+
+  function automatic bit file_exists(string path);
+    int handle;
+    handle = $fopen(path, "r");
+    if (handle == 0) return 1'b0;
+    $fclose(handle);
+    return 1'b1;
+  endfunction
+
+  function automatic void load_meta();
+    string path = case_path("meta.hex");
+    if (!file_exists(path)) begin
+      case_error($sformatf("%s not found", path));
+      return;
+    end
+    foreach (meta_words[i]) meta_words[i] = '1;
+    $readmemh(path, meta_words);
+    n_phases = 0;
+    while (n_phases < MAX_PHASES && meta_words[n_phases][79:64] != 16'hFFFF) n_phases++;
+    for (int i = n_phases; i < MAX_PHASES; i++) begin
+      if (meta_words[i][79:64] != 16'hFFFF) case_error($sformatf("meta.hex line %0d follows an unreadable line", i));
+    end
+    if (n_phases == 0) case_error("meta.hex holds no phase");
+  endfunction
+
+  function automatic void load_phase(int number);
+    string prefix = $sformatf("p%0d_", number);
+    string path;
+    logic [79:0] meta = meta_words[number];
+    int last_windows;
+    bit open;
+
+    if (meta[79:66] != 0) case_error($sformatf("meta.hex phase %0d has unknown flags %04h", number, meta[79:64]));
+    flag_concurrent = meta[64];
+    flag_sacrificial = meta[65];
+    n_apb = int'(meta[63:48]);
+    n_win = int'(meta[47:32]);
+    n_rec = int'(meta[31:16]);
+    n_msg = int'(meta[15:0]);
+    if (n_apb > MAX_APB || n_win > MAX_WINDOWS || n_rec > MAX_RECORDS)
+      case_error($sformatf("phase %0d is larger than the bench's arrays", number));
+
+    // APB operations
+    foreach (apb_words[i]) apb_words[i] = '1;
+    if (n_apb > 0) begin
+      path = case_path({prefix, "apb.hex"});
+      if (!file_exists(path)) case_error($sformatf("%s not found", path));
+      $readmemh(path, apb_words);
+      for (int i = 0; i < n_apb; i++) begin
+        if (apb_words[i][63:56] < 8'h01 || apb_words[i][63:56] > 8'h05 || apb_words[i][55:44] != 0)
+          case_error($sformatf("%s line %0d is not an operation (%016h)", path, i, apb_words[i]));
+      end
+      if (n_apb < MAX_APB && apb_words[n_apb] != '1) case_error($sformatf("%s holds more than %0d lines", path, n_apb));
+    end
+
+    // windows and their record map
+    foreach (window_words[i]) window_words[i] = '1;
+    foreach (wmap_words[i]) wmap_words[i] = '1;
+    wmap_loaded = 1'b0;
+    if (n_win > 0) begin
+      path = case_path({prefix, "win.hex"});
+      if (!file_exists(path)) case_error($sformatf("%s not found", path));
+      $readmemh(path, window_words);
+      last_windows = 0;
+      for (int i = 0; i < n_win; i++) begin
+        if (window_words[i][295:289] != 0) case_error($sformatf("%s line %0d is missing or malformed", path, i));
+        if (window_words[i][288]) last_windows++;
+      end
+      if (n_win < MAX_WINDOWS && window_words[n_win][295:289] == 0)
+        case_error($sformatf("%s holds more than %0d lines", path, n_win));
+      if (last_windows != n_msg && !(flag_sacrificial && last_windows == n_msg + 1))
+        case_error($sformatf("%s ends %0d messages, meta.hex says %0d", path, last_windows, n_msg));
+
+      path = case_path({prefix, "wmap.hex"});
+      if (file_exists(path)) begin
+        $readmemh(path, wmap_words);
+        for (int i = 0; i < n_win; i++) begin
+          if (wmap_words[i] == '1) case_error($sformatf("%s line %0d is missing", path, i));
+        end
+        wmap_loaded = 1'b1;
+      end
+    end
+
+    // expected records
+    foreach (record_words[i]) record_words[i] = '1;
+    if (n_rec > 0) begin
+      path = case_path({prefix, "rec.hex"});
+      if (!file_exists(path)) case_error($sformatf("%s not found", path));
+      $readmemh(path, record_words);
+      for (int i = 0; i < n_rec; i++) begin
+        if (record_words[i][95:90] != 0) case_error($sformatf("%s line %0d is missing or malformed", path, i));
+      end
+      if (n_rec < MAX_RECORDS && record_words[n_rec][95:90] == 0)
+        case_error($sformatf("%s holds more than %0d lines", path, n_rec));
+    end
+
+    // The first record of a string must share its transfer with the second.
+    open = 1'b0;
+    for (int i = 0; i < n_rec; i++) begin
+      pair_first[i] = record_words[i][87] && !open;
+      if (record_words[i][87]) open = !open;
+      else if (open) case_error($sformatf("rec.hex line %0d ends a string after one record", i));
+    end
+  endfunction
+
+  // clocks
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0) clk_core = ~clk_core;
+    end
+  end
+
+  // The APB clock starts 3.7 ns late, which keeps its edges clear of the core's at 1 ns.
+  initial begin
+    #3.7;
+    forever begin
+      clk_apb = 1'b1;
+      #5.0;
+      clk_apb = 1'b0;
+      #5.0;
+    end
+  end
+
+  // core side monitor
+  always @(posedge clk_core) begin
+    cycle++;
+    idle++;
+
+    if (!core_rst_n) core_reset_age++;
+    else core_reset_age = 0;
+    if (core_reset_age > RESET_LAG) core_reset_seen = 1'b1;
+
+    if (idle > WATCHDOG_CYCLES)
+      fail($sformatf("no progress for %0d cycles (windows %0d of %0d, records %0d of %0d, APB operation %0d of %0d, tready %b, rec_valid %b, rec_ready %b)",
+                     WATCHDOG_CYCLES, window_index, window_stop, record_index, n_rec, apb_index, n_apb, s_axis_tready,
+                     rec_valid, rec_ready));
+    if (cycle > RUN_LIMIT_CYCLES) fail($sformatf("run longer than %0d cycles", RUN_LIMIT_CYCLES));
+
+    if (core_reset_seen) begin
+      if ($isunknown(rec_valid) || $isunknown(s_axis_tready))
+        fail($sformatf("unknown control output: rec_valid %b, s_axis_tready %b", rec_valid, s_axis_tready));
+      if (rec_valid === 1'b1 && $isunknown(rec_mask)) fail($sformatf("unknown rec_mask %b with rec_valid", rec_mask));
+
+      // core reset
+      if (core_reset_age > RESET_LAG) begin
+        if (s_axis_tready) fail("s_axis_tready high during core reset");
+        if (rec_valid) fail("rec_valid high during core reset");
+      end
+
+      // window handshake
+      if (s_axis_tvalid && s_axis_tready) begin
+        if (window_index >= window_stop) fail("window accepted that the bench did not offer");
+        else begin
+          window_cycle[window_index] = cycle;
+          window_index++;
+          drop_pending = 1'b0;
+          idle = 0;
+        end
+      end
+
+      // held transfer
+      if (stall_previous && core_rst_n && core_reset_age == 0 && rec_valid) begin
+        if (rec_mask !== mask_previous)
+          fail($sformatf("rec_mask changed from %b to %b while rec_ready was low", mask_previous, rec_mask));
+        if (rec_data !== data_previous) begin
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (rec_data[96*lane +: 96] !== data_previous[96*lane +: 96])
+              fail($sformatf("rec_data lane %0d changed from %s to %s while rec_ready was low", lane,
+                             record_text(data_previous[96*lane +: 96]), record_text(rec_data[96*lane +: 96])));
+          end
+        end
+      end
+
+      if (rec_valid && rec_ready) check_transfer();
+      if (rec_valid && !rec_ready) stall_cycles++;
+    end
+
+    stall_previous = core_rst_n && rec_valid === 1'b1 && !rec_ready;
+    data_previous = rec_data;
+    mask_previous = rec_mask;
+  end
+
+  function automatic void check_transfer();
+    int count = 0;
+    logic [95:0] actual;
+
+    transfers++;
+    idle = 0;
+    if (((rec_mask + 1'b1) & rec_mask) != 0) begin
+      fail($sformatf("rec_mask %b is not a prefix of lanes", rec_mask));
+      return;
+    end
+    while (count < LANES && rec_mask[count]) count++;
+    if (count == 0) empty_transfers++;
+    if (count > 0 && records_closed) begin
+      fail($sformatf("record after the core reset: %s", record_text(rec_data[95:0])));
+      return;
+    end
+
+    for (int lane = 0; lane < count; lane++) begin
+      actual = rec_data[96*lane +: 96];
+      if (record_index >= n_rec) begin
+        fail($sformatf("lane %0d: record beyond the %0d expected: %s", lane, n_rec, record_text(actual)));
+        return;
+      end
+      if (actual !== record_words[record_index]) begin
+        fail($sformatf("lane %0d: expected %s, got %s", lane, record_text(record_words[record_index]), record_text(actual)));
+        return;
+      end
+      record_cycle[record_index] = cycle;
+      record_index++;
+    end
+    if (count > 0 && pair_first[record_index - 1])
+      fail("the first record of a string left without its second in the same transfer");
+  endfunction
+
+  // window driver
+  always @(negedge clk_core) begin
+    if (window_enable && window_index < window_stop) begin
+      if (s_axis_tvalid && presented_index == window_index) begin
+        // hold until accepted
+      end else if (random_gaps && $urandom_range(7) == 0) begin
+        idle_window();
+      end else begin
+        s_axis_tdata <= window_words[window_index][255:0];
+        s_axis_tkeep <= window_words[window_index][287:256];
+        s_axis_tlast <= window_words[window_index][288];
+        s_axis_tvalid <= 1'b1;
+        presented_index <= window_index;
+      end
+    end else begin
+      idle_window();
+    end
+  end
+
+  // Bytes off a valid window are random, to catch a design that samples them.
+  task automatic idle_window();
+    for (int word = 0; word < 8; word++) s_axis_tdata[32*word +: 32] <= $urandom;
+    s_axis_tkeep <= $urandom;
+    s_axis_tlast <= 1'($urandom_range(1));
+    s_axis_tvalid <= 1'b0;
+    presented_index <= -1;
+  endtask
+
+  // record sink
+  always @(negedge clk_core) begin
+    case (ready_mode)
+      READY_LOW: rec_ready <= 1'b0;
+      READY_RANDOM: rec_ready <= next_random_ready();
+      default: rec_ready <= 1'b1;
+    endcase
+  end
+
+  // Patterns change every 30 to 150 cycles: always ready, single-cycle drops,
+  // a coin per cycle, and stalls of 5 to 40 cycles.
+  function automatic logic next_random_ready();
+    logic ready = 1'b1;
+    if (ready_pattern_left == 0) begin
+      ready_pattern = $urandom_range(3);
+      ready_pattern_left = $urandom_range(150, 30);
+      ready_run_left = 0;
+    end
+    ready_pattern_left--;
+    case (ready_pattern)
+      1: ready = !rec_ready ? 1'b1 : ($urandom_range(3) != 0);
+      2: ready = $urandom_range(1);
+      3: begin
+        if (ready_run_left == 0) begin
+          ready = !rec_ready;
+          ready_run_left = ready ? $urandom_range(12, 1) : $urandom_range(40, 5);
+        end else begin
+          ready = rec_ready;
+        end
+        ready_run_left--;
+      end
+      default: ready = 1'b1;
+    endcase
+    return ready;
+  endfunction
+
+  // APB monitor
+  always @(posedge clk_apb) begin
+    if (!apb_rst_n) apb_reset_age++;
+    else apb_reset_age = 0;
+    if (apb_reset_age > RESET_LAG) apb_reset_seen = 1'b1;
+
+    if (apb_reset_seen) begin
+      if ($isunknown(apb_pready) || $isunknown(irq_error))
+        fail($sformatf("unknown APB output: apb_pready %b, irq_error %b", apb_pready, irq_error));
+      if (apb_reset_age > RESET_LAG) begin
+        if (apb_pready) fail("apb_pready high during APB reset");
+        if (irq_error) fail("irq_error high during APB reset");
+      end else if (apb_rst_n && apb_pready === 1'b1) begin
+        if (!(apb_psel && apb_penable)) fail("apb_pready high outside an access phase");
+        if ($isunknown(apb_pslverr) || $isunknown(apb_prdata))
+          fail($sformatf("unknown APB answer: apb_pslverr %b, apb_prdata %h", apb_pslverr, apb_prdata));
+      end
+      if (irq_expect_high && !irq_error) fail("irq_error low while an unmasked error status bit is set");
+    end
+  end
+
+  // APB master
+  task automatic apb_setup(input bit write, input logic [11:0] address, input logic [31:0] data);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= address;
+    apb_pwdata <= write ? data : $urandom;
+  endtask
+
+  task automatic apb_complete(output logic [31:0] read_data, output logic error);
+    @(negedge clk_apb);
+    apb_penable <= 1'b1;
+    forever begin
+      @(posedge clk_apb);
+      if (apb_pready === 1'b1) break;
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    idle = 0;
+  endtask
+
+  task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output logic error);
+    @(negedge clk_apb);
+    apb_setup(write, address, data);
+    apb_complete(read_data, error);
+  endtask
+
+  task automatic apb_idle();
+    @(negedge clk_apb);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'($urandom_range(1));
+    apb_paddr <= 12'($urandom);
+    apb_pwdata <= $urandom;
+  endtask
+
+  function automatic string access_text(bit write, logic [11:0] address, logic [31:0] data);
+    return write ? $sformatf("write %03h = %08h", address, data) : $sformatf("read %03h", address);
+  endfunction
+
+  task automatic run_apb_ops();
+    logic [7:0] kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    logic [31:0] read_data;
+    logic error;
+    bit write;
+
+    for (int i = 0; i < n_apb; i++) begin
+      apb_index = i;
+      kind = apb_words[i][63:56];
+      address = apb_words[i][43:32];
+      data = apb_words[i][31:0];
+      write = kind == 8'h01 || kind == 8'h02;
+      apb_transfer(write, address, data, read_data, error);
+      case (kind)
+        8'h01, 8'h03, 8'h05: begin
+          if (error) fail($sformatf("APB operation %0d (%s): unexpected pslverr", i, access_text(write, address, data)));
+        end
+        default: begin
+          if (!error) fail($sformatf("APB operation %0d (%s): expected pslverr, got OK", i, access_text(write, address, data)));
+        end
+      endcase
+      if (kind == 8'h03 && read_data !== data)
+        fail($sformatf("APB operation %0d (read %03h): expected %08h, got %08h", i, address, data, read_data));
+    end
+    apb_idle();
+  endtask
+
+  // single checked access outside the case files
+  task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data, input bit refused,
+                           input string when);
+    logic [31:0] read_data;
+    logic error;
+    apb_transfer(write, address, data, read_data, error);
+    apb_idle();
+    if (error !== refused)
+      fail($sformatf("%s: %s gave pslverr %b, expected %b", when, access_text(write, address, data), error, refused));
+    else if (!write && !refused && read_data !== data)
+      fail($sformatf("%s: %s gave %08h, expected %08h", when, access_text(write, address, data), read_data, data));
+  endtask
+
+  // phases
+  task automatic start_phase();
+    string notes = "";
+    phase_start_cycle = cycle;
+    record_index = 0;
+    records_closed = 1'b0;
+    window_index = 0;
+    window_stop = 0;
+    apb_index = -1;
+    irq_expect_high = 1'b0;
+    if (flag_concurrent) notes = {notes, ", APB during traffic"};
+    if (flag_sacrificial) notes = {notes, ", first message dropped"};
+    $display("phase %0d: %0d APB operations, %0d windows, %0d records, %0d messages%s (cycle %0d)", phase, n_apb,
+             n_win, n_rec, n_msg, notes, cycle);
+  endtask
+
+  task automatic send_windows();
+    window_index = 0;
+    window_stop = n_win;
+    window_enable = 1'b1;
+    while (window_index < window_stop) @(posedge clk_core);
+    window_enable = 1'b0;
+  endtask
+
+  task automatic wait_records();
+    while (record_index < n_rec) @(posedge clk_core);
+  endtask
+
+  task automatic drain();
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    if (core_rst_n && s_axis_tready !== 1'b1) fail("s_axis_tready low after the phase drained");
+  endtask
+
+  task automatic end_phase();
+    $display("phase %0d done: %0d records in %0d cycles", phase, record_index, cycle - phase_start_cycle);
+  endtask
+
+  task automatic run_phase();
+    start_phase();
+    if (flag_concurrent) begin
+      fork
+        run_apb_ops();
+        send_windows();
+      join
+    end else begin
+      run_apb_ops();
+      send_windows();
+    end
+    wait_records();
+    drain();
+    end_phase();
+  endtask
+
+  // Core reset in mid-traffic. An access is made while the core is in reset and
+  // another in the first APB cycle after the release, and both must be refused.
+  // With stop_windows clear, tvalid stays high through the release and four
+  // more windows are taken.
+  task automatic core_reset_pulse(input bit stop_windows, input string label);
+    logic [31:0] read_data;
+    logic error;
+
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    $display("%s: core reset asserted at cycle %0d, window %0d, record %0d", label, cycle, window_index, record_index);
+    repeat (4) @(posedge clk_apb);
+
+    apb_transfer(1'b0, ADDR_ID, '0, read_data, error);
+    apb_idle();
+    if (error !== 1'b1 || read_data !== '0)
+      fail($sformatf("%s: ID read during core reset gave pslverr %b and %08h, expected pslverr and 0", label, error,
+                     read_data));
+    repeat (2) @(posedge clk_apb);
+
+    if (stop_windows) begin
+      window_enable = 1'b0;
+      repeat (2) @(posedge clk_core);
+    end else begin
+      window_stop = window_index + 4 < n_win ? window_index + 4 : n_win;
+    end
+
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_ERR_MASK, 32'hFF);
+    #1.0;
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    records_closed = 1'b1;
+    apb_complete(read_data, error);
+    apb_idle();
+    if (error !== 1'b1) fail($sformatf("%s: access in the first APB cycle after the core reset was not refused", label));
+    ready_mode = random_ready ? READY_RANDOM : READY_ALWAYS;
+    $display("%s: core reset released at cycle %0d", label, cycle);
+  endtask
+
+  task automatic core_reset_traffic();
+    int resume;
+
+    start_phase();
+    run_apb_ops();
+    if (n_win < 16) case_error($sformatf("%0d windows, the two resets need at least 16", n_win));
+
+    // first reset while the sink is stalled
+    window_index = 0;
+    window_stop = n_win / 3;
+    window_enable = 1'b1;
+    while (window_index < window_stop) @(posedge clk_core);
+    @(negedge clk_core);
+    ready_mode = READY_LOW;
+    window_stop = n_win;
+    repeat (6) @(posedge clk_core);
+    core_reset_pulse(1'b0, "stalled");
+
+    // second reset with windows flowing, after which the traffic stops
+    resume = window_index + 3 < n_win - 1 ? window_index + 3 : n_win - 1;
+    window_stop = n_win;
+    while (window_index < resume) @(posedge clk_core);
+    core_reset_pulse(1'b1, "flowing");
+
+    // Both refused writes must have left ERR_MASK at its reset value.
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+    apb_check(1'b0, ADDR_ERR_MASK, '0, 1'b0, "ERR_MASK after the core resets");
+    drain();
+    $display("phase %0d: %0d records before the resets, none after, %0d windows sent", phase, record_index, window_index);
+    end_phase();
+  endtask
+
+  // APB reset during a clearing write of ERR_STATUS, with traffic and one
+  // error message decoded while the APB side is in reset.
+  task automatic apb_reset_traffic();
+    logic [31:0] read_data;
+    logic error;
+
+    start_phase();
+    run_apb_ops();
+
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_ERR_STATUS, 32'hFFFF_FFFF);
+    @(negedge clk_apb);
+    apb_penable <= 1'b1;
+    @(posedge clk_apb);
+    if (apb_pready) $display("note: the ERR_STATUS write completed in its first access cycle");
+    @(negedge clk_apb);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    #1.0;
+    apb_rst_n = 1'b0;
+    $display("APB reset asserted during an ERR_STATUS write at cycle %0d", cycle);
+
+    // an access while the APB side is in reset must not be taken
+    repeat (RESET_LAG + 2) @(posedge clk_apb);
+    @(negedge clk_apb);
+    apb_setup(1'b0, ADDR_ID, '0);
+    @(negedge clk_apb);
+    apb_penable <= 1'b1;
+    repeat (4) @(posedge clk_apb);
+    apb_idle();
+
+    send_windows();
+    wait_records();
+    drain();
+
+    @(negedge clk_apb);
+    apb_setup(1'b0, ADDR_ID, '0);
+    #1.0;
+    apb_rst_n = 1'b1;
+    apb_complete(read_data, error);
+    apb_idle();
+    if (error !== 1'b1) fail("access in the first APB cycle after the APB reset was not refused");
+
+    repeat (6) @(posedge clk_apb);
+    irq_expect_high = 1'b1;
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+    $display("APB reset released, irq_error high again");
+    end_phase();
+  endtask
+
+  // figures
+  task automatic window_latency(output int largest, output int measured);
+    int fields;
+    int last_record;
+    int latency;
+    largest = 0;
+    measured = 0;
+    if (!wmap_loaded) case_error($sformatf("p%0d_wmap.hex not found", phase));
+    for (int w = 0; w < n_win; w++) begin
+      fields = int'(wmap_words[w][31:24]);
+      last_record = int'(wmap_words[w][23:0]);
+      if (fields >= 1 && fields <= 8 && wmap_words[w][23:0] != 24'hFFFFFF) begin
+        if (last_record >= n_rec) case_error($sformatf("p%0d_wmap.hex line %0d names record %0d", phase, w, last_record));
+        latency = int'(record_cycle[last_record] - window_cycle[w]);
+        if (latency > largest) largest = latency;
+        measured++;
+      end
+    end
+  endtask
+
+  task automatic workload_figures();
+    int first_window = 0;
+    int largest;
+    int measured;
+    longint span;
+
+    // The dropped first message is not part of the measured stream.
+    if (flag_sacrificial) begin
+      while (first_window < n_win && !window_words[first_window][288]) first_window++;
+      first_window++;
+    end
+    if (n_rec == 0 || first_window >= n_win) case_error("the workload phase has no measured traffic");
+    span = record_cycle[n_rec - 1] - window_cycle[first_window];
+    window_latency(largest, measured);
+    $display("workload: %0d records from cycle %0d to %0d, %0d windows measured for latency", n_rec,
+             window_cycle[first_window], record_cycle[n_rec - 1], measured);
+    $display("FIGURE fields_per_kcycle %0d", (longint'(n_rec) * 1000) / span);
+    $display("FIGURE latency_cycles %0d", largest);
+  endtask
+
+  task automatic fields_latency();
+    int largest;
+    int measured;
+    window_latency(largest, measured);
+    $display("phase %0d: largest latency %0d cycles over %0d windows of 1 to 8 fields", phase, largest, measured);
+    if (largest > LATENCY_LIMIT)
+      fail($sformatf("window latency of %0d cycles, limit %0d", largest, LATENCY_LIMIT));
+  endtask
+
+  // main sequence
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    if (!$value$plusargs("test=%s", test_name)) fail("no +test= plusarg");
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    case (test_name)
+      "workload", "fields", "header", "operators", "strings", "banks", "errors", "core_reset", "apb_reset",
+      "apb": ;
+      "backpressure": random_ready = 1'b1;
+      "random": begin
+        random_ready = 1'b1;
+        random_gaps = 1'b1;
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
+    load_meta();
+
+    // both resets for 6 APB cycles, released apart and off the clock edges
+    #60.0;
+    @(negedge clk_apb);
+    #2.0;
+    apb_rst_n = 1'b1;
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+    apb_check(1'b0, ADDR_ID, ID_VALUE, 1'b0, "ID after power-up reset");
+    if (random_ready) ready_mode = READY_RANDOM;
+
+    for (int number = 0; number < n_phases; number++) begin
+      phase = number;
+      load_phase(number);
+      if (n_win > 0 && flag_sacrificial && !drop_pending)
+        case_error("flag bit 1 is set, but no core reset came before this phase, so no message is dropped");
+      if (n_win > 0 && !flag_sacrificial && drop_pending)
+        case_error("flag bit 1 is clear, but the first message after a core reset is always dropped");
+      if (test_name == "core_reset" && number == 1) core_reset_traffic();
+      else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
+      else run_phase();
+
+      if (test_name == "workload" && number == 1) workload_figures();
+      if (test_name == "fields" && n_win > 0) fields_latency();
+    end
+    if (test_name == "workload" && n_phases < 2) case_error("the workload has no phase 1");
+
+    repeat (4 * DRAIN_CYCLES) @(posedge clk_core);
+    $display("%0d transfers, %0d of them empty, %0d stalled cycles", transfers, empty_transfers, stall_cycles);
+    $display("FIGURE cycles %0d", cycle);
+    if (!failed) $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
