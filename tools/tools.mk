@@ -1,0 +1,11 @@
+# Tools behind the flow's steps, by role; README.rst in this folder gives their versions.
+
+# synthesis: the script takes the RTL file list and the output folder
+SYNTH_RUN := gatesyn tools/synth.tcl
+
+# place and route: OpenROAD's command set, one Tcl script a run
+PNR_RUN := laypnr -exit -no_splash -threads 6
+
+# simulation and equivalence
+SIM := poppy
+EQUIV := eqcheck
