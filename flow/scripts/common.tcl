@@ -1,0 +1,111 @@
+# Shared steps of the layout stages, sourced from the repository root
+
+set_thread_count 6
+
+set platform $::env(PLATFORM_DIR)
+set build build/flow
+set macro_masters {fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64}
+source flow/settings/floorplan.tcl
+source flow/settings/cells.tcl
+
+proc read_physical_libraries {} {
+  global platform macro_masters
+  read_lef $platform/lef/asap7_tech_1x_201209.lef
+  foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+  }
+}
+
+# slow corner, all three thresholds, macros last
+proc read_timing_libraries {} {
+  global platform macro_masters
+  foreach vt {RVT LVT SLVT} {
+    foreach group {INVBUF_%s_SS_nldm_220122.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
+                   AO_%s_SS_nldm_211120.lib.gz OA_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+      read_liberty $platform/lib/NLDM/asap7sc7p5t_[format $group $vt]
+    }
+  }
+  foreach master $macro_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+  }
+  set_dont_use $::layout_dont_use
+}
+
+# A constraint that matches nothing is a fault here, not a warning.
+proc read_constraints {} {
+  utl::teeStringBegin
+  read_sdc constraints/ffd_func.sdc
+  set text [utl::teeStringEnd]
+  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*(not found|does nothing|matches nothing)[^\n]*} $text warning]} {
+    utl::error FLW 1 "constraints/ffd_func.sdc: $warning"
+  }
+  source $::platform/setRC.tcl
+}
+
+proc set_layers {} {
+  set_routing_layers -signal $::min_routing_layer-$::max_routing_layer \
+    -clock $::min_routing_layer-$::max_routing_layer
+}
+
+proc load_stage {stage} {
+  read_timing_libraries
+  read_db $::build/$stage/ffd_top.odb
+  read_constraints
+  set_layers
+}
+
+proc save_stage {stage} {
+  file mkdir $::build/$stage
+  write_db $::build/$stage/ffd_top.odb
+  write_def $::build/$stage/ffd_top.def
+}
+
+# Every endpoint is timed and every port has its delay, or the stage fails.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock
+  set text [utl::teeStringEnd]
+  if {[string trim $text] ne ""} {
+    utl::error FLW 2 "check_setup is not clean"
+  }
+}
+
+# Every supply shape and pin joins its net; the faults go to the stage's folder.
+proc check_supplies {stage args} {
+  file mkdir $::build/$stage
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args -error_file $::build/$stage/$net.unconnected.rpt
+  }
+}
+
+# Areas in um2: standard cells (taps included), macros and the core.
+proc areas {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cells 0.0
+  set macros 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  set core [$block getCoreArea]
+  return [dict create cells $cells macros $macros core [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]]
+}
+
+# Macros of one master in the order of the numbers in their names (bank 0 first).
+proc macro_instances {master} {
+  set block [ord::get_db_block]
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} { lappend names [$inst getName] }
+  }
+  return [lmap name [lsort -dictionary $names] { $block findInst $name }]
+}
