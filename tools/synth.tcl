@@ -55,6 +55,9 @@ set_keep_registers
 set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/ffd_func.sdc
+# The bounds of synthesis and layout are sourced into the script itself, where a command
+# that fails stops the run; read_sdc would only warn.
+source constraints/ffd_implementation.sdc
 # High effort doubles the run time here but comes about 100 ps nearer the clock, with 5%
 # fewer cells.
 synthesize -effort high -stages $out_dir/stages
