@@ -10,31 +10,48 @@ PYTHON ?= python3
 BUILD := build/flow
 export NETLIST ?= $(BUILD)/synth/ffd_top.v
 
-RTL := $(shell find rtl -name '*.sv' -not -path 'rtl/mem/model/*') $(wildcard design.json)
+RTL := $(shell find rtl -name '*.sv' -not -path 'rtl/mem/model/*' | sort) $(wildcard design.json)
 CONSTRAINTS := $(wildcard constraints/*.sdc)
 COMMON := flow/scripts/common.tcl flow/settings/floorplan.tcl flow/settings/cells.tcl $(CONSTRAINTS)
 
+# Each step depends on a stamp, build/flow/STEP/inputs.sha256, that holds the SHA-256 of its
+# inputs and is rewritten only when one of them changes. A step is redone when the content
+# of its inputs changes, and touching a file without changing it redoes nothing.
+STAMP = $(PYTHON) flow/stamp.py
+
 # each stage reads the one before it and saves build/flow/STAGE/ffd_top.odb and ffd_top.def
-STAGES := floorplan pins macros power taps scan_swap global_place scan_stitch place
+STAGES := floorplan pins macros power taps scan_swap global_place scan_stitch resize repair_timing place
 
-.PHONY: synth place clean $(STAGES)
+.PHONY: synth place clean FORCE $(STAGES)
+FORCE:
 
-synth: $(BUILD)/synth/ffd_top.v
+synth: $(BUILD)/synth/ffd_top.v $(BUILD)/synth/cells_by_unit.txt
+	@cat $(BUILD)/synth/cell_counts.txt $(BUILD)/synth/cells_by_unit.txt
 
-$(BUILD)/synth/ffd_top.v: $(RTL) tools/synth.tcl flow/sources.py flow/settings/cells.tcl $(CONSTRAINTS)
+$(BUILD)/synth/inputs.sha256: $(RTL) tools/synth.tcl flow/sources.py flow/settings/cells.tcl $(CONSTRAINTS) FORCE
+	@$(STAMP) $@ --text '$(SYNTH_RUN)' --text '$(SYNTH_VERSION)' $(filter-out FORCE,$^)
+
+$(BUILD)/synth/ffd_top.v: $(BUILD)/synth/inputs.sha256
 	@mkdir -p $(BUILD)/synth
 	$(PYTHON) flow/sources.py $(BUILD)/synth/sources.f
 	@start=$$(date +%s); \
 	$(SYNTH_RUN) $(BUILD)/synth/sources.f $(BUILD)/synth > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(BUILD)/synth/synth.log; exit 1; }; \
 	echo "synth $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
-	@cat $(BUILD)/synth/cell_counts.txt
+
+$(BUILD)/synth/cells_by_unit.sha256: $(BUILD)/synth/ffd_top.v flow/cells_by_unit.py FORCE
+	@$(STAMP) $@ $(filter-out FORCE,$^)
+
+$(BUILD)/synth/cells_by_unit.txt: $(BUILD)/synth/cells_by_unit.sha256
+	$(PYTHON) flow/cells_by_unit.py $(BUILD)/synth/ffd_top.v > $@.tmp
+	@mv $@.tmp $@
 
 # $(1) stage, $(2) what it reads, $(3) its settings
 define stage
 $(1): $(BUILD)/$(1)/ffd_top.odb
-$(BUILD)/$(1)/ffd_top.odb: $(2) flow/scripts/$(1).tcl $(COMMON) $(3)
-	@mkdir -p $(BUILD)/$(1)
+$(BUILD)/$(1)/inputs.sha256: $(2) flow/scripts/$(1).tcl $(COMMON) $(3) FORCE
+	@$(STAMP) $$@ --text '$(PNR_RUN)' --text '$(PNR_VERSION)' $$(filter-out FORCE,$$^)
+$(BUILD)/$(1)/ffd_top.odb: $(BUILD)/$(1)/inputs.sha256
 	@start=$$$$(date +%s); \
 	$(PNR_RUN) flow/scripts/$(1).tcl > $(BUILD)/$(1)/$(1).log 2>&1 \
 	  || { tail -n 30 $(BUILD)/$(1)/$(1).log; exit 1; }; \
@@ -49,17 +66,25 @@ $(eval $(call stage,power,$(BUILD)/macros/ffd_top.odb,$(S)/power.tcl))
 $(eval $(call stage,taps,$(BUILD)/power/ffd_top.odb,$(S)/taps.tcl $(S)/macros.tcl))
 $(eval $(call stage,scan_swap,$(BUILD)/taps/ffd_top.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan_swap/ffd_top.odb,$(S)/place.tcl))
-$(eval $(call stage,scan_stitch,$(BUILD)/global_place/ffd_top.odb,$(S)/scan.tcl $(S)/place.tcl))
-$(eval $(call stage,place,$(BUILD)/scan_stitch/ffd_top.odb,$(S)/place.tcl))
+$(eval $(call stage,scan_stitch,$(BUILD)/global_place/ffd_top.odb,$(S)/scan.tcl))
+$(eval $(call stage,resize,$(BUILD)/scan_stitch/ffd_top.odb,$(S)/scan.tcl $(S)/repair.tcl))
+$(eval $(call stage,repair_timing,$(BUILD)/resize/ffd_top.odb,$(S)/scan.tcl $(S)/repair.tcl))
+$(eval $(call stage,place,$(BUILD)/repair_timing/ffd_top.odb))
 
 place: $(BUILD)/place/layout.png $(BUILD)/place/floorplan_check.txt
 	@cat $(BUILD)/place/timing_summary.rpt $(BUILD)/place/utilization.rpt
 
-$(BUILD)/place/layout.png: $(BUILD)/place/ffd_top.odb flow/scripts/picture.tcl
+$(BUILD)/place/picture.sha256: $(BUILD)/place/ffd_top.odb flow/scripts/picture.tcl FORCE
+	@$(STAMP) $@ $(BUILD)/place/ffd_top.def flow/scripts/picture.tcl
+
+$(BUILD)/place/layout.png: $(BUILD)/place/picture.sha256
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/scripts/picture.tcl > $(BUILD)/place/picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/place/picture.log; exit 1; }
 
-$(BUILD)/place/floorplan_check.txt: $(BUILD)/place/ffd_top.odb scripts/check_floorplan.py $(wildcard flow/settings/*.tcl)
+$(BUILD)/place/floorplan_check.sha256: $(BUILD)/place/ffd_top.odb scripts/check_floorplan.py $(wildcard flow/settings/*.tcl) FORCE
+	@$(STAMP) $@ $(BUILD)/scan_swap/ffd_top.def $(BUILD)/place/ffd_top.def $(filter-out %.odb FORCE,$^)
+
+$(BUILD)/place/floorplan_check.txt: $(BUILD)/place/floorplan_check.sha256
 	$(PYTHON) scripts/check_floorplan.py --start $(BUILD)/scan_swap/ffd_top.def --placed $(BUILD)/place/ffd_top.def > $@.tmp || { cat $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@cat $@

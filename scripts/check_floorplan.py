@@ -269,8 +269,12 @@ def check_chains(checks, design, lef, values):
             net_of[term] = net
     ports = {port: net for net, terms in design.nets.items() for inst, port in terms if inst == "PIN"}
 
-    def is_buffer(inst):
-        return design.components[inst]["master"].startswith(("BUF", "HB"))
+    # Repair may put buffers and pairs of inverters between a flop and the next scan input.
+    def is_repeater(inst):
+        return design.components[inst]["master"].startswith(("BUF", "HB", "INV", "CKINV"))
+
+    def inverts(inst):
+        return design.components[inst]["master"].startswith(("INV", "CKINV"))
 
     def clock_of(inst):
         net = net_of.get((inst, "CLK"))
@@ -290,21 +294,22 @@ def check_chains(checks, design, lef, values):
                 return None
         return None
 
-    def scan_loads(net, seen):
+    # scan inputs behind a net, each with the parity of the inverters on the way
+    def scan_loads(net, seen, inverted=False):
         found = []
         for inst, pin in loads.get(net, []):
             if pin == "SI":
-                found.append(inst)
-            elif is_buffer(inst) and inst not in seen:
+                found.append((inst, inverted))
+            elif is_repeater(inst) and inst not in seen:
                 seen.add(inst)
-                found += scan_loads(net_of.get((inst, "Y")), seen)
+                found += scan_loads(net_of.get((inst, "Y")), seen, inverted != inverts(inst))
         return found
 
-    def reaches_port(net, port, seen):
+    def reaches_port(net, port, seen, inverted=False):
         if ports.get(port) == net:
-            return True
-        return any(reaches_port(net_of.get((inst, "Y")), port, seen | {inst})
-                   for inst, pin in loads.get(net, []) if is_buffer(inst) and inst not in seen)
+            return not inverted
+        return any(reaches_port(net_of.get((inst, "Y")), port, seen | {inst}, inverted != inverts(inst))
+                   for inst, pin in loads.get(net, []) if is_repeater(inst) and inst not in seen)
 
     flops = {name for name, c in design.components.items() if c["master"].startswith("SDFH")}
     sync_first = values.get("sync_first_stage", "").strip("{}")
@@ -321,16 +326,19 @@ def check_chains(checks, design, lef, values):
                 if nxt or not members:
                     faults.append(f"chain {chain} forks or stops after {len(members)} flops")
                 break
-            if nxt[0] in chained:
-                faults.append(f"chain {chain} loops at {plain(nxt[0])}")
+            flop, inverted = nxt[0]
+            if inverted:
+                faults.append(f"chain {chain} takes the complement into {plain(flop)}")
+            if flop in chained:
+                faults.append(f"chain {chain} loops at {plain(flop)}")
                 break
-            members.append(nxt[0])
-            chained.add(nxt[0])
-            net = net_of.get((nxt[0], "QN"))
+            members.append(flop)
+            chained.add(flop)
+            net = net_of.get((flop, "QN"))
         if not members:
             continue
         if not reaches_port(net, port_out, set()):
-            faults.append(f"chain {chain} does not end on scan_out[{chain}]")
+            faults.append(f"chain {chain} does not end on scan_out[{chain}], or ends on its complement")
         clocks = {clock_of(inst) for inst in members}
         want = "clk_core" if chain < CORE_CHAINS else "clk_apb"
         if clocks != {want}:

@@ -34,13 +34,16 @@ proc read_timing_libraries {} {
   set_dont_use $::layout_dont_use
 }
 
-# A constraint that matches nothing is a fault here, not a warning.
+# Sign-off's constraints, then the layout's own bounds. A constraint that matches nothing
+# is a fault here, not a warning.
 proc read_constraints {} {
-  utl::teeStringBegin
-  read_sdc constraints/ffd_func.sdc
-  set text [utl::teeStringEnd]
-  if {[regexp {\[WARNING STA-[0-9]+\][^\n]*(not found|does nothing|matches nothing)[^\n]*} $text warning]} {
-    utl::error FLW 1 "constraints/ffd_func.sdc: $warning"
+  foreach sdc {constraints/ffd_func.sdc constraints/ffd_implementation.sdc} {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set text [utl::teeStringEnd]
+    if {[regexp {\[WARNING STA-[0-9]+\][^\n]*(not found|does nothing|matches nothing)[^\n]*} $text warning]} {
+      utl::error FLW 1 "$sdc: $warning"
+    }
   }
   source $::platform/setRC.tcl
 }
@@ -78,6 +81,42 @@ proc check_supplies {stage args} {
   file mkdir $::build/$stage
   foreach net {VDD VSS} {
     check_power_grid -net $net {*}$args -error_file $::build/$stage/$net.unconnected.rpt
+  }
+}
+
+# scan_en must fan out through a tree: no net of it wider than the limit, and no deeper
+# than a balanced tree of that fan-out, give or take a level.
+proc tree_shape {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads $iterm }
+  }
+  set widest [llength $loads]
+  set sinks 0
+  set depth 0
+  foreach iterm $loads {
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      incr sinks
+      continue
+    }
+    set out [$inst findITerm Y]
+    if {[$out getNet] eq "NULL"} continue
+    lassign [tree_shape [$out getNet]] below_widest below_depth below_sinks
+    set widest [expr {max($widest, $below_widest)}]
+    set depth [expr {max($depth, $below_depth + 1)}]
+    incr sinks $below_sinks
+  }
+  return [list $widest $depth $sinks]
+}
+
+proc check_scan_enable_tree {fanout} {
+  set root [[[ord::get_db_block] findBTerm scan_en] getNet]
+  lassign [tree_shape $root] widest depth sinks
+  set balanced [expr {int(ceil(log($sinks) / log($fanout)))}]
+  utl::report "scan_en tree: $sinks pins, $depth levels of buffers, widest net $widest pins"
+  if {$widest > $fanout || $depth > $balanced + 1} {
+    utl::error FLW 54 "scan_en is not buffered as a tree ($depth levels, widest net $widest pins)"
   }
 }
 

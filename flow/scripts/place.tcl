@@ -1,7 +1,6 @@
 # Detailed placement, checks and the placement reports
 source flow/scripts/common.tcl
-source flow/settings/place.tcl
-load_stage scan_stitch
+load_stage repair_timing
 
 detailed_placement
 optimize_mirroring
@@ -23,8 +22,19 @@ with_output_to_variable summary {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
 }
+
+# The bypass loop's registers are those that constraints/ffd_implementation.sdc bounds.
+set loop [find_timing_paths -path_delay max -group_path_count 1 \
+  -from [concat $bypass_loop_selects $bypass_loop_results] -to $bypass_loop_results]
+if {[llength $loop] != 1} {
+  utl::error FLW 61 "no timed path in the bypass loop"
+}
+append summary [format "bypass loop worst slack %.1f\n" [get_property [lindex $loop 0] slack]]
+report_checks -path_delay max -from [concat $bypass_loop_selects $bypass_loop_results] -to $bypass_loop_results \
+  -fields {slew cap fanout} -digits 1 > $reports/timing_bypass_loop.rpt
+
 set summary_file [open $reports/timing_summary.rpt w]
-puts $summary_file $summary
+puts -nonewline $summary_file $summary
 close $summary_file
 
 # utilization: cells and taps over the core less the macros; thresholds of the cells alone

@@ -1,7 +1,6 @@
-# Scan chains stitched by location, then port buffers, the scan_en tree and design repair
+# Scan chains stitched by location, and the scan_en tree
 source flow/scripts/common.tcl
 source flow/settings/scan.tcl
-source flow/settings/place.tcl
 load_stage global_place
 
 set block [ord::get_db_block]
@@ -149,10 +148,10 @@ foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal]} { lappend items [pin_place $iterm] }
 }
 set level 0
-while {[llength $items] > $max_fanout} {
+while {[llength $items] > $scan_enable_fanout} {
   set next {}
   set index 0
-  foreach group [bisect $items $max_fanout] {
+  foreach group [bisect $items $scan_enable_fanout] {
     set name "scan_en_tree_${level}_$index"
     set inst [odb::dbInst_create $block $buffer $name]
     set net [odb::dbNet_create $block $name]
@@ -176,43 +175,7 @@ while {[llength $items] > $max_fanout} {
 }
 global_connect
 
-# buffers at the ports, then repair of slew, load and fan-out
-estimate_parasitics -placement
-buffer_ports
-set_max_fanout $max_fanout [current_design]
-repair_design
-
-# scan_en must fan out through a tree: no net of it wider than the limit, and no deeper
-# than a balanced tree of that fan-out, give or take a level.
-proc tree_shape {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { lappend loads $iterm }
-  }
-  set widest [llength $loads]
-  set sinks 0
-  set depth 0
-  foreach iterm $loads {
-    set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      incr sinks
-      continue
-    }
-    set out [$inst findITerm Y]
-    if {[$out getNet] eq "NULL"} continue
-    lassign [tree_shape [$out getNet]] below_widest below_depth below_sinks
-    set widest [expr {max($widest, $below_widest)}]
-    set depth [expr {max($depth, $below_depth + 1)}]
-    incr sinks $below_sinks
-  }
-  return [list $widest $depth $sinks]
-}
-lassign [tree_shape [[$block findBTerm scan_en] getNet]] widest depth sinks
-set balanced [expr {int(ceil(log($sinks) / log($max_fanout)))}]
-utl::report "scan_en tree: $sinks pins, $depth levels of buffers, widest net $widest pins"
-if {$widest > $max_fanout || $depth > $balanced + 1} {
-  utl::error FLW 54 "scan_en is not buffered as a tree ($depth levels, widest net $widest pins)"
-}
+check_scan_enable_tree $scan_enable_fanout
 
 check_constraints
 save_stage scan_stitch

@@ -1,0 +1,21 @@
+# Bastia-FFD bounds for synthesis and layout alone, read after ffd_func.sdc (ps)
+
+# Next-window bypass loop: from the one-hot bypass selects and the lanes' result registers
+# back to the result registers, through the select and the 64-bit add. ECO 1 puts gates
+# on the adder's upper carry and sign extension in this loop, so the base revision keeps
+# 40 ps of the 1000 ps period in reserve for them. Uncertainty and derates still apply.
+set bypass_loop_selects {}
+set bypass_loop_results {}
+foreach cell [all_registers -cells -edge_triggered] {
+  set name [get_full_name $cell]
+  if {[string match {u_back.g_lane*.u_lane.*bypass*} $name]} {
+    lappend bypass_loop_selects $cell
+  }
+  if {[string match {u_back.g_lane*.u_lane.u_operator.*} $name]} {
+    lappend bypass_loop_results $cell
+  }
+}
+if {![llength $bypass_loop_selects] || ![llength $bypass_loop_results]} {
+  error "the bypass loop's registers are not found: [llength $bypass_loop_selects] selects, [llength $bypass_loop_results] results"
+}
+set_max_delay 940 -from [concat $bypass_loop_selects $bypass_loop_results] -to $bypass_loop_results

@@ -1,0 +1,28 @@
+# Setup repair before detailed placement; hold is left for after the clock tree
+source flow/scripts/common.tcl
+source flow/settings/scan.tcl
+source flow/settings/repair.tcl
+load_stage resize
+
+# The scan_en tree is held as built, since its paths are not timed in this mode.
+set tree [[[ord::get_db_block] findBTerm scan_en] getNet]
+set tree_cells {}
+set tree_nets [list [$tree getName]]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    lappend tree_cells [$inst getName]
+    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
+
+estimate_parasitics -placement
+set_max_fanout $max_fanout [current_design]
+utl::report [format "before setup repair: worst slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+repair_timing -setup -setup_margin $setup_margin
+utl::report [format "after setup repair: worst slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
+
+unset_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
+check_scan_enable_tree $scan_enable_fanout
+check_constraints
+save_stage repair_timing
