@@ -47,7 +47,8 @@ module ffd_back #(
   logic [LANES-1:0] string_first_null;
   logic [LANES-1:0] lower_string_null;
   logic [LANES-1:0][11:0] opr_keys;
-  logic [LANES-1:0] writes_next;
+  logic [LANES-1:0] opr_writes;
+  logic [LANES-1:0] opr_nulls;
   logic [LANES-1:0] empty_previous;
   logic [LANES-1:0] wbk_valid;
   logic [LANES-1:0] wbk_writes;
@@ -96,9 +97,11 @@ module ffd_back #(
       .lower_string_null  (lower_string_null[l]),
       .string_first_null  (string_first_null[l]),
       .opr_key            (opr_keys[l]),
-      .writes_next        (writes_next[l]),
+      .opr_writes         (opr_writes[l]),
+      .opr_null           (opr_nulls[l]),
       .opr_keys_all       (opr_keys),
-      .writes_next_all    (writes_next),
+      .opr_writes_all     (opr_writes),
+      .opr_nulls_all      (opr_nulls),
       .wbk_keys_all       (wbk_keys),
       .wbk_writes_all     (wbk_writes),
       .wbk_values_all     (wbk_values),

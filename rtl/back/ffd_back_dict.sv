@@ -41,6 +41,8 @@ module ffd_back_dict #(
   localparam int BANKS = INT_BANKS + 4;
 
   // group side
+  logic [BANKS-1:0][LANES-1:0] read_select;
+  logic [BANKS-1:0][LANES-1:0] write_select;
   logic [BANKS-1:0] group_read;
   logic [BANKS-1:0][6:0] group_address;
   logic [BANKS-1:0] stalled_read;
@@ -75,6 +77,16 @@ module ffd_back_dict #(
   logic read_empty;
   logic capture_gclk;
 
+  // lane selects of each bank
+  // A group never has two lanes in one bank, so the selects of a bank are
+  // one-hot and the crossbars below are plain AND-OR trees.
+  for (genvar b = 0; b < BANKS; b++) begin : g_select
+    for (genvar l = 0; l < LANES; l++) begin : g_lane
+      assign read_select[b][l] = read_request[l] & (read_bank[l] == 5'(b));
+      assign write_select[b][l] = write_request[l] & (write_bank[l] == 5'(b));
+    end
+  end
+
   // address crossbar for group reads
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -82,13 +94,9 @@ module ffd_back_dict #(
       group_address[b] = '0;
       stalled_read[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        if (read_request[l] && read_bank[l] == 5'(b)) begin
-          group_read[b] = 1'b1;
-          group_address[b] = read_entry[l];
-        end
-        if (pck_read[l] && pck_bank[l] == 5'(b)) begin
-          stalled_read[b] = ~adv;
-        end
+        group_read[b] |= read_select[b][l];
+        group_address[b] |= {7{read_select[b][l]}} & read_entry[l];
+        stalled_read[b] |= ~adv & pck_read[l] & (pck_bank[l] == 5'(b));
       end
     end
   end
@@ -101,13 +109,12 @@ module ffd_back_dict #(
       wbk_data[b] = '0;
       wbk_empty[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
-        if (write_request[l] && write_bank[l] == 5'(b)) begin
-          wbk_write[b] = adv;
-          wbk_address[b] = write_entry[l];
-          wbk_data[b] = write_value[l];
-          wbk_empty[b] = write_empty[l];
-        end
+        wbk_write[b] |= write_select[b][l];
+        wbk_address[b] |= {7{write_select[b][l]}} & write_entry[l];
+        wbk_data[b] |= {64{write_select[b][l]}} & write_value[l];
+        wbk_empty[b] |= write_select[b][l] & write_empty[l];
       end
+      wbk_write[b] &= adv;
     end
   end
 

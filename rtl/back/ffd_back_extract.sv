@@ -17,7 +17,7 @@ module ffd_back_extract #(
   input  logic [511:0]         grp_bytes,
   input  ffd_pkg::lane_issue_t issue,
   input  logic [LANES-1:0][11:0] opr_keys,
-  input  logic [LANES-1:0]     opr_writes_next,
+  input  logic [LANES-1:0]     opr_writes,
   input  logic [LANES-1:0][11:0] wbk_keys,
   input  logic [LANES-1:0]     wbk_writes,
   output logic                 read_request,
@@ -43,13 +43,16 @@ module ffd_back_extract #(
   import ffd_pkg::*;
 
   localparam logic [4:0] STRING_BANK_BASE = 5'(2 * LANES);
+  localparam int WINDOW_BYTES = 90;
+  localparam int BLOCK_BYTES = 34;
 
   logic lane_valid;
   logic is_string;
-  logic [6:0] offset;
-  logic [583:0] window;
-  logic [79:0] shifted;
-  logic [69:0] groups;
+  logic [WINDOW_BYTES-1:0][6:0] window;
+  logic [BLOCK_BYTES-1:0][6:0] block;
+  logic [4:0] offset;
+  logic [4:0] fine_offset;
+  logic [9:0][6:0] groups;
   logic [11:0] key;
   logic [LANES-1:0] wbk_hit;
   logic [LANES-1:0] retired_hit;
@@ -58,24 +61,33 @@ module ffd_back_extract #(
   assign lane_valid = grp_valid & issue.valid;
   assign is_string = issue.ftype == TYPE_ASCII;
 
-  // byte select
-  // The window has nine zero bytes below byte 0, so a short integer near the
-  // start of grp_bytes still has ten bytes to take.
-  assign window = {grp_bytes, 72'd0};
-
-  always_comb begin
-    if (is_string) begin
-      offset = 7'(issue.start) + (issue.string_high ? 7'd17 : 7'd9);
-    end else begin
-      offset = 7'(issue.start) + 7'(issue.length) - 7'd1;
+  // byte select, 7-bit groups only
+  // The window has nine zero bytes below byte 0, so that a short integer near
+  // the start of grp_bytes still has ten bytes to take. The ten bytes begin at
+  // window byte start + offset. The start's eight-byte block needs no add and
+  // is selected first, while its low bits are added to the offset, so no carry
+  // sits ahead of the wide select.
+  for (genvar i = 0; i < WINDOW_BYTES; i++) begin : g_window
+    if (i >= 9 && i < 73) begin : g_byte
+      assign window[i] = grp_bytes[8*(i-9) +: 7];
+    end else begin : g_zero
+      assign window[i] = 7'd0;
     end
   end
 
-  assign shifted = 80'(window >> {offset, 3'b000});
+  assign block = window[{issue.start[5:3], 3'b000} +: BLOCK_BYTES];
 
-  for (genvar k = 0; k < 10; k++) begin : g_byte
-    assign groups[7*k +: 7] = shifted[8*k +: 7];
+  // An integer of 16 bytes or more is an error, whose bytes are not used.
+  always_comb begin
+    if (is_string) begin
+      offset = issue.string_high ? 5'd17 : 5'd9;
+    end else begin
+      offset = {1'b0, issue.length[3:0] - 4'd1};
+    end
   end
+
+  assign fine_offset = 5'(issue.start[2:0]) + offset;
+  assign groups = block[fine_offset +: 10];
 
   // dictionary key and read
   assign read_bank = is_string ? STRING_BANK_BASE + {3'd0, issue.bank[0], issue.string_high} : issue.bank;
@@ -87,7 +99,7 @@ module ffd_back_extract #(
   // The group now at OPR reaches write-back and the group now at write-back is
   // retired by then. Both write their banks no earlier than this group's read.
   for (genvar m = 0; m < LANES; m++) begin : g_compare
-    assign wbk_hit[m] = opr_writes_next[m] & (opr_keys[m] == key);
+    assign wbk_hit[m] = opr_writes[m] & (opr_keys[m] == key);
     assign retired_hit[m] = wbk_writes[m] & (wbk_keys[m] == key);
   end
 

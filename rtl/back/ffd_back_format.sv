@@ -54,8 +54,10 @@ module ffd_back_format #(
   logic output_data_load;
 
   // records of the group at write-back
+  // Null and error records carry the value 0, which the operator leaves to be
+  // cleared here.
   for (genvar l = 0; l < LANES; l++) begin : g_incoming
-    assign incoming[l][63:0] = wbk_value[l];
+    assign incoming[l][63:0] = (wbk_null[l] | wbk_error[l]) ? 64'd0 : wbk_value[l];
     assign incoming[l][SLOT_LSB +: 6] = wbk_slot[l];
     assign incoming[l][NULL_BIT] = wbk_null[l];
     assign incoming[l][STRING_BIT] = wbk_string[l];

@@ -19,9 +19,11 @@ module ffd_back_lane #(
   input  logic                    lower_string_null,
   output logic                    string_first_null,
   output logic [11:0]             opr_key,
-  output logic                    writes_next,
+  output logic                    opr_writes,
+  output logic                    opr_null,
   input  logic [LANES-1:0][11:0]  opr_keys_all,
-  input  logic [LANES-1:0]        writes_next_all,
+  input  logic [LANES-1:0]        opr_writes_all,
+  input  logic [LANES-1:0]        opr_nulls_all,
   input  logic [LANES-1:0][11:0]  wbk_keys_all,
   input  logic [LANES-1:0]        wbk_writes_all,
   input  logic [LANES-1:0][63:0]  wbk_values_all,
@@ -60,20 +62,11 @@ module ffd_back_lane #(
 
   // OPR stage
   logic opr_valid;
-  logic opr_error_in;
-  logic opr_null_direct;
-  logic opr_take_wire;
-  logic opr_take_base;
-  logic opr_checked;
-  logic opr_increment;
-  logic opr_delta;
-  logic opr_write_wire;
-  logic [63:0] opr_operand;
-  logic [63:0] opr_base;
-  logic opr_base_empty;
+  logic opr_error;
   logic [LANES-1:0] opr_bypass;
-  logic opr_bypass_hit;
-  logic opr_nullable;
+  logic opr_select_base;
+  logic [63:0] opr_base;
+  logic [63:0] opr_addend;
   logic opr_string;
   logic [5:0] opr_slot;
   logic opr_last;
@@ -91,7 +84,7 @@ module ffd_back_lane #(
     .grp_bytes       (grp_bytes),
     .issue           (issue),
     .opr_keys        (opr_keys_all),
-    .opr_writes_next (writes_next_all),
+    .opr_writes      (opr_writes_all),
     .wbk_keys        (wbk_keys_all),
     .wbk_writes      (wbk_writes_all),
     .read_request    (read_request),
@@ -140,27 +133,22 @@ module ffd_back_lane #(
     .bank_data         (bank_data),
     .bank_empty        (bank_empty),
     .opr_keys          (opr_keys_all),
-    .opr_writes_next   (writes_next_all),
+    .opr_writes_all    (opr_writes_all),
+    .opr_nulls         (opr_nulls_all),
     .wbk_values        (wbk_values_all),
     .wbk_nulls         (wbk_nulls_all),
     .retired_values    (retired_values_all),
     .retired_nulls     (retired_nulls_all),
-    .opr_valid         (opr_valid),
-    .opr_error_in      (opr_error_in),
-    .opr_null_direct   (opr_null_direct),
-    .opr_take_wire     (opr_take_wire),
-    .opr_take_base     (opr_take_base),
-    .opr_checked       (opr_checked),
-    .opr_increment     (opr_increment),
-    .opr_delta         (opr_delta),
-    .opr_write_wire    (opr_write_wire),
-    .opr_operand       (opr_operand),
-    .opr_base          (opr_base),
-    .opr_base_empty    (opr_base_empty),
-    .opr_bypass        (opr_bypass),
-    .opr_bypass_hit    (opr_bypass_hit),
-    .opr_nullable      (opr_nullable),
-    .opr_string        (opr_string),
+    .opr_valid          (opr_valid),
+    .opr_null           (opr_null),
+    .opr_error          (opr_error),
+    .opr_empty_previous (empty_previous),
+    .opr_writes         (opr_writes),
+    .opr_bypass         (opr_bypass),
+    .opr_select_base    (opr_select_base),
+    .opr_base           (opr_base),
+    .opr_addend         (opr_addend),
+    .opr_string         (opr_string),
     .opr_slot          (opr_slot),
     .opr_last          (opr_last),
     .opr_key           (opr_key)
@@ -174,28 +162,18 @@ module ffd_back_lane #(
     .scan_en         (scan_en),
     .adv             (adv),
     .opr_valid       (opr_valid),
-    .opr_error_in    (opr_error_in),
-    .opr_null_direct (opr_null_direct),
-    .opr_take_wire   (opr_take_wire),
-    .opr_take_base   (opr_take_base),
-    .opr_checked     (opr_checked),
-    .opr_increment   (opr_increment),
-    .opr_delta       (opr_delta),
-    .opr_write_wire  (opr_write_wire),
-    .opr_operand     (opr_operand),
-    .opr_base        (opr_base),
-    .opr_base_empty  (opr_base_empty),
+    .opr_null        (opr_null),
+    .opr_error       (opr_error),
+    .opr_writes      (opr_writes),
     .opr_bypass      (opr_bypass),
-    .opr_bypass_hit  (opr_bypass_hit),
-    .opr_nullable    (opr_nullable),
+    .opr_select_base (opr_select_base),
+    .opr_base        (opr_base),
+    .opr_addend      (opr_addend),
     .opr_string      (opr_string),
     .opr_slot        (opr_slot),
     .opr_last        (opr_last),
     .opr_key         (opr_key),
     .wbk_values_all  (wbk_values_all),
-    .wbk_nulls_all   (wbk_nulls_all),
-    .writes_next     (writes_next),
-    .empty_previous  (empty_previous),
     .wbk_valid       (wbk_valid),
     .wbk_writes      (wbk_writes),
     .wbk_value       (wbk_value),

@@ -1,12 +1,13 @@
-// Field pack and dictionary base (PCK)
+// Field pack, dictionary base and operator (PCK)
 //
 // The lane's bytes are stripped of their stop bits and packed to the field's
-// type, and the operator is reduced to a few selects for OPR. The base is the
-// bank word unless the hits registered at XBR show that one of the two groups
-// ahead wrote the key. Their write-back lands on or after the edge of this
-// group's bank read, so their results come from the write-back and retired
-// registers instead. The key compare against the group now at OPR, with that
-// group's write flag, is registered as the one-hot bypass select.
+// type. The base is the bank word unless the hits registered at XBR show that
+// one of the two groups ahead wrote the key. Their write-back lands on or after
+// the edge of this group's bank read, so their results come from the write-back
+// and retired registers instead. When the group now at OPR writes the key, OPR
+// takes its result as the base (the bypass). Its null and write flags are
+// registers already, so the operator is settled here whatever the base, and OPR
+// only adds the base it selects and the addend given to it.
 module ffd_back_pack #(
   parameter int LANES = 8
 ) (
@@ -33,26 +34,21 @@ module ffd_back_pack #(
   input  logic [63:0]             bank_data,
   input  logic                    bank_empty,
   input  logic [LANES-1:0][11:0]  opr_keys,
-  input  logic [LANES-1:0]        opr_writes_next,
+  input  logic [LANES-1:0]        opr_writes_all,
+  input  logic [LANES-1:0]        opr_nulls,
   input  logic [LANES-1:0][63:0]  wbk_values,
   input  logic [LANES-1:0]        wbk_nulls,
   input  logic [LANES-1:0][63:0]  retired_values,
   input  logic [LANES-1:0]        retired_nulls,
   output logic                    opr_valid,
-  output logic                    opr_error_in,
-  output logic                    opr_null_direct,
-  output logic                    opr_take_wire,
-  output logic                    opr_take_base,
-  output logic                    opr_checked,
-  output logic                    opr_increment,
-  output logic                    opr_delta,
-  output logic                    opr_write_wire,
-  output logic [63:0]             opr_operand,
-  output logic [63:0]             opr_base,
-  output logic                    opr_base_empty,
+  output logic                    opr_null,
+  output logic                    opr_error,
+  output logic                    opr_empty_previous,
+  output logic                    opr_writes,
   output logic [LANES-1:0]        opr_bypass,
-  output logic                    opr_bypass_hit,
-  output logic                    opr_nullable,
+  output logic                    opr_select_base,
+  output logic [63:0]             opr_base,
+  output logic [63:0]             opr_addend,
   output logic                    opr_string,
   output logic [5:0]              opr_slot,
   output logic                    opr_last,
@@ -74,6 +70,7 @@ module ffd_back_pack #(
   logic integer_null;
   logic decrement;
   logic [63:0] decoded;
+  logic [63:0] zero_filled;
   logic [63:0] adjusted;
   (* keep *) logic delta_sign_extend;
   logic upper_fill;
@@ -94,10 +91,26 @@ module ffd_back_pack #(
   logic take_delta;
   logic constant_null;
   logic [LANES-1:0] bypass_select;
+  logic bypass_hit;
+  logic bypass_empty;
   logic [63:0] wbk_value;
   logic [63:0] retired_value;
   logic [63:0] base;
   logic base_empty;
+  logic read_empty;
+  logic null_direct;
+  logic wire_taken;
+  logic constant_taken;
+  logic checked;
+  logic delta;
+  logic write_wire;
+  logic base_used;
+  logic empty_hit;
+  logic select_sum;
+  logic result_null;
+  logic empty_previous;
+  logic writes;
+  logic [63:0] addend;
   logic gclk;
 
   assign is_string = pck_ftype == TYPE_ASCII;
@@ -122,9 +135,7 @@ module ffd_back_pack #(
   always_comb begin
     sign = 1'b0;
     for (int j = 0; j < 10; j++) begin
-      if (pck_length == 5'(j + 1)) begin
-        sign = group_from_end[j][6];
-      end
+      sign |= (pck_length == 5'(j + 1)) & group_from_end[j][6];
     end
   end
 
@@ -133,10 +144,13 @@ module ffd_back_pack #(
   // nullable adjust
   // Null and sign are judged on the whole field, not on the low 64 bits, so a
   // ten-byte field that wraps past 2^64 still decodes as FAST defines it.
+  // A value to decrement has no sign fill, so the subtract takes the zero-filled
+  // field and does not wait for the sign.
   assign wire_zero = masked_groups == '0;
   assign integer_null = pck_nullable & wire_zero;
   assign decrement = pck_nullable & ~wire_zero & ~fill;
-  assign adjusted = decrement ? decoded - 64'd1 : decoded;
+  assign zero_filled = 64'(masked_groups);
+  assign adjusted = decrement ? zero_filled - 64'd1 : decoded;
 
   // 32-bit types
   assign delta_sign_extend = (pck_op == OP_DELTA) & is_32bit;
@@ -184,19 +198,52 @@ module ffd_back_pack #(
   always_comb begin
     if (|pck_wbk_hit) begin
       base = wbk_value;
-      base_empty = |(pck_wbk_hit & wbk_nulls);
+      read_empty = |(pck_wbk_hit & wbk_nulls);
     end else if (|pck_retired_hit) begin
       base = retired_value;
-      base_empty = |(pck_retired_hit & retired_nulls);
+      read_empty = |(pck_retired_hit & retired_nulls);
     end else begin
       base = bank_data;
-      base_empty = bank_empty;
+      read_empty = bank_empty;
     end
   end
 
-  // bypass select for OPR
+  // bypass from the group now at OPR
+  // A null it writes leaves the value 0 with the empty flag, as in the bank.
   for (genvar m = 0; m < LANES; m++) begin : g_bypass
-    assign bypass_select[m] = opr_writes_next[m] & (opr_keys[m] == pck_key);
+    assign bypass_select[m] = opr_writes_all[m] & (opr_keys[m] == pck_key);
+  end
+
+  assign bypass_hit = |bypass_select;
+  assign bypass_empty = |(bypass_select & opr_nulls);
+  assign base_empty = bypass_hit ? bypass_empty : read_empty;
+
+  // operator result
+  // The base select and the addend do not wait for the empty flag. Where the
+  // flag matters the record is null or an error and nothing is written, and the
+  // formatter clears the value of such records.
+  assign null_direct = ((take_wire | take_delta) & wire_null) | (live & op_constant & constant_null);
+  assign wire_taken = take_wire & ~wire_null;
+  assign constant_taken = live & op_constant & ~constant_null;
+  assign checked = live & (op_default | op_copy) & ~pck_present;
+  assign delta = take_delta & ~wire_null;
+  assign write_wire = live & (op_copy | op_increment) & pck_present;
+
+  assign base_used = constant_taken | checked | take_increment | delta;
+  assign empty_hit = (checked | take_increment) & base_empty;
+  assign select_sum = (take_increment | delta) & ~base_empty;
+  assign result_null = null_direct | (empty_hit & pck_nullable);
+  assign empty_previous = (empty_hit & ~pck_nullable) | (delta & base_empty);
+  assign writes = write_wire | select_sum;
+
+  always_comb begin
+    if (wire_taken | delta) begin
+      addend = wire_value;
+    end else if (take_increment) begin
+      addend = 64'd1;
+    end else begin
+      addend = '0;
+    end
   end
 
   // OPR stage registers
@@ -210,34 +257,26 @@ module ffd_back_pack #(
   always_ff @(posedge gclk) begin
     if (rst) begin
       opr_valid <= 1'b0;
-      opr_error_in <= 1'b0;
-      opr_null_direct <= 1'b0;
-      opr_take_wire <= 1'b0;
-      opr_take_base <= 1'b0;
-      opr_checked <= 1'b0;
-      opr_increment <= 1'b0;
-      opr_delta <= 1'b0;
-      opr_write_wire <= 1'b0;
+      opr_null <= 1'b0;
+      opr_error <= 1'b0;
+      opr_empty_previous <= 1'b0;
+      opr_writes <= 1'b0;
+      opr_bypass <= '0;
+      opr_select_base <= 1'b0;
     end else begin
       opr_valid <= pck_valid;
-      opr_error_in <= pck_valid & pck_error;
-      opr_null_direct <= ((take_wire | take_delta) & wire_null) | (live & op_constant & constant_null);
-      opr_take_wire <= take_wire & ~wire_null;
-      opr_take_base <= live & op_constant & ~constant_null;
-      opr_checked <= live & (op_default | op_copy) & ~pck_present;
-      opr_increment <= take_increment;
-      opr_delta <= take_delta & ~wire_null;
-      opr_write_wire <= live & (op_copy | op_increment) & pck_present;
+      opr_null <= result_null;
+      opr_error <= (pck_valid & pck_error) | empty_previous;
+      opr_empty_previous <= empty_previous;
+      opr_writes <= writes;
+      opr_bypass <= bypass_select & {LANES{base_used}};
+      opr_select_base <= base_used & ~bypass_hit;
     end
   end
 
   always_ff @(posedge gclk) begin
-    opr_operand <= take_increment ? 64'd1 : wire_value;
     opr_base <= base;
-    opr_base_empty <= base_empty;
-    opr_bypass <= bypass_select;
-    opr_bypass_hit <= |bypass_select;
-    opr_nullable <= pck_nullable;
+    opr_addend <= addend;
     opr_string <= is_string;
     opr_slot <= pck_slot;
     opr_last <= pck_last;
