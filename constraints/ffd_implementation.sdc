@@ -1,9 +1,9 @@
 # Bastia-FFD bounds for synthesis and layout alone, read after ffd_func.sdc (ps)
 
-# Next-window bypass loop: from the one-hot bypass selects and the lanes' result registers
-# back to the result registers, through the select and the 64-bit add. ECO 1 puts gates
-# on the adder's upper carry and sign extension in this loop, so the base revision keeps
-# 40 ps of the 1000 ps period in reserve for them. Uncertainty and derates still apply.
+# Next-window bypass loop and every other path through the lanes' 64-bit add into the
+# result registers. ECO 1 puts gates on the adder's upper carry and sign extension, so
+# the base revision keeps 40 ps of the 1000 ps period in reserve on all of them, the loop
+# from the bypass selects and result registers included. Uncertainty and derates still apply.
 set bypass_loop_selects {}
 set bypass_loop_results {}
 foreach cell [all_registers -cells -edge_triggered] {
@@ -18,4 +18,4 @@ foreach cell [all_registers -cells -edge_triggered] {
 if {![llength $bypass_loop_selects] || ![llength $bypass_loop_results]} {
   error "the bypass loop's registers are not found: [llength $bypass_loop_selects] selects, [llength $bypass_loop_results] results"
 }
-set_max_delay 940 -from [concat $bypass_loop_selects $bypass_loop_results] -to $bypass_loop_results
+set_max_delay 940 -to $bypass_loop_results

@@ -138,7 +138,7 @@ module ffd_regfile #(
 
   ffd_clock_gate u_capture_gate (
     .clk     (clk),
-    .enable  (accept | rst),
+    .enable  (accept),
     .scan_en (scan_en),
     .gclk    (capture_clk)
   );
@@ -317,7 +317,7 @@ module ffd_regfile #(
 
     ffd_clock_gate u_gate (
       .clk     (clk),
-      .enable  (write_word | load_word | rst),
+      .enable  (write_word | load_word),
       .scan_en (scan_en),
       .gclk    (stage_clk)
     );
@@ -346,7 +346,7 @@ module ffd_regfile #(
 
     ffd_clock_gate u_gate (
       .clk     (clk),
-      .enable  (write_word | load_word | rst),
+      .enable  (write_word | load_word),
       .scan_en (scan_en),
       .gclk    (data_clk)
     );
@@ -382,12 +382,12 @@ module ffd_regfile #(
 
     ffd_clock_gate u_gate (
       .clk     (clk),
-      .enable  (write_word | rst),
+      .enable  (write_word),
       .scan_en (scan_en),
       .gclk    (template_clk)
     );
 
-    always_ff @(posedge template_clk) begin
+    always_ff @(posedge clk) begin
       if (rst) begin
         valid <= 1'b0;
       end else if (write_word) begin
@@ -421,7 +421,7 @@ module ffd_regfile #(
 
   ffd_clock_gate u_answer_gate (
     .clk     (clk),
-    .enable  (answer | rst),
+    .enable  (answer),
     .scan_en (scan_en),
     .gclk    (answer_clk)
   );
