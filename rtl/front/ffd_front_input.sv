@@ -1,0 +1,71 @@
+// Input register and window aligner
+module ffd_front_input (
+  input  logic         clk,
+  input  logic         rst,
+  input  logic         scan_en,
+  input  logic [255:0] s_axis_tdata,
+  input  logic [31:0]  s_axis_tkeep,
+  input  logic         s_axis_tlast,
+  input  logic         s_axis_tvalid,
+  input  logic         ready,
+  output logic         valid,
+  output logic [255:0] data,
+  output logic         last,
+  output logic [31:0]  kept,
+  output logic [31:0]  stop,
+  output logic [5:0]   count
+);
+
+  logic        accept;
+  logic        window_clk;
+  logic [31:0] keep;
+  logic [31:0] keep_run;
+
+  assign accept = s_axis_tvalid & ready;
+
+  ffd_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (accept | rst),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid <= 1'b0;
+    end else begin
+      valid <= accept;
+    end
+  end
+
+  always_ff @(posedge window_clk) begin
+    data <= s_axis_tdata;
+    keep <= s_axis_tkeep;
+    last <= s_axis_tlast;
+  end
+
+  // kept bytes run from byte 0 to the lowest clear tkeep bit
+  always_comb begin
+    keep_run = keep;
+    for (int step = 1; step < 32; step = step * 2) begin
+      keep_run = keep_run & ((keep_run << step) | ((32'd1 << step) - 32'd1));
+    end
+  end
+
+  assign kept = last ? keep_run : '1;
+
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      stop[i] = data[8 * i + 7] & kept[i];
+    end
+  end
+
+  // stop bits of the whole window, for the admission; bytes past tkeep count too
+  always_comb begin
+    count = '0;
+    for (int i = 0; i < 32; i++) begin
+      count = count + {5'd0, data[8 * i + 7]};
+    end
+  end
+
+endmodule

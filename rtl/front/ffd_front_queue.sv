@@ -1,0 +1,186 @@
+// Window queue and s_axis_tready admission
+//
+// Windows wait here between the locator and the sequencer, in a ring that is
+// written once per window and read at its two oldest entries. tready is
+// registered, so it only rises when the ring still has room for every
+// window that can arrive before it falls again, and while the fields not yet
+// issued stay below a limit of FIELD_CYCLES groups at the rate of the last
+// full group. The second rule keeps the ingress from running ahead of the
+// sequencer, which bounds the latency of a short window behind a long one.
+module ffd_front_queue
+  import ffd_front_pkg::*;
+#(
+  parameter int DEPTH = 6,
+  parameter int FIELD_CYCLES = 4,
+  parameter int FIELD_MARGIN = 8,
+  parameter int IDLE_CYCLES = 2
+) (
+  input  logic          clk,
+  input  logic          rst,
+  input  logic          scan_en,
+  input  logic          in_valid,
+  input  logic [5:0]    in_count,
+  output logic          ready,
+  input  logic          write,
+  input  logic [255:0]  write_data,
+  input  field_t [31:0] write_fields,
+  input  window_t       write_window,
+  input  header_t       write_header,
+  input  logic [5:0]    write_count,
+  input  logic          push,
+  input  logic [1:0]    pop,
+  input  logic          discarding,
+  input  logic [6:0]    next_field,
+  input  logic [3:0]    rate,
+  input  logic          idle,
+  output logic          a_valid,
+  output logic          b_valid,
+  output logic          c_valid,
+  output logic [255:0]  a_data,
+  output logic [255:0]  b_data,
+  output field_t [31:0] a_fields,
+  output field_t [31:0] b_fields,
+  output window_t       a_window,
+  output window_t       b_window,
+  output window_t       c_window,
+  output logic          header_valid,
+  output header_t       header,
+  input  logic          header_pop
+);
+
+  localparam int PW = $clog2(DEPTH);
+  localparam int CW = $clog2(DEPTH + 1);
+
+  logic [255:0]  data_q [DEPTH];
+  field_t [31:0] fields_q [DEPTH];
+  window_t       window_q [DEPTH];
+  header_t       header_q [DEPTH];
+  logic [5:0]    count_q [DEPTH];
+
+  logic [PW-1:0] read_index;
+  logic [PW-1:0] write_index;
+  logic [CW-1:0] used;
+  logic [PW-1:0] second;
+  logic [PW-1:0] third;
+  logic [7:0]    fields;
+  logic [7:0]    fields_next;
+  logic [6:0]    consumed;
+  logic [8:0]    backlog;
+  logic [7:0]    limit;
+  logic [CW+2:0] windows_next;
+
+  logic [PW-1:0] start_q [DEPTH];
+  logic [PW-1:0] start_head;
+  logic [PW-1:0] start_tail;
+  logic [CW-1:0] start_used;
+
+  function automatic logic [PW-1:0] advance(input logic [PW-1:0] index, input logic [1:0] step);
+    logic [PW:0] sum;
+    sum = {1'b0, index} + {{(PW - 1){1'b0}}, step};
+    if (sum >= (PW + 1)'(DEPTH)) begin
+      sum = sum - (PW + 1)'(DEPTH);
+    end
+    return sum[PW-1:0];
+  endfunction
+
+  // entries
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic entry_clk;
+
+    ffd_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  ((write & (write_index == PW'(e))) | rst),
+      .scan_en (scan_en),
+      .gclk    (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      data_q[e] <= write_data;
+      fields_q[e] <= write_fields;
+      window_q[e] <= write_window;
+      header_q[e] <= write_header;
+      count_q[e] <= write_count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_index <= '0;
+      write_index <= '0;
+      used <= '0;
+      fields <= '0;
+    end else begin
+      read_index <= advance(read_index, pop);
+      write_index <= advance(write_index, {1'b0, write});
+      used <= used + CW'(write) - CW'(pop);
+      fields <= fields_next;
+    end
+  end
+
+  // oldest windows
+  assign second = advance(read_index, 2'd1);
+  assign third = advance(read_index, 2'd2);
+  assign a_valid = used > CW'(0);
+  assign b_valid = used > CW'(1);
+  assign c_valid = used > CW'(2);
+  assign a_data = data_q[read_index];
+  assign b_data = data_q[second];
+  assign a_fields = fields_q[read_index];
+  assign b_fields = fields_q[second];
+  assign a_window = window_q[read_index];
+  assign b_window = window_q[second];
+  assign c_window = window_q[third];
+
+  // message starts waiting for their descriptors
+  always_ff @(posedge clk) begin
+    if (push) begin
+      start_q[start_tail] <= write_index;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      start_head <= '0;
+      start_tail <= '0;
+      start_used <= '0;
+    end else begin
+      start_head <= advance(start_head, {1'b0, header_pop});
+      start_tail <= advance(start_tail, {1'b0, push});
+      start_used <= start_used + CW'(push) - CW'(header_pop);
+    end
+  end
+
+  assign header_valid = start_used != '0;
+  assign header = header_q[start_q[start_head]];
+
+  // admission: windows that can still arrive, and fields waiting
+  always_comb begin
+    fields_next = fields + (write ? {2'b00, write_count} : 8'd0);
+    if (pop != 2'd0) begin
+      fields_next = fields_next - {2'b00, count_q[read_index]};
+    end
+    if (pop == 2'd2) begin
+      fields_next = fields_next - {2'b00, count_q[second]};
+    end
+  end
+
+  // fields not yet issued, against a limit scaled by the fields each group takes
+  assign consumed = (a_valid & ~window_q[read_index].drop & ~discarding) ? next_field - window_q[read_index].base : 7'd0;
+  assign backlog = {1'b0, fields} - {2'b00, consumed} + (write ? {3'b000, write_count} : 9'd0)
+                 + (in_valid ? {3'b000, in_count} : 9'd0);
+  // while the sequencer waits for a message's first row no field leaves, so
+  // the limit is lower then
+  assign limit = idle ? 8'(rate * 4'(IDLE_CYCLES)) : 8'(rate * 4'(FIELD_CYCLES)) + 8'(FIELD_MARGIN);
+
+  assign windows_next = (CW + 3)'(used) - (CW + 3)'(pop) + (CW + 3)'(write) + (CW + 3)'(in_valid)
+                      + (CW + 3)'(ready) + (CW + 3)'(1);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready <= 1'b0;
+    end else begin
+      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit});
+    end
+  end
+
+endmodule
