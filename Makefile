@@ -1,0 +1,44 @@
+# Bastia-FFD build
+
+SHELL := /bin/bash
+BUILD ?= build
+SIGNOFF ?= signoff
+CONFIG := signoff/ffd.toml
+
+.PHONY: all ci bench bench-mutants cases model check-model early check-floorplan equiv signoff clean
+
+all: place
+
+-include tools/tools.mk
+-include flow/flow.mk
+-include model/model.mk
+-include tools/equiv.mk
+
+# test data from the reference model
+cases:
+	python3 model/gen_cases.py --out tests/cases
+
+check-model:
+	python3 model/test_model.py
+
+# RTL bench, as sign-off runs it
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+bench-mutants:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+
+# constraints and taps on the placed layout
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/place/ffd_top.def --out $(BUILD)/signoff/early
+
+check-floorplan: place
+	python3 scripts/check_floorplan.py --placed $(BUILD)/flow/place/ffd_top.def
+
+ci: check-model bench place equiv early check-floorplan
+
+signoff:
+	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/*

@@ -1,0 +1,52 @@
+Runs
+====
+
+Timing is at SS in ``func`` with 5% derates, after detailed placement with placement parasitics and ideal clocks, unless the stage says otherwise. Hold is before any hold repair. Overflow is the global route estimate's final overflow in tracks. Cells are placed cells without taps. Records of the runs that decided something are beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - RTL and flow
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - cells
+     - core area (um2)
+     - record
+   * - 1
+     - first complete RTL, flow without layout repair
+     - detailed placement
+     - -171.2
+     - -31,495
+     - 25.4
+     - 1
+     - not run
+     - 111,742
+     - 40,639
+     - r01_lane_count.rst
+   * - 2
+     - front fixes, same flow
+     - detailed placement
+     - -129.1
+     - -12,180
+     - 25.5
+     - 1
+     - not run
+     - 105,411
+     - 40,017
+     - r02_first_placement.rst
+   * - 3
+     - resize and setup repair stages, bypass loop bound
+     - detailed placement
+     - +19.8
+     - 0
+     - 34.7
+     - 1
+     - not run
+     - 103,639
+     - 42,154
+     - r02_first_placement.rst
