@@ -13,6 +13,7 @@ all: place
 -include flow/flow.mk
 -include model/model.mk
 -include tools/equiv.mk
+-include tools/sim.mk
 
 # test data from the reference model
 cases:
