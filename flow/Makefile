@@ -89,5 +89,32 @@ $(BUILD)/place/floorplan_check.txt: $(BUILD)/place/floorplan_check.sha256
 	@mv $@.tmp $@
 	@cat $@
 
+# Clock tree, timing repair behind it, and global routing. Each stage reads the one before
+# it, and the two stages behind the tree share flow/scripts/tree.tcl.
+.PHONY: cts cts_repair global_route route-global
+TREE := flow/scripts/tree.tcl $(S)/cts.tcl
+$(eval $(call stage,cts,$(BUILD)/place/ffd_top.odb,$(S)/cts.tcl))
+$(eval $(call stage,cts_repair,$(BUILD)/cts/ffd_top.odb,$(TREE) $(S)/repair.tcl $(S)/scan.tcl))
+$(eval $(call stage,global_route,$(BUILD)/cts_repair/ffd_top.odb,$(TREE) $(S)/route.tcl))
+
+cts: $(BUILD)/cts/clock_report.rpt $(BUILD)/cts_repair/clock_report.rpt
+	@cat $(BUILD)/cts_repair/summary.rpt
+
+route-global: $(BUILD)/global_route/ffd_top.odb $(BUILD)/global_route/clock_report.rpt
+	@cat $(BUILD)/global_route/summary.rpt
+
+# insertion delay and skew of both clocks at SS, which fail the step when a target is missed
+PARASITICS := placement
+$(BUILD)/global_route/clock_report.rpt: PARASITICS := global_routing
+.PRECIOUS: $(BUILD)/%/clock_report.sha256
+$(BUILD)/%/clock_report.sha256: $(BUILD)/%/ffd_top.odb scripts/clock_report.tcl $(COMMON) $(S)/cts.tcl FORCE
+	@$(STAMP) $@ --text '$(PNR_RUN)' --text '$(PNR_VERSION)' $(filter-out FORCE,$^)
+
+$(BUILD)/%/clock_report.rpt: $(BUILD)/%/clock_report.sha256
+	STAGE=$* PARASITICS=$(PARASITICS) $(PNR_RUN) scripts/clock_report.tcl > $(BUILD)/$*/clock_report.log 2>&1 \
+	  || { mv -f $@ $(BUILD)/$*/clock_report.failed.rpt 2>/dev/null; cat $(BUILD)/$*/clock_report.failed.rpt 2>/dev/null; \
+	       tail -n 3 $(BUILD)/$*/clock_report.log; exit 1; }
+	@cat $@
+
 clean:
 	rm -rf $(BUILD)

@@ -10,3 +10,12 @@ place:
 
 clean-flow:
 	$(MAKE) -f flow/Makefile clean
+
+# past placement, outside CI
+.PHONY: cts route-global
+
+cts:
+	$(MAKE) -f flow/Makefile cts
+
+route-global:
+	$(MAKE) -f flow/Makefile route-global

@@ -1,0 +1,328 @@
+# Clock trees for clk_core and clk_apb, with the macros joined ahead of their registers
+source flow/scripts/common.tcl
+source flow/settings/cts.tcl
+load_stage place
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# wire estimates and layers of the tree
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_tree_layers
+
+# The tree builder would give the macros a branch of their own, balanced apart from the
+# registers. Their clock pins leave the net while the tree is built and join it afterwards.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK"} continue
+    if {[[$iterm getNet] getName] ne "clk_core"} {
+      utl::error FLW 70 "[$inst getName] takes its clock from [[$iterm getNet] getName], not clk_core"
+    }
+    lappend macro_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+utl::report "[llength $macro_clock_pins] macro clock pins taken off clk_core"
+
+# Gates are copied where their registers lie apart, so that no gate feeds a die-wide branch.
+clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
+
+# The builder works from the values per layer, because with the extraction rules in force it
+# built a tree about 15 ps slower, as the rules read it. Everything after it is timed under
+# the rules.
+set_extraction_rules_file $platform/$extraction_rules
+estimate_parasitics -placement
+
+# A clock with a handful of registers can be left without a tree.
+foreach clock {clk_core clk_apb} {
+  set net [[$block findBTerm $clock] getNet]
+  set buffered 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {!$buffered} {
+    insert_buffer -net $net -buffer_cell [lindex $clock_buffers 0] -buffer_name ${clock}_root -net_name ${clock}_root
+    utl::report "$clock had no tree and takes a root buffer"
+  }
+}
+
+# every gate's output: buffers behind it, or registers straight on it
+set gates 0
+set buffered_gates 0
+set widest_gate 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  incr gates
+  set loads 0
+  set buffered 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
+  }
+  if {$buffered} {
+    incr buffered_gates
+  } else {
+    set widest_gate [expr {max($widest_gate, $loads)}]
+  }
+}
+utl::report "$gates clock gates: $buffered_gates drive tree buffers, the others at most $widest_gate registers each"
+
+# Macro clock pins
+# Each macro clock pin gets a buffer beside it, fed from the tree net that brings the pin about
+# macro_clock_lead ahead of the mean arrival at the registers that drive the macro's inputs,
+# which gives those inputs hold. A tap farther than macro_tap_near takes a feed buffer at the
+# tap, so that the long wire hangs on neither the tree net nor the macro's leaves. Only nets
+# ahead of every clock gate can feed a macro.
+proc mid_arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late [get_property $pin arrival_max_rise]
+  if {$early eq "" || $late eq "" || abs($late) > 1e6} { return "" }
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc ungated_nets {net} {
+  set nets [list $net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL"} { lappend nets {*}[ungated_nets $out] }
+  }
+  return $nets
+}
+
+proc location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
+}
+
+# aim of each macro: the mean arrival at the registers behind the inputs of its clock pins,
+# less the lead
+set macro_pins {}
+foreach iterm $macro_clock_pins {
+  dict lappend macro_pins [$iterm getInst] $iterm
+}
+set lead_aims {}
+dict for {macro pins} $macro_pins {
+  set inputs {}
+  foreach iterm $pins {
+    set clock_pin [sta_pin $iterm]
+    foreach input [$macro getITerms] {
+      if {![$input isInputSignal] || [$input getNet] eq "NULL" || $input in $pins} continue
+      set pin [sta_pin $input]
+      if {[llength [get_timing_edges -from $clock_pin -to $pin]]} { lappend inputs $pin }
+    }
+  }
+  set arrivals {}
+  foreach start [get_fanin -to $inputs -startpoints_only] {
+    if {![sta::is_clock $start]} continue
+    set arrival [mid_arrival $start]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  if {![llength $arrivals]} {
+    utl::error FLW 71 "no register drives the inputs of [$macro getName]"
+  }
+  dict set lead_aims $macro [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $macro_clock_lead}]
+}
+
+# No aim lies so early that the macro would take the clock's skew over its limit. The
+# latest register is measured again in each round, since the joins load the tree.
+proc set_aims {} {
+  set latest 0.0
+  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+    set arrival [mid_arrival $pin]
+    if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
+  }
+  set earliest [expr {$latest - $::clock_skew_limit + $::macro_skew_margin}]
+  dict for {macro aim} $::lead_aims {
+    dict set ::aims $macro [expr {max($aim, $earliest)}]
+  }
+  utl::report [format "latest register %.1f ps, so no macro aims before %.1f ps" $latest $earliest]
+}
+set_aims
+
+# Taps: for each tree net within reach, its pin nearest the macro, with distance and arrival.
+proc taps_near {macro} {
+  lassign [location [lindex [dict get $::macro_pins $macro] 0]] x y
+  set found {}
+  foreach net $::tree_nets {
+    set nearest ""
+    foreach tap [$net getITerms] {
+      if {[string match macro_clock_* [[$tap getInst] getName]]} continue
+      lassign [location $tap] tap_x tap_y
+      set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
+      if {$distance <= $::macro_tap_reach && ($nearest eq "" || $distance < [lindex $nearest 1])} {
+        set nearest [list $tap $distance]
+      }
+    }
+    if {$nearest eq ""} continue
+    set arrival [mid_arrival [sta_pin [lindex $nearest 0]]]
+    if {$arrival ne ""} { lappend found [list $net $arrival {*}$nearest] }
+  }
+  return $found
+}
+
+# The tap whose arrival, plus the delay of the buffers and their wire, comes nearest the aim.
+# A delay seen on one tap is carried to others by the wire's delay per micron.
+proc best_tap {macro} {
+  set best ""
+  foreach tap [dict get $::taps $macro] {
+    lassign $tap net arrival iterm distance
+    set stages [expr {$distance > $::macro_tap_near ? 2 : 1}]
+    set base [expr {$stages * $::macro_stage_delay}]
+    if {[dict exists $::delays $macro $stages]} { set base [dict get $::delays $macro $stages] }
+    set delay [expr {$base + $::macro_wire_delay * $distance}]
+    set miss [expr {abs($arrival + $delay - [dict get $::aims $macro])}]
+    if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $stages {*}$tap] }
+  }
+  return [lrange $best 1 end]
+}
+
+proc new_buffer {name master iterm} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  lassign [$iterm getAvgXY] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  return $buffer
+}
+
+# Joins a macro to a tap through a buffer at each clock pin, and a feed buffer at the tap
+# for a far one.
+proc join_macro {macro choice} {
+  lassign $choice stages net arrival iterm distance
+  set name [dict get $::names $macro]
+  foreach buffer [dict get $::joins $macro] {
+    odb::dbNet_destroy [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+  }
+  set buffers {}
+  set inputs {}
+  set index 0
+  foreach pin [dict get $::macro_pins $macro] {
+    set leaf [new_buffer ${name}_leaf$index $::macro_leaf_buffer $pin]
+    $pin connect [[$leaf findITerm Y] getNet]
+    lappend buffers $leaf
+    lappend inputs [$leaf findITerm A]
+    incr index
+  }
+  if {$stages == 2} {
+    set feed [new_buffer ${name}_feed $::macro_feed_buffer $iterm]
+    foreach input $inputs { $input connect [[$feed findITerm Y] getNet] }
+    lappend buffers $feed
+    set inputs [list [$feed findITerm A]]
+  }
+  foreach input $inputs { $input connect $net }
+  dict set ::joins $macro $buffers
+  dict set ::choices $macro $choice
+}
+
+set tree_nets [ungated_nets [[$block findBTerm clk_core] getNet]]
+set taps {}
+set delays {}
+set joins {}
+set names {}
+set index 0
+dict for {macro pins} $macro_pins {
+  dict set taps $macro [taps_near $macro]
+  if {![llength [dict get $taps $macro]]} {
+    utl::error FLW 72 "no clock tree net within $macro_tap_reach um of [$macro getName]"
+  }
+  dict set names $macro macro_clock_$index
+  dict set joins $macro {}
+  join_macro $macro [best_tap $macro]
+  incr index
+}
+
+# Rounds price each macro's join by the delay that it showed, until no macro moves, and each
+# macro ends on the best join that it was seen on. The tuning is repeated once the new
+# buffers are legalized.
+proc miss_of {macro} {
+  set arrival [mid_arrival [sta_pin [lindex [dict get $::macro_pins $macro] 0]]]
+  return [expr {$arrival - [dict get $::aims $macro]}]
+}
+
+proc tune_joins {} {
+  set best {}
+  for {set round 1} {$round <= $::macro_join_rounds} {incr round} {
+    estimate_parasitics -placement
+    set_aims
+    set moved 0
+    dict for {macro pins} $::macro_pins {
+      set miss [miss_of $macro]
+      lassign [dict get $::choices $macro] stages net tap_arrival iterm distance
+      if {![dict exists $best $macro] || abs($miss) < abs([lindex [dict get $best $macro] 0])} {
+        dict set best $macro [list $miss [dict get $::choices $macro]]
+      }
+      dict set ::delays $macro $stages [expr {$miss + [dict get $::aims $macro] - $tap_arrival - $::macro_wire_delay * $distance}]
+      if {abs($miss) <= $::macro_lead_tolerance} continue
+      set choice [best_tap $macro]
+      if {[lrange $choice 0 1] eq [list $stages $net]} continue
+      join_macro $macro $choice
+      incr moved
+    }
+    utl::report "macro clock round $round: $moved macros joined to another tap"
+    if {!$moved} break
+  }
+  dict for {macro entry} $best {
+    if {[dict get $::choices $macro] ne [lindex $entry 1]} { join_macro $macro [lindex $entry 1] }
+  }
+  detailed_placement
+}
+
+# The leaf buffers of a macro take the size that brings it nearest its aim.
+proc size_leaves {} {
+  set best {}
+  foreach master $::macro_leaf_sizes {
+    dict for {macro buffers} $::joins {
+      foreach buffer $buffers {
+        if {[string match *_leaf* [$buffer getName]]} { $buffer swapMaster [[ord::get_db] findMaster $master] }
+      }
+    }
+    estimate_parasitics -placement
+    dict for {macro pins} $::macro_pins {
+      set miss [miss_of $macro]
+      if {![dict exists $best $macro] || abs($miss) < abs([lindex [dict get $best $macro] 0])} {
+        dict set best $macro [list $miss $master]
+      }
+    }
+  }
+  dict for {macro entry} $best {
+    foreach buffer [dict get $::joins $macro] {
+      if {[string match *_leaf* [$buffer getName]]} { $buffer swapMaster [[ord::get_db] findMaster [lindex $entry 1]] }
+    }
+  }
+  detailed_placement
+}
+
+tune_joins
+tune_joins
+size_leaves
+check_placement -verbose
+estimate_parasitics -placement
+
+set worst_miss 0.0
+dict for {macro pins} $macro_pins {
+  set aim [dict get $aims $macro]
+  foreach pin $pins {
+    set arrival [mid_arrival [sta_pin $pin]]
+    utl::report [format "%-50s arrival %6.1f ps, aim %6.1f ps, %d stages" [get_full_name [sta_pin $pin]] \
+      $arrival $aim [lindex [dict get $choices $macro] 0]]
+    set worst_miss [expr {max($worst_miss, abs($arrival - $aim))}]
+  }
+}
+utl::report [format "macro clock pins within %.1f ps of their aim" $worst_miss]
+
+check_constraints
+save_stage cts

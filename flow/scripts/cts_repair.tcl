@@ -1,0 +1,66 @@
+# Timing repair behind the clock tree: setup, then hold at SS and FF, then detailed placement
+source flow/scripts/common.tcl
+source flow/scripts/tree.tcl
+source flow/settings/cts.tcl
+source flow/settings/repair.tcl
+source flow/settings/scan.tcl
+load_tree_stage cts
+
+set block [ord::get_db_block]
+set_max_fanout $max_fanout [current_design]
+
+# The scan_en tree is held as built, since its paths are not timed in this mode.
+set tree [[$block findBTerm scan_en] getNet]
+set tree_cells {}
+set tree_nets [list [$tree getName]]
+foreach inst [$block getInsts] {
+  if {[string match scan_en_tree_* [$inst getName]]} {
+    lappend tree_cells [$inst getName]
+    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
+  }
+}
+set_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
+
+proc slack_line {label} {
+  utl::report [format "%s: setup at SS %.1f ps (total %.1f ps), hold at SS %.1f ps, at FF %.1f ps (total %.1f ps)" $label \
+    [worst_slack max ss] [total_slack max ss] [worst_slack min ss] [worst_slack min ff] [total_slack min ff]]
+}
+
+slack_line "after the tree"
+repair_timing -setup -setup_margin $cts_setup_margin
+slack_line "after setup repair"
+
+# The repair's own estimates of the wires it touched run ahead of a fresh estimate under the
+# extraction rules, so setup is estimated afresh and repaired again.
+estimate_parasitics -placement
+slack_line "setup repair, estimated afresh"
+repair_timing -setup -setup_margin $cts_setup_margin
+estimate_parasitics -placement
+slack_line "after the second setup repair"
+
+set cells_before [llength [$block getInsts]]
+repair_timing -hold -hold_margin $cts_hold_margin
+set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
+utl::report "hold repair added $hold_cells cells"
+estimate_parasitics -placement
+slack_line "after hold repair"
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+slack_line "after detailed placement"
+
+unset_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
+check_scan_enable_tree $scan_enable_fanout
+check_constraints
+save_stage cts_repair
+
+write_summary cts_repair placement
+set file [open $build/cts_repair/summary.rpt a]
+puts $file "hold repair added $hold_cells cells"
+close $file
+report_checks -path_delay max -scenes ss -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $build/cts_repair/timing_setup.rpt
+report_checks -path_delay min -scenes ff -group_path_count 10 -sort_by_slack -fields {slew cap fanout} -digits 1 \
+  > $build/cts_repair/timing_hold.rpt
