@@ -234,3 +234,5 @@ Verification
 The interface document and a Python reference model (model/) come first. The model encodes and decodes messages and writes the test cases in tests/cases/ with its generator. The self-checking testbench (tb/) is written from the specification by another author than the RTL and checks every record against the model. It has twelve runs, all short. The ``workload`` run is a sustained stream of back-to-back 64-field messages of integer fields, each encoded in at most eight windows, with the record sink always ready. It prints ``FIGURE fields_per_kcycle`` (fields decoded per 1,000 cycles from the first accepted window to the last record) and ``FIGURE latency_cycles`` (the largest window-to-last-record latency of a window of up to eight fields). The goals are at least 7,000 and at most 12.
 
 The dictionary pipeline and the APB handshake with independent resets are model-checked in Murphi (model/murphi/, ``make model``).
+
+The ECO revisions add their own tests to this bench. ECO 1's checks that ``uint32`` 5 with a delta of -3 gives 2 and that ``0xFFFF_FFFF + 1`` gives 0 (R8). ECO 2's checks that a template using four presence bits, template ID bit included, raises no error with a one-byte map, that a map with a set bit past the used bits raises it, and that a map one byte longer than the used bits need raises it (S4).

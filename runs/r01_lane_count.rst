@@ -28,4 +28,4 @@ Every flop of ASAP7 that has a scan twin (DFFHQN, SDFH) has only an inverted out
 Decision
 --------
 
-``LANES`` stays at 8. Six lanes would come nearest 52,000 cells (about 69,000 synthesized), but a 64-field message would then take 11 groups and a bubble, 12 cycles, which gives 5,333 fields per 1,000 cycles against the throughput goal of 7,000. Seven lanes give 5,818. Only 8 and 9 lanes meet the goal, and 8 is the nearer to 52,000. The cell count is therefore about twice the plan's estimate, within the locked ceiling of 104,000 placed cells only after the savings listed in the later records. The count stays open in signoff/pending with its figure.
+``LANES`` stays at 8. Six lanes would come nearest 52,000 cells (about 69,000 synthesized), but a 64-field message would then take 11 groups and a bubble, 12 cycles, which gives 5,333 fields per 1,000 cycles against the throughput goal of 7,000. Seven lanes give 5,818. Only 8 and 9 lanes meet the goal, and 8 is the nearer to 52,000. The cell count is therefore about twice the plan's estimate. After the changes of R02 and R03 it is 102,060 placed cells in run 4, under the ceiling of 104,000 that the limits give, and the miss against 52,000 stays open in signoff/pending with its figure.

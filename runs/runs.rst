@@ -50,3 +50,25 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 103,639
      - 42,154
      - r02_first_placement.rst
+   * - 4
+     - back-end paths restructured (R03), register file gates; clean-checkout CI run of 86c2834
+     - detailed placement
+     - +21.6
+     - 0
+     - 31.6
+     - 1
+     - not run
+     - 102,060
+     - 41,211
+     - r03_back_end_paths.rst
+   * - 5
+     - run 3's placement through the clock tree, repair and global routing
+     - global route
+     - -68.4
+     - -772
+     - 7.8 (FF)
+     - 0
+     - not run
+     - 115,215
+     - 42,154
+     - r04_clock_tree.rst
