@@ -40,6 +40,8 @@ module ffd_front
   logic [31:0]   in_kept;
   logic [31:0]   in_stop;
   logic [5:0]    in_count;
+  logic          port_accept;
+  logic [5:0]    port_count;
 
   logic          loc_valid;
   logic [255:0]  loc_data;
@@ -101,7 +103,9 @@ module ffd_front
     .last          (in_last),
     .kept          (in_kept),
     .stop          (in_stop),
-    .count         (in_count)
+    .count         (in_count),
+    .port_accept   (port_accept),
+    .port_count    (port_count)
   );
 
   ffd_front_locator u_locator (
@@ -154,13 +158,16 @@ module ffd_front
     .DEPTH        (QUEUE_DEPTH),
     .FIELD_CYCLES (FIELD_CYCLES),
     .FIELD_MARGIN (FIELD_MARGIN),
-    .IDLE_CYCLES  (IDLE_CYCLES)
+    .IDLE_CYCLES  (IDLE_CYCLES),
+    .LANES        (LANES)
   ) u_queue (
     .clk          (clk),
     .rst          (rst),
     .scan_en      (scan_en),
     .in_valid     (in_valid),
     .in_count     (in_count),
+    .port_accept  (port_accept),
+    .port_count   (port_count),
     .ready        (s_axis_tready),
     .write        (loc_valid),
     .write_data   (loc_data),

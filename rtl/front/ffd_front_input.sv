@@ -13,7 +13,9 @@ module ffd_front_input (
   output logic         last,
   output logic [31:0]  kept,
   output logic [31:0]  stop,
-  output logic [5:0]   count
+  output logic [5:0]   count,
+  output logic         port_accept,
+  output logic [5:0]   port_count
 );
 
   logic        accept;
@@ -65,6 +67,16 @@ module ffd_front_input (
     count = '0;
     for (int i = 0; i < 32; i++) begin
       count = count + {5'd0, data[8 * i + 7]};
+    end
+  end
+
+  // stop bits of the window on the port, for the admission in this cycle
+  assign port_accept = accept;
+
+  always_comb begin
+    port_count = '0;
+    for (int i = 0; i < 32; i++) begin
+      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7]};
     end
   end
 

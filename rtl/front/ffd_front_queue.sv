@@ -7,19 +7,24 @@
 // issued stay below a limit of FIELD_CYCLES groups at the rate of the last
 // full group. The second rule keeps the ingress from running ahead of the
 // sequencer, which bounds the latency of a short window behind a long one.
+// A third rule counts the stop bits of the window on the port itself, so the
+// window right behind a long one is held off in the same cycle.
 module ffd_front_queue
   import ffd_front_pkg::*;
 #(
   parameter int DEPTH = 6,
   parameter int FIELD_CYCLES = 4,
   parameter int FIELD_MARGIN = 8,
-  parameter int IDLE_CYCLES = 2
+  parameter int IDLE_CYCLES = 2,
+  parameter int LANES = 8
 ) (
   input  logic          clk,
   input  logic          rst,
   input  logic          scan_en,
   input  logic          in_valid,
   input  logic [5:0]    in_count,
+  input  logic          port_accept,
+  input  logic [5:0]    port_count,
   output logic          ready,
   input  logic          write,
   input  logic [255:0]  write_data,
@@ -68,6 +73,9 @@ module ffd_front_queue
   logic [8:0]    backlog;
   logic [7:0]    limit;
   logic [CW+2:0] windows_next;
+  logic [7:0]    excess;
+  logic [8:0]    excess_sum;
+  logic [7:0]    excess_next;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -175,11 +183,19 @@ module ffd_front_queue
   assign windows_next = (CW + 3)'(used) - (CW + 3)'(pop) + (CW + 3)'(write) + (CW + 3)'(in_valid)
                       + (CW + 3)'(ready) + (CW + 3)'(1);
 
+  // stop bits accepted beyond one group a cycle, as if every window reached
+  // the sequencer at once; the next window waits for two groups at most
+  assign excess_sum = {1'b0, excess} + (port_accept ? {3'b000, port_count} : 9'd0);
+  assign excess_next = (excess_sum > 9'(LANES)) ? 8'(excess_sum - 9'(LANES)) : 8'd0;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
+      excess <= '0;
     end else begin
-      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit});
+      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit})
+             & (excess_next <= 8'(2 * LANES));
+      excess <= excess_next;
     end
   end
 
