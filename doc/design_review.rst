@@ -63,8 +63,8 @@ First review
    * - R10
      - a window of eight fields waited 13 cycles behind a window of 32 one-byte fields
      - serious
-     - the ingress admits windows no faster than their fields issue
-     - ``test=fields`` (latency check after long windows)
+     - the ingress admits windows no faster than their fields issue, counting the stop bits of the window on the port before the ``tready`` register
+     - ``test=fields`` (latency check after long windows, 11 cycles)
    * - R11
      - during a stall an ungated macro read overwrote the bank data of the group waiting at PCK
      - serious

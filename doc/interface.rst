@@ -110,7 +110,7 @@ Window stream
 
 A message is a run of windows that ends with ``s_axis_tlast``. Every message starts at byte 0 of a window. All 32 bytes of a window without ``tlast`` belong to the message, whatever ``tkeep`` says. On the window with ``tlast``, the message holds bytes 0 to ``n-1``, where ``n`` is the index of the lowest clear bit of ``tkeep`` (32 when all are set), so only a contiguous mask from byte 0 is meaningful. A last window with ``n`` = 0 ends the message with no further bytes.
 
-``s_axis_tready`` comes from a register. It is low while the core is in reset and while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect. ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A parser that was idle at the reset loses the first message after it.
+``s_axis_tready`` comes from a register. It is low while the core is in reset, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more stop bits than it can issue in time (for example two cycles after a window of 32 one-byte fields). ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A parser that was idle at the reset loses the first message after it.
 
 Encoding
 --------
