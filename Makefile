@@ -27,7 +27,7 @@ bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
 bench-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/mutants
 
 # constraints and taps on the placed layout
 early: place
@@ -36,7 +36,7 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --placed $(BUILD)/flow/place/ffd_top.def
 
-ci: check-model bench place equiv early check-floorplan
+ci: check-model bench-mutants place equiv early check-floorplan
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
