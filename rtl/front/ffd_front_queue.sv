@@ -76,6 +76,7 @@ module ffd_front_queue
   logic [7:0]    excess;
   logic [8:0]    excess_sum;
   logic [7:0]    excess_next;
+  logic [7:0]    port_room;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -183,10 +184,13 @@ module ffd_front_queue
   assign windows_next = (CW + 3)'(used) - (CW + 3)'(pop) + (CW + 3)'(write) + (CW + 3)'(in_valid)
                       + (CW + 3)'(ready) + (CW + 3)'(1);
 
-  // stop bits accepted beyond one group a cycle, as if every window reached
-  // the sequencer at once; the next window waits for two groups at most
-  assign excess_sum = {1'b0, excess} + (port_accept ? {3'b000, port_count} : 9'd0);
+  // Stop bits accepted beyond one group a cycle, as if every window reached
+  // the sequencer at once. The register trails by the window in the input
+  // register, so the port's own count only meets a compare on its way to
+  // tready: the window behind waits for two groups at most.
+  assign excess_sum = {1'b0, excess} + (in_valid ? {3'b000, in_count} : 9'd0);
   assign excess_next = (excess_sum > 9'(LANES)) ? 8'(excess_sum - 9'(LANES)) : 8'd0;
+  assign port_room = 8'(3 * LANES) - excess_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -194,7 +198,7 @@ module ffd_front_queue
       excess <= '0;
     end else begin
       ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit})
-             & (excess_next <= 8'(2 * LANES));
+             & (excess_next <= 8'(3 * LANES)) & (~port_accept | ({2'b00, port_count} <= port_room));
       excess <= excess_next;
     end
   end
