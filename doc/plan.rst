@@ -83,7 +83,7 @@ The peak is one group of ``LANES`` fields per cycle. A 64-field message of integ
 Message header
 --------------
 
-The presence map and the template ID lie in a message's first window, because the map has at most ten bytes and an ID that matches a template at most three (an ID above 0xFFFF matches none). Presence bit 0 belongs to the template ID, which has the FAST 1.1 implicit copy operator (R1). When the bit is set, the second field is the ID and is stored. When it is clear, the stored ID is used. Field presence bits start at bit 1, so the map register holds 70 bits and a template may use 64 of them.
+The presence map and the template ID lie in a message's first window, because the map has at most ten bytes and the ID at most ten, and the header looks at one byte more to tell an ID that is too long from one cut short by ``tlast`` (21 of the 32 bytes). An ID may be sent with leading zero groups, so only its last three groups give the 16 bits that a template matches, and a set bit in any group ahead of them makes the ID larger than 0xFFFF, which matches no template. Presence bit 0 belongs to the template ID, which has the FAST 1.1 implicit copy operator (R1). When the bit is set, the second field is the ID and is stored. When it is clear, the stored ID is used. Field presence bits start at bit 1, so the map register holds 70 bits and a template may use 64 of them.
 
 The header record (map, ID, template table entry) travels with the message's windows to the sequencer, because a later message's header is decoded while the earlier message is still issuing (R4). The template table is 32 registers, matched by ID at HDR. It gives the first descriptor row and the field count.
 

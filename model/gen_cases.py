@@ -14,9 +14,9 @@ from ffd_model import (  # noqa: E402
 )
 from ffd_model.casefile import Case  # noqa: E402
 from ffd_model.codes import (  # noqa: E402
-    ERR_EMPTY_PREVIOUS, MASK64, REG_CONFIG, REG_DESC_CMD, REG_DESC_ROW, REG_DESC_STAGE,
-    REG_DICT_CMD, REG_DICT_DATA, REG_DICT_FLAGS, REG_DICT_SEL, REG_ERR_MASK, REG_ERR_STATUS,
-    REG_ID, REG_TEMPLATE, ID_VALUE, CONFIG_VALUE, WINDOW_BYTES,
+    ERR_EMPTY_PREVIOUS, ERR_UNKNOWN_TEMPLATE, MASK64, REG_CONFIG, REG_DESC_CMD, REG_DESC_ROW,
+    REG_DESC_STAGE, REG_DICT_CMD, REG_DICT_DATA, REG_DICT_FLAGS, REG_DICT_SEL, REG_ERR_MASK,
+    REG_ERR_STATUS, REG_ID, REG_TEMPLATE, ID_VALUE, CONFIG_VALUE, WINDOW_BYTES,
 )
 from ffd_model.wire import field_bytes, integer_bytes, pmap_bytes  # noqa: E402
 
@@ -757,6 +757,15 @@ def gen_apb(rng):
     p0.write(REG_DICT_SEL, 0xFFFEE07F, expect_ok=True)
     p0.read(REG_DICT_SEL, expect=0x7F)
 
+    # every template table entry, each with its own word, then left invalid
+    for index in range(32):
+        word = (0x9E37_79B9 * (index + 1)) & 0x3FFF_FFFF | (index % 2) << 31 | 1 << 30
+        p0.write(REG_TEMPLATE + 4 * index, word, expect_ok=True)
+    for index in range(32):
+        p0.read(REG_TEMPLATE + 4 * index)
+    for index in range(32):
+        p0.write(REG_TEMPLATE + 4 * index, 0, expect_ok=True)
+
     # refused dictionary selects
     for value in (16 << 8, 31 << 8 | 5, 1 << 16 | 2 << 8, 1 << 16 | 64, 1 << 16 | 1 << 8 | 127):
         p0.write(REG_DICT_SEL, value, expect_ok=False)
@@ -865,6 +874,23 @@ def gen_apb(rng):
     p3.write(REG_ERR_STATUS, 0x80, expect_ok=True)
     p3.read(REG_ERR_STATUS, expect=0)
     p3.write(REG_ERR_MASK, 0, expect_ok=True)
+
+    # A clearing write is done once, so an error that follows it stays set. The two
+    # clears are an odd number of accesses apart, so that they leave the handshake
+    # toggles in both states.
+    unknown = encode_message([Descriptor(UINT32)], [1], template_id=999)
+    p4 = case.phase()
+    p4.write(REG_ERR_STATUS, 0xFF, expect_ok=True)
+    assert p4.send(unknown).dropped == "unknown template"
+    p5 = case.phase()
+    p5.read(REG_ERR_STATUS, expect=1 << ERR_UNKNOWN_TEMPLATE)
+    p5.read(REG_ID, expect=ID_VALUE)
+    p5.write(REG_ERR_STATUS, 0xFF, expect_ok=True)
+    assert p5.send(unknown).dropped == "unknown template"
+    p6 = case.phase()
+    p6.read(REG_ERR_STATUS, expect=1 << ERR_UNKNOWN_TEMPLATE)
+    p6.write(REG_ERR_STATUS, 0xFF, expect_ok=True)
+    p6.read(REG_ERR_STATUS, expect=0)
     return case
 
 
@@ -986,6 +1012,30 @@ def gen_errors(rng):
     p = next_phase()
     assert p.send(bytes([0xC0])).dropped == "header cut short"
     assert p.send(b"").dropped == "header cut short"
+    good(p, False)
+
+    # a message of ten bytes and no stop bit is cut short, its map is not too long
+    p = next_phase()
+    assert p.send(bytes(10)).dropped == "header cut short"
+    good(p, False)
+
+    # bytes after the last stop bit of messages dropped for another reason
+    p = next_phase()
+    assert p.send(main_message(template_id=999, tail=b"\x01\x02")).dropped == "unknown template"
+    assert p.send(bytes(10) + b"\xC0\x85\x01").dropped == "presence map long"
+    good(p, True)
+
+    # a template ID of eleven bytes is long, and the stored ID then matches nothing
+    p = next_phase()
+    assert p.send(main_message(template_id=5, id_length=11)).dropped == "template ID long"
+    assert p.send(main_message()).dropped == "unknown template"
+    good(p, True)
+
+    # template IDs padded to six and ten bytes
+    p = next_phase()
+    for length in (6, 10):
+        result = p.send(main_message(template_id=5, id_length=length))
+        assert not result.dropped and not result.status
     good(p, False)
 
     last = case.phase()

@@ -234,6 +234,16 @@ class Errors(unittest.TestCase):
         self.check(b"", ERR_UNFINISHED, 0, True)
         self.check(b"\xC0", ERR_UNFINISHED, 0, True)
 
+    def test_header_lengths(self):
+        for length in (6, 10):
+            self.check(self.message(id_length=length), None, 4)
+        self.check(self.message(id_length=11), ERR_FIELD_LONG, 0, True)
+        self.check(encode_message(self.template.descriptors, [1, ABSENT, "ab"]), ERR_UNKNOWN_TEMPLATE, 0, True)
+        self.check(bytes(10), ERR_UNFINISHED, 0, True)
+        result = self.core.decode(bytes(10) + b"\xC0\x85\x01")
+        self.assertEqual(result.status, 1 << ERR_PMAP_LONG | 1 << ERR_UNFINISHED)
+        self.assertEqual(result.dropped, "presence map long")
+
     def test_stored_template_id(self):
         core = block([self.template], {(False, 1, 1): (4, False)})
         core.stored_id = None

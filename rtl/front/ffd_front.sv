@@ -60,6 +60,7 @@ module ffd_front
   logic          hdr_unknown;
   logic          hdr_no_id;
   logic          hdr_map_long;
+  logic          hdr_id_long;
 
   logic          a_valid;
   logic          b_valid;
@@ -146,7 +147,8 @@ module ffd_front
     .unfinished       (hdr_unfinished),
     .unknown_template (hdr_unknown),
     .no_template_id   (hdr_no_id),
-    .map_too_long     (hdr_map_long)
+    .map_too_long     (hdr_map_long),
+    .id_too_long      (hdr_id_long)
   );
 
   always_comb begin
@@ -266,7 +268,7 @@ module ffd_front
       err_event[ERR_UNKNOWN_TEMPLATE] <= hdr_unknown;
       err_event[ERR_NO_TEMPLATE_ID] <= hdr_no_id;
       err_event[ERR_PMAP_LONG] <= hdr_map_long;
-      err_event[ERR_FIELD_LONG] <= long_event;
+      err_event[ERR_FIELD_LONG] <= long_event | hdr_id_long;
     end
   end
 

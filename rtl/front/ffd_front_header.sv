@@ -26,7 +26,8 @@ module ffd_front_header
   output logic          unfinished,
   output logic          unknown_template,
   output logic          no_template_id,
-  output logic          map_too_long
+  output logic          map_too_long,
+  output logic          id_too_long
 );
 
   logic        stage_clk;
@@ -35,22 +36,26 @@ module ffd_front_header
   logic [9:0]  map_open;
   logic [9:0]  map_end;
   logic [69:0] map_next;
-  logic [7:0]  id_byte_next [5];
-  logic [4:0]  id_kept_next;
+  logic [7:0]  id_byte_next [11];
+  logic [10:0] id_kept_next;
+  logic        id_rest_next;
 
   logic [69:0] pmap;
   logic        map_found;
   logic        map_long;
   logic        id_present;
-  logic [6:0]  id_group [5];
-  logic [4:0]  id_stop;
-  logic [4:0]  id_kept;
+  logic [6:0]  id_group [11];
+  logic [10:0] id_stop;
+  logic [10:0] id_kept;
+  logic        id_rest;
 
-  logic [4:0]  id_end;
+  logic [9:0]  id_end;
+  logic [9:0]  id_nonzero;
   logic        id_found;
   logic        id_cut;
   logic        id_long;
-  logic [34:0] id_value;
+  logic [15:0] id_value;
+  logic        id_over;
   logic        sent;
   logic        sent_over;
   logic [15:0] template_id;
@@ -92,15 +97,25 @@ module ffd_front_header
     end
   end
 
-  // up to five template ID bytes after the map
+  // up to ten template ID bytes after the map, and an eleventh to tell a
+  // long ID from a cut one
   always_comb begin
-    for (int j = 0; j < 5; j++) begin
+    for (int j = 0; j < 11; j++) begin
       id_byte_next[j] = '0;
       id_kept_next[j] = 1'b0;
       for (int b = 0; b < 10; b++) begin
         id_byte_next[j] = id_byte_next[j] | (map_end[b] ? in_data[8 * (b + 1 + j) +: 8] : 8'd0);
         id_kept_next[j] = id_kept_next[j] | (map_end[b] & in_kept[b + 1 + j]);
       end
+    end
+  end
+
+  // a stop bit past the eleventh ID byte, which makes an ID without one in
+  // its first ten bytes long rather than cut short at the message end
+  always_comb begin
+    id_rest_next = 1'b0;
+    for (int b = 0; b < 10; b++) begin
+      id_rest_next = id_rest_next | (map_end[b] & (|(in_stop >> (b + 11))));
     end
   end
 
@@ -114,49 +129,53 @@ module ffd_front_header
   always_ff @(posedge stage_clk) begin
     pmap <= map_next;
     map_found <= |map_stop;
-    map_long <= ~(|map_stop) & in_kept[9];
+    map_long <= ~(|map_stop) & in_kept[10];
     id_present <= in_data[6];
-    for (int j = 0; j < 5; j++) begin
+    for (int j = 0; j < 11; j++) begin
       id_group[j] <= id_byte_next[j][6:0];
       id_stop[j] <= id_byte_next[j][7] & id_kept_next[j];
     end
     id_kept <= id_kept_next;
+    id_rest <= id_rest_next;
   end
 
   // template ID value
   always_comb begin
     id_end[0] = id_stop[0];
-    for (int j = 1; j < 5; j++) begin
-      id_end[j] = id_stop[j] & ~(|(id_stop & ((5'd1 << j) - 5'd1)));
+    for (int j = 1; j < 10; j++) begin
+      id_end[j] = id_stop[j] & ~(|(id_stop[9:0] & ((10'd1 << j) - 10'd1)));
     end
   end
 
-  assign id_found = |id_stop;
-  assign id_cut = ~id_found & ~id_kept[4];
-  assign id_long = ~id_found & id_kept[4];
+  assign id_found = |id_stop[9:0];
+  assign id_long = ~id_found & id_kept[10] & (id_rest | ~last);
+  assign id_cut = ~id_found & ~id_long;
 
+  // An ID may be padded with leading zero groups, so only its last three
+  // groups give the 16 bits, and any set bit ahead of them is above 0xFFFF.
   always_comb begin
+    for (int j = 0; j < 10; j++) begin
+      id_nonzero[j] = |id_group[j];
+    end
     id_value = '0;
+    id_over = 1'b0;
     if (id_end[0]) begin
-      id_value = {28'd0, id_group[0]};
+      id_value = {9'd0, id_group[0]};
     end
     if (id_end[1]) begin
-      id_value = {21'd0, id_group[0], id_group[1]};
+      id_value = {2'd0, id_group[0], id_group[1]};
     end
-    if (id_end[2]) begin
-      id_value = {14'd0, id_group[0], id_group[1], id_group[2]};
-    end
-    if (id_end[3]) begin
-      id_value = {7'd0, id_group[0], id_group[1], id_group[2], id_group[3]};
-    end
-    if (id_end[4]) begin
-      id_value = {id_group[0], id_group[1], id_group[2], id_group[3], id_group[4]};
+    for (int e = 2; e < 10; e++) begin
+      if (id_end[e]) begin
+        id_value = {id_group[e - 2][1:0], id_group[e - 1], id_group[e]};
+        id_over = (|id_group[e - 2][6:2]) | (|(id_nonzero & ((10'd1 << (e - 2)) - 10'd1)));
+      end
     end
   end
 
   // copy rule
   assign sent = map_found & id_present & ~id_cut;
-  assign sent_over = id_long | (|id_value[34:16]);
+  assign sent_over = id_long | id_over;
   assign template_id = sent ? id_value[15:0] : stored_id;
   assign template_over = sent ? sent_over : stored_over;
   assign id_known = sent | (map_found & ~id_present & stored_valid);
@@ -187,8 +206,8 @@ module ffd_front_header
   // verdict on a first window
   assign header_cut = (~map_found & ~map_long) | (map_found & id_present & id_cut);
   assign missing_id = map_found & ~id_present & ~stored_valid;
-  assign unknown = id_known & ~(|match);
-  assign verdict = map_long | header_cut | missing_id | unknown;
+  assign unknown = id_known & ~(|match) & ~(sent & id_long);
+  assign verdict = map_long | header_cut | missing_id | unknown | (sent & id_long);
 
   assign drop = first ? verdict : dropping;
   assign push = valid & first & ~verdict;
@@ -196,7 +215,8 @@ module ffd_front_header
   assign map_too_long = valid & first & map_long;
   assign no_template_id = valid & first & missing_id;
   assign unknown_template = valid & first & unknown;
-  assign unfinished = valid & ((first & header_cut) | (last & trailing & ~drop));
+  assign id_too_long = valid & first & sent & id_long;
+  assign unfinished = valid & ((first & header_cut) | (last & trailing));
 
   // a core reset drops windows up to the next last window
   always_ff @(posedge clk) begin
@@ -217,7 +237,7 @@ module ffd_front_header
 
   always_ff @(posedge clk) begin
     if (valid & first & sent) begin
-      stored_id <= id_value[15:0];
+      stored_id <= id_value;
       stored_over <= sent_over;
     end
   end
