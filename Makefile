@@ -5,7 +5,7 @@ BUILD ?= build
 SIGNOFF ?= signoff
 CONFIG := signoff/ffd.toml
 
-.PHONY: all ci bench bench-mutants cases model check-model early check-floorplan equiv signoff clean
+.PHONY: all ci bench bench-full cases model check-model early check-floorplan equiv signoff clean
 
 all: place
 
@@ -26,8 +26,9 @@ check-model:
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
 
-bench-mutants:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/mutants
+# the bench with its coverage and mutants
+bench-full:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench-full
 
 # constraints and taps on the placed layout
 early: place
@@ -36,7 +37,7 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --placed $(BUILD)/flow/place/ffd_top.def
 
-ci: check-model bench-mutants place equiv early check-floorplan
+ci: check-model bench-full place equiv early check-floorplan
 
 signoff:
 	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
