@@ -72,3 +72,58 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 115,215
      - 42,154
      - r04_clock_tree.rst
+   * - 6
+     - admission counts the port window (f2e23eb)
+     - detailed placement
+     - -155.9
+     - -5,667
+     - 29.2
+     - not read
+     - not run
+     - 102,672
+     - 41,249
+     - r05_admission.rst
+   * - 7
+     - port count only compared (f7ec8cb)
+     - detailed placement
+     - -21.6
+     - -50
+     - 29.2
+     - not read
+     - not run
+     - 102,757
+     - 41,265
+     - r05_admission.rst
+   * - 8
+     - two half counts and a room lookup
+     - detailed placement
+     - -82.2
+     - -614
+     - 31.8
+     - not read
+     - not run
+     - 103,702
+     - 41,304
+     - r05_admission.rst
+   * - 9
+     - a fit bit for every count
+     - detailed placement
+     - -105.0
+     - -681
+     - 30.2
+     - not read
+     - not run
+     - 103,581
+     - 41,280
+     - r05_admission.rst
+   * - 10
+     - tready register clocked 60 ps late (879e20e)
+     - detailed placement
+     - +39.5
+     - 0
+     - 8.4
+     - not read
+     - not run
+     - 103,083
+     - 41,296
+     - r05_admission.rst

@@ -30,3 +30,7 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+[[timing.offset]]
+name = ["u_front.u_queue.ready*"]
+reason = "the register behind s_axis_tready counts the stop bits of the window on the port, which takes longer than the input budget leaves, so the clock tree delays its clock by 60 ps; its own output has about 400 ps to spare"

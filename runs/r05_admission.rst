@@ -1,0 +1,50 @@
+R05: admission by the port window's stop bits
+=============================================
+
+``test=fields`` sends a window of 32 one-byte fields followed by windows of eight fields. With ``s_axis_tready`` registered and the admission counting fields only once a window sat in the input register, the window right behind the long one was always admitted blind and waited behind three more groups: 13 cycles against the limit of 12. The admission now counts the stop bits of the window on the port in the cycle it is accepted, and ``tready`` falls while the stop bits accepted beyond eight a cycle exceed two groups. Every bench run passes, and ``test=fields`` measures 11 cycles at most.
+
+The count sits on an input path. The port's data arrive 400 ps into the cycle, and a 32-input population count takes about 300 ps at SS before any compare, so the path missed badly at first. Synthesis then relaxed the whole clock (its FLOW-042 warning), which showed up as misses in the sequencer and the bypass loop as well. Runs 6 to 10 placed each variant with the content-stamped flow, ideal clocks, at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - admission logic
+     - WNS (ps)
+     - TNS (ps)
+     - bypass loop (ps)
+     - cells
+   * - 6
+     - port count added into the excess register and compared (f2e23eb)
+     - -155.9
+     - -5,667
+     - -63.9
+     - 102,672
+   * - 7
+     - excess register trails by the input register, port count only compared (f7ec8cb)
+     - -21.6
+     - -50
+     - +16.0
+     - 102,757
+   * - 8
+     - two 16-byte counts, room looked up by the upper one
+     - -82.2
+     - -614
+     - +12.5
+     - 103,702
+   * - 9
+     - a fit bit for every count worked out ahead, selected by the count
+     - -105.0
+     - -681
+     - +83.0
+     - 103,581
+   * - 10
+     - run 7 with the tready register's clock 60 ps late (879e20e)
+     - +39.5
+     - 0
+     - +60.8
+     - 103,083
+
+In runs 8 and 9 the count itself came out later than in run 7, because synthesis built the smaller counts from full-adder chains, so neither restructuring paid. The register's only other loads are the ``tready`` port, which has about 400 ps to spare, and its own next state, so the fix is a useful skew: synthesis and placement see the register's clock 60 ps late (constraints/ffd_implementation.sdc), the clock tree is to build that delay, and sign-off lists the register as an offset register. The next-worst paths in run 10 are the error event register (+42.4 ps) and the sequencer's lane outputs (+50 ps).
+
+Not yet done: the clock tree stage does not build the 60 ps delay yet, so timing after the tree will show this path again until it does. Hold at the register (8.4 ps with ideal clocks in run 10) is left to hold repair.
