@@ -39,7 +39,7 @@ The count sits on an input path. The port's data arrive 400 ps into the cycle, a
      - +83.0
      - 103,581
    * - 10
-     - run 7 with the tready register's clock 60 ps late (879e20e)
+     - run 7 (f7ec8cb) with the tready register's clock 60 ps late, the constraint of 879e20e
      - +39.5
      - 0
      - +60.8

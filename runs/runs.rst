@@ -117,7 +117,7 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 41,280
      - r05_admission.rst
    * - 10
-     - tready register clocked 60 ps late (879e20e)
+     - f7ec8cb, tready register clocked 60 ps late (constraint of 879e20e)
      - detailed placement
      - +39.5
      - 0
