@@ -152,9 +152,9 @@ while {[llength $items] > $scan_enable_fanout} {
   set next {}
   set index 0
   foreach group [bisect $items $scan_enable_fanout] {
-    set name "scan_en_tree_${level}_$index"
-    set inst [odb::dbInst_create $block $buffer $name]
-    set net [odb::dbNet_create $block $name]
+    # A net must not share its buffer's name, or netlist readers refuse the netlist.
+    set inst [odb::dbInst_create $block $buffer "scan_en_tree_${level}_$index"]
+    set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     [$inst findITerm Y] connect $net
     set xs [lmap item $group { lindex $item 0 }]
     set ys [lmap item $group { lindex $item 1 }]
