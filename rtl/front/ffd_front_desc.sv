@@ -80,7 +80,8 @@ module ffd_front_desc
   logic [3:0]   conflict [8];
   row_t         row_next;
 
-  row_t         rows [3];
+  // packed, because each row has a clock gate of its own
+  row_t [2:0]   rows;
   logic [1:0]   write_ptr;
   logic [1:0]   read_ptr;
   logic [1:0]   rows_used;

@@ -56,11 +56,12 @@ module ffd_front_queue
   localparam int PW = $clog2(DEPTH);
   localparam int CW = $clog2(DEPTH + 1);
 
-  logic [255:0]  data_q [DEPTH];
-  field_t [31:0] fields_q [DEPTH];
-  window_t       window_q [DEPTH];
-  header_t       header_q [DEPTH];
-  logic [5:0]    count_q [DEPTH];
+  // packed, because each entry has a clock gate of its own
+  logic [DEPTH-1:0][255:0]  data_q;
+  field_t [DEPTH-1:0][31:0] fields_q;
+  window_t [DEPTH-1:0]      window_q;
+  header_t [DEPTH-1:0]      header_q;
+  logic [DEPTH-1:0][5:0]    count_q;
 
   logic [PW-1:0] read_index;
   logic [PW-1:0] write_index;
