@@ -15,13 +15,13 @@ The count sits on an input path. The port's data arrive 400 ps into the cycle, a
      - bypass loop (ps)
      - cells
    * - 6
-     - port count added into the excess register and compared (f2e23eb)
+     - port count added into the excess register and compared (2f8052f)
      - -155.9
      - -5,667
      - -63.9
      - 102,672
    * - 7
-     - excess register trails by the input register, port count only compared (f7ec8cb)
+     - excess register trails by the input register, port count only compared (dbf2c9f)
      - -21.6
      - -50
      - +16.0
@@ -39,7 +39,7 @@ The count sits on an input path. The port's data arrive 400 ps into the cycle, a
      - +83.0
      - 103,581
    * - 10
-     - run 7 (f7ec8cb) with the tready register's clock 60 ps late, the constraint of 879e20e
+     - run 7 (dbf2c9f) with the tready register's clock 60 ps late, the constraint of 070abfb
      - +39.5
      - 0
      - +60.8

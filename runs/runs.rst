@@ -73,7 +73,7 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 42,154
      - r04_clock_tree.rst
    * - 6
-     - admission counts the port window (f2e23eb)
+     - admission counts the port window (2f8052f)
      - detailed placement
      - -155.9
      - -5,667
@@ -84,7 +84,7 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 41,249
      - r05_admission.rst
    * - 7
-     - port count only compared (f7ec8cb)
+     - port count only compared (dbf2c9f)
      - detailed placement
      - -21.6
      - -50
@@ -117,7 +117,7 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 41,280
      - r05_admission.rst
    * - 10
-     - f7ec8cb, tready register clocked 60 ps late (constraint of 879e20e)
+     - dbf2c9f, tready register clocked 60 ps late (constraint of 070abfb)
      - detailed placement
      - +39.5
      - 0
