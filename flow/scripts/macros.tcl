@@ -26,11 +26,38 @@ proc snap_down {value grid} {
 
 # Macro pins sit on the west edge in N, so MY (FN) turns them east. Each pair below
 # puts an MY macro west of an R0 one, pins facing across the channel between them.
+# A macro's M4 pins are 0.024 um squares along its pin edge. Where an M5 track crosses them,
+# the router drops vias onto the pins and grows their M4 into the strip between the pins and
+# the macro's M4 supply rails, against the spacing rules. Each macro moves left by up to a
+# few sites, to where its pins lie farthest from an M5 track.
+set track_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $pin_track_layer]]
+lassign [lrange [$track_grid getGridX] 0 1] first_track second_track
+set track_origin [expr {double($first_track) / $dbu}]
+set track_pitch [expr {double($second_track - $first_track) / $dbu}]
+
+proc clear_of_tracks {x width mirrored} {
+  set best $x
+  set best_distance -1.0
+  for {set step 0} {$step < $::pin_track_search} {incr step} {
+    set candidate [expr {$x - $step * 0.054}]
+    set pin [expr {$mirrored ? $candidate + $width - 0.012 : $candidate + 0.012}]
+    set phase [expr {fmod($pin - $::track_origin, $::track_pitch)}]
+    set distance [expr {min($phase, $::track_pitch - $phase)}]
+    if {$distance > $best_distance + 1e-6} {
+      set best $candidate
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 proc place_pair {west east x y channel} {
   lassign [size_of [[$west getMaster] getName]] macro_width
   set x [snap_down $x 0.054]
   set y [snap_down $y 2.16]
   set east_x [snap_down [expr {$x + $macro_width + $channel}] 0.054]
+  set x [clear_of_tracks $x $macro_width 1]
+  set east_x [clear_of_tracks $east_x $macro_width 0]
   place_macro -macro_name [$west getName] -location [list $x $y] -orientation MY -exact
   place_macro -macro_name [$east getName] -location [list $east_x $y] -orientation R0 -exact
 }

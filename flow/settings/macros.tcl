@@ -13,3 +13,7 @@ set halo_y 0.54
 # hold buffers go later, and off the mouths of the bank channels.
 set pin_band 1.5
 set mouth_depth 5.0
+
+# Macros move left by up to this many sites, to keep M5 tracks off their pins.
+set pin_track_layer M5
+set pin_track_search 8
