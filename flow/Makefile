@@ -103,9 +103,63 @@ cts: $(BUILD)/cts/clock_report.rpt $(BUILD)/cts_repair/clock_report.rpt
 route-global: $(BUILD)/global_route/ffd_top.odb $(BUILD)/global_route/clock_report.rpt
 	@cat $(BUILD)/global_route/summary.rpt
 
+# Repair on the global routes, detailed routing, antennas, fill and the final views. Each
+# stage reads the one before it.
+.PHONY: route_repair detailed_route antennas fill final route gds
+ROUTE := $(TREE) $(S)/route.tcl
+$(eval $(call stage,route_repair,$(BUILD)/global_route/ffd_top.odb,$(ROUTE) $(S)/repair.tcl $(S)/scan.tcl))
+$(eval $(call stage,detailed_route,$(BUILD)/route_repair/ffd_top.odb,$(ROUTE)))
+$(eval $(call stage,antennas,$(BUILD)/detailed_route/ffd_top.odb,$(ROUTE)))
+$(eval $(call stage,fill,$(BUILD)/antennas/ffd_top.odb,$(S)/final.tcl))
+$(eval $(call stage,final,$(BUILD)/fill/ffd_top.odb,$(ROUTE) $(S)/final.tcl))
+
+route: $(BUILD)/route_repair/clock_report.rpt $(BUILD)/detailed_route/clock_report.rpt
+	@cat $(BUILD)/route_repair/summary.rpt $(BUILD)/detailed_route/summary.rpt
+
+gds: $(BUILD)/final/ffd_top.gds $(BUILD)/final/clock_report.rpt $(BUILD)/final/layout_figures.rpt
+	@cat $(BUILD)/final/summary.rpt $(BUILD)/final/layout_figures.rpt
+
+# The stream takes the wires and vias from the DEF and each cell from the platform's GDS.
+# The macros' views have no GDS and stay empty.
+KLAYOUT_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_ALLOW_EMPTY := fake.*
+GDS_PYTHON ?= $(PYTHON)
+
+$(BUILD)/final/gds.sha256: $(BUILD)/final/ffd_top.odb flow/scripts/gds.py FORCE
+	@$(STAMP) $@ --text '$(GDS_ALLOW_EMPTY)' $(BUILD)/final/ffd_top.def flow/scripts/gds.py $(KLAYOUT_TECH) $(LEF_FILES) $(CELL_GDS)
+
+$(BUILD)/final/ffd_top.gds: $(BUILD)/final/gds.sha256
+	@start=$$(date +%s); \
+	$(GDS_PYTHON) flow/scripts/gds.py --def $(BUILD)/final/ffd_top.def --top ffd_top --tech $(KLAYOUT_TECH) \
+	  --lef $(LEF_FILES) --gds $(CELL_GDS) --allow-empty '$(GDS_ALLOW_EMPTY)' --out $@.tmp > $(BUILD)/final/gds.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/final/gds.log; rm -f $@.tmp; exit 1; }; \
+	mv $@.tmp $@; \
+	echo "gds $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/times.txt
+
+# placed cells, hold buffers, SLVT share and utilization of the final DEF
+LIBERTY_FILES := $(foreach vt,RVT LVT SLVT,$(foreach group,INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+  SEQ_$(vt)_SS_nldm_220123.lib,$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group))) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeregfile_64x64,$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+$(BUILD)/final/layout_figures.sha256: $(BUILD)/final/ffd_top.odb scripts/layout_figures.py FORCE
+	@$(STAMP) $@ $(BUILD)/final/ffd_top.def scripts/layout_figures.py
+
+$(BUILD)/final/layout_figures.rpt: $(BUILD)/final/layout_figures.sha256
+	$(PYTHON) scripts/layout_figures.py --def $(BUILD)/final/ffd_top.def --lef $(LEF_FILES) \
+	  --liberty $(LIBERTY_FILES) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
+	@mv $@.tmp $@
+
 # insertion delay and skew of both clocks at SS, which fail the step when a target is missed
 PARASITICS := placement
 $(BUILD)/global_route/clock_report.rpt: PARASITICS := global_routing
+$(BUILD)/route_repair/clock_report.rpt: PARASITICS := global_routing
+$(BUILD)/detailed_route/clock_report.rpt: PARASITICS := extracted
+$(BUILD)/final/clock_report.rpt: PARASITICS := extracted
 .PRECIOUS: $(BUILD)/%/clock_report.sha256
 $(BUILD)/%/clock_report.sha256: $(BUILD)/%/ffd_top.odb scripts/clock_report.tcl $(COMMON) $(S)/cts.tcl FORCE
 	@$(STAMP) $@ --text '$(PNR_RUN)' --text '$(PNR_VERSION)' $(filter-out FORCE,$^)

@@ -19,3 +19,12 @@ cts:
 
 route-global:
 	$(MAKE) -f flow/Makefile route-global
+
+# detailed routing, and the filled block streamed to GDS
+.PHONY: route gds
+
+route:
+	$(MAKE) -f flow/Makefile route
+
+gds:
+	$(MAKE) -f flow/Makefile gds

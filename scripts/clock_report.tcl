@@ -1,4 +1,5 @@
-# Insertion delay and skew of both clocks at SS, over every register and macro clock pin
+# Insertion delay and skew of both clocks at SS, over every register and macro clock pin; the
+# tready register, clocked late on purpose, is reported apart
 
 source flow/scripts/common.tcl
 source flow/settings/cts.tcl
@@ -81,6 +82,8 @@ puts $report ""
 puts $report [format "%-9s %-10s %7s %11s %11s %9s %7s" clock sinks count "first (ps)" "last (ps)" "skew (ps)" result]
 set failed {}
 set details {}
+set offsets {}
+set register_times {}
 foreach clock {clk_core clk_apb} {
   if {![llength [dict get $sinks $clock]]} {
     utl::error FLW 84 "$clock reaches no register"
@@ -92,11 +95,18 @@ foreach clock {clk_core clk_apb} {
       utl::error FLW 82 "[get_full_name $pin] has no rising arrival of $clock"
     }
     set kind registers
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} {
-      set kind macros
+    set groups {registers all}
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock]} {
+      set groups {macros all}
       lappend details [list $clock [get_full_name $pin] $time]
+    } elseif {[$inst getName] eq $ready_clock_register} {
+      set groups {offset}
+      lappend offsets [list $clock [get_full_name $pin] $time]
+    } else {
+      dict lappend register_times $clock $time
     }
-    foreach group [list $kind all] {
+    foreach group $groups {
       dict incr counts $clock,$group
       if {![dict exists $spans $group]} { dict set spans $group [list $time [get_full_name $pin] $time [get_full_name $pin]] }
       lassign [dict get $spans $group] first first_pin last last_pin
@@ -105,7 +115,7 @@ foreach clock {clk_core clk_apb} {
       dict set spans $group [list $first $first_pin $last $last_pin]
     }
   }
-  foreach group {registers macros all} {
+  foreach group {registers macros offset all} {
     if {![dict exists $spans $group]} continue
     lassign [dict get $spans $group] first first_pin last last_pin
     set skew [expr {$last - $first}]
@@ -130,6 +140,18 @@ puts $report ""
 dict for {clock pins} $ends {
   puts $report "$clock first: [lindex $pins 0]"
   puts $report "$clock last:  [lindex $pins 1]"
+}
+puts $report ""
+puts $report "offset registers, left out of the limits, against the mean register arrival"
+if {![llength $offsets]} {
+  utl::error FLW 85 "$ready_clock_register is not among the clock sinks"
+}
+foreach entry $offsets {
+  lassign $entry clock name time
+  set times [dict get $register_times $clock]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts $report [format "  %-8s %-50s %7.1f, %+.1f ps on the mean of %.1f ps (aim %+d ps)" $clock $name $time \
+    [expr {$time - $mean}] $mean $ready_clock_delay]
 }
 puts $report ""
 puts $report "macro clock pins"

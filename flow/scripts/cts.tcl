@@ -43,7 +43,7 @@ foreach clock {clk_core clk_apb} {
     if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} { set buffered 1 }
   }
   if {!$buffered} {
-    insert_buffer -net $net -buffer_cell [lindex $clock_buffers 0] -buffer_name ${clock}_root -net_name ${clock}_root
+    insert_buffer -net $net -buffer_cell [lindex $clock_buffers 0] -buffer_name ${clock}_root -net_name ${clock}_root_net
     utl::report "$clock had no tree and takes a root buffer"
   }
 }
@@ -104,6 +104,71 @@ proc location {iterm} {
   return [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]]
 }
 
+# The tready register takes its clock ready_clock_delay after the mean register arrival,
+# which constraints/ffd_implementation.sdc gives it as a latency until the tree stands. It is
+# an offset register, so the mean, the latest register and the clock report leave it out.
+proc plain_register_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    if {[[$inst getMaster] isBlock] || [$inst getName] eq $::ready_clock_register} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
+proc mean_register_arrival {} {
+  set arrivals {}
+  foreach pin [plain_register_pins] {
+    set arrival [mid_arrival $pin]
+    if {$arrival ne ""} { lappend arrivals $arrival }
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+# Buffers go in front of the clock pin one at a time. The last is taken back if it passes
+# the aim by more than the arrival before it fell short.
+set ready_clock [get_pins -quiet $ready_clock_register/CLK]
+if {[llength $ready_clock] != 1} {
+  utl::error FLW 73 "the clock pin of $ready_clock_register is not found"
+}
+unset_clock_latency $ready_clock
+set ready_aim [expr {[mean_register_arrival] + $ready_clock_delay}]
+set ready_iterm [sta::sta_to_db_pin $ready_clock]
+set ready_location [location $ready_iterm]
+set ready_buffers 0
+set ready_miss [expr {[mid_arrival $ready_clock] - $ready_aim}]
+while {$ready_miss < -$ready_clock_tolerance} {
+  if {$ready_buffers == $ready_clock_buffers} {
+    utl::error FLW 74 [format "%d buffers leave the tready register's clock %.1f ps short of its aim" \
+      $ready_buffers [expr {-$ready_miss}]]
+  }
+  set feed [$ready_iterm getNet]
+  insert_buffer -buffer_cell $ready_clock_buffer -load_pins $ready_clock -location $ready_location \
+    -buffer_name ready_clock_delay -net_name ready_clock_net_net
+  estimate_parasitics -placement
+  set miss [expr {[mid_arrival $ready_clock] - $ready_aim}]
+  if {$miss > -$ready_miss} {
+    set net [$ready_iterm getNet]
+    odb::dbInst_destroy [net_driver $net]
+    odb::dbNet_destroy $net
+    $ready_iterm connect $feed
+    estimate_parasitics -placement
+    break
+  }
+  incr ready_buffers
+  set ready_miss $miss
+}
+utl::report [format "tready register clocked at %.1f ps through %d buffers, aim %.1f ps" \
+  [mid_arrival $ready_clock] $ready_buffers $ready_aim]
+
 # aim of each macro: the mean arrival at the registers behind the inputs of its clock pins,
 # less the lead
 set macro_pins {}
@@ -137,8 +202,7 @@ dict for {macro pins} $macro_pins {
 # latest register is measured again in each round, since the joins load the tree.
 proc set_aims {} {
   set latest 0.0
-  foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
-    if {[[[sta::sta_to_db_inst [$pin instance]] getMaster] isBlock]} continue
+  foreach pin [plain_register_pins] {
     set arrival [mid_arrival $pin]
     if {$arrival ne "" && $arrival > $latest} { set latest $arrival }
   }
@@ -192,7 +256,8 @@ proc new_buffer {name master iterm} {
   lassign [$iterm getAvgXY] found x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set net [odb::dbNet_create $::block $name]
+  # A net named like its buffer stops netlist readers.
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$buffer findITerm Y] connect $net
   return $buffer

@@ -10,21 +10,8 @@ set block [ord::get_db_block]
 set_max_fanout $max_fanout [current_design]
 
 # The scan_en tree is held as built, since its paths are not timed in this mode.
-set tree [[$block findBTerm scan_en] getNet]
-set tree_cells {}
-set tree_nets [list [$tree getName]]
-foreach inst [$block getInsts] {
-  if {[string match scan_en_tree_* [$inst getName]]} {
-    lappend tree_cells [$inst getName]
-    lappend tree_nets [[[$inst findITerm Y] getNet] getName]
-  }
-}
-set_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
-
-proc slack_line {label} {
-  utl::report [format "%s: setup at SS %.1f ps (total %.1f ps), hold at SS %.1f ps, at FF %.1f ps (total %.1f ps)" $label \
-    [worst_slack max ss] [total_slack max ss] [worst_slack min ss] [worst_slack min ff] [total_slack min ff]]
-}
+set tree [scan_enable_tree]
+set_dont_touch $tree
 
 slack_line "after the tree"
 repair_timing -setup -setup_margin $cts_setup_margin
@@ -38,8 +25,12 @@ repair_timing -setup -setup_margin $cts_setup_margin
 estimate_parasitics -placement
 slack_line "after the second setup repair"
 
+# The delay cells are free for hold repair alone, and barred again before anything else
+# can pick them.
 set cells_before [llength [$block getInsts]]
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin $cts_hold_margin
+set_dont_use $hold_delay_cells
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 utl::report "hold repair added $hold_cells cells"
 estimate_parasitics -placement
@@ -51,7 +42,7 @@ check_placement -verbose
 estimate_parasitics -placement
 slack_line "after detailed placement"
 
-unset_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
+unset_dont_touch $tree
 check_scan_enable_tree $scan_enable_fanout
 check_constraints
 save_stage cts_repair

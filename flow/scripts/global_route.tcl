@@ -5,6 +5,8 @@ source flow/settings/cts.tcl
 source flow/settings/route.tcl
 load_tree_stage cts_repair
 
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+
 set reports $build/global_route
 file mkdir $reports
 utl::teeStringBegin

@@ -66,11 +66,15 @@ proc write_summary {stage parasitics} {
         [worst_slack $side $corner] [total_slack $side $corner]]
     }
   }
-  set counts {cells 0 LVT 0 RVT 0 SLVT 0}
+  set counts {cells 0 LVT 0 RVT 0 SLVT 0 hold 0 delay 0}
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
     dict incr counts cells
+    if {[string match hold* [$inst getName]]} {
+      dict incr counts hold
+      if {[string match HB* [$master getName]]} { dict incr counts delay }
+    }
     switch -glob [$master getName] {
       *_ASAP7_75t_L { dict incr counts LVT }
       *_ASAP7_75t_R { dict incr counts RVT }
@@ -80,5 +84,49 @@ proc write_summary {stage parasitics} {
   puts $file [format "cells %d (LVT %d, RVT %d, SLVT %d, SLVT %.1f%%)" [dict get $counts cells] \
     [dict get $counts LVT] [dict get $counts RVT] [dict get $counts SLVT] \
     [expr {100.0 * [dict get $counts SLVT] / [dict get $counts cells]}]]
+  puts $file [format "hold buffers %d (%d delay cells)" [dict get $counts hold] [dict get $counts delay]]
   close $file
+}
+
+# Cells and nets of the scan_en tree: every buffer between the port and its sinks, those
+# that the clock tree builder put in front of copied clock gates included.
+proc scan_enable_tree {} {
+  set cells {}
+  set nets {}
+  set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    lappend nets [$net getName]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      lappend cells [$inst getName]
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend pending $out }
+    }
+  }
+  return [concat [get_cells $cells] [get_nets $nets]]
+}
+
+proc slack_line {label} {
+  utl::report [format "%s: setup at SS %.1f ps (total %.1f ps), hold at SS %.1f ps, at FF %.1f ps (total %.1f ps)" $label \
+    [worst_slack max ss] [total_slack max ss] [worst_slack min ss] [worst_slack min ff] [total_slack min ff]]
+}
+
+# Violations in a report of the detailed router; a missing report is a fault.
+proc drc_count {path} {
+  if {![file exists $path]} {
+    utl::error FLW 93 "no violation report at $path"
+  }
+  set file [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $file]]
+  close $file
+  return $count
+}
+
+# The router's checker on the wires as they stand, into a report; returns the count.
+proc detailed_route_check {path} {
+  detailed_route -check_only -output_drc $path -verbose 0
+  return [drc_count $path]
 }

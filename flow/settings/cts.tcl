@@ -17,6 +17,14 @@ set clock_buffers {
 # Skew bound of the register tree, so that the macros fit 40 ps ahead within the 80 ps target.
 set clock_max_skew 40
 
+# The tready register's clock comes this much after the mean register arrival (useful skew
+# for the stop-bit count from the port). The same value stands in the implementation SDC.
+set ready_clock_register {u_front.u_queue.ready$_DFF_P_}
+set ready_clock_delay 60
+set ready_clock_buffer BUFx2_ASAP7_75t_R
+set ready_clock_buffers 6
+set ready_clock_tolerance 3
+
 # Macro clock pins join the tree this much ahead of the mean arrival at the registers that
 # drive their inputs, through a buffer of their own.
 set macro_clock_lead 40
@@ -38,4 +46,13 @@ set macro_join_rounds 5
 
 # repair behind the tree
 set cts_setup_margin 5
-set cts_hold_margin 15
+# Hold is repaired here where it fails, and the repair pads the ends that meet it narrowly
+# on its own. Most hold cells go to scan inputs, whose slack with the 8 ps uncertainty lies
+# within a few ps of 0: a margin of 15 ps took 7,011 cells in run 5, and 5 ps about 3,100.
+set cts_hold_margin 0
+
+# Delay cells for hold repair, which the layout's *xp* pattern bars elsewhere. At FF an
+# HB4xp67 gives about 38 ps against 15 ps for a BUFx2, in a cell about as small.
+set hold_delay_cells {
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+}
