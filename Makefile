@@ -39,8 +39,12 @@ check-floorplan: place
 
 ci: check-model bench-full place equiv early check-floorplan
 
-signoff:
-	$(SIGNOFF) run $(CONFIG) --out $(BUILD)/signoff/full
+# The whole sign-off from a clean checkout: the routed GDS, the netlist simulations of the
+# routed netlist, then every check of the sign-off command.
+signoff: gds
+	$(MAKE) scan-sim SCAN_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v
+	$(MAKE) xstate-sim XSTATE_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v
+	$(SIGNOFF) run $(CONFIG) -j 4 --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*

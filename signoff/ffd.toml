@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/ffd_top.v"
-def = "build/flow/place/ffd_top.def"
+def = "build/flow/final/ffd_top.def"
+gds = "build/flow/final/ffd_top.gds"
 
 [[mode]]
 name = "func"
