@@ -127,3 +127,14 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 103,083
      - 41,296
      - r05_admission.rst
+   * - 11
+     - 59b4d95 RTL, flow of 7fc2502: hold repair with delay cells, routing stages
+     - GDS
+     - +13.4 (extracted)
+     - 0
+     - +10.0 (SS), +1.2 (FF)
+     - 8,877 (against a 25% reserve)
+     - 0
+     - 107,421
+     - 41,335
+     - r06_routing.rst
