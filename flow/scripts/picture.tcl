@@ -12,7 +12,7 @@ read_physical_libraries
 read_def $def
 
 # cells, macros and the clock nets, without signal wires, the supply grid, taps and names
-save_image -width 1600 \
+save_image -width 1000 \
   -display_option {Nets/Signal false} \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
