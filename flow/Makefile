@@ -66,7 +66,7 @@ $(eval $(call stage,power,$(BUILD)/macros/ffd_top.odb,$(S)/power.tcl))
 $(eval $(call stage,taps,$(BUILD)/power/ffd_top.odb,$(S)/taps.tcl $(S)/macros.tcl))
 $(eval $(call stage,scan_swap,$(BUILD)/taps/ffd_top.odb))
 $(eval $(call stage,global_place,$(BUILD)/scan_swap/ffd_top.odb,$(S)/place.tcl))
-$(eval $(call stage,scan_stitch,$(BUILD)/global_place/ffd_top.odb,$(S)/scan.tcl))
+$(eval $(call stage,scan_stitch,$(BUILD)/global_place/ffd_top.odb,$(S)/scan.tcl $(S)/cts.tcl))
 $(eval $(call stage,resize,$(BUILD)/scan_stitch/ffd_top.odb,$(S)/scan.tcl $(S)/repair.tcl))
 $(eval $(call stage,repair_timing,$(BUILD)/resize/ffd_top.odb,$(S)/scan.tcl $(S)/repair.tcl))
 $(eval $(call stage,place,$(BUILD)/repair_timing/ffd_top.odb))
@@ -93,7 +93,7 @@ $(BUILD)/place/floorplan_check.txt: $(BUILD)/place/floorplan_check.sha256
 # it, and the two stages behind the tree share flow/scripts/tree.tcl.
 .PHONY: cts cts_repair global_route route-global
 TREE := flow/scripts/tree.tcl $(S)/cts.tcl
-$(eval $(call stage,cts,$(BUILD)/place/ffd_top.odb,$(S)/cts.tcl))
+$(eval $(call stage,cts,$(BUILD)/place/ffd_top.odb,$(S)/cts.tcl $(S)/scan.tcl))
 $(eval $(call stage,cts_repair,$(BUILD)/cts/ffd_top.odb,$(TREE) $(S)/repair.tcl $(S)/scan.tcl))
 $(eval $(call stage,global_route,$(BUILD)/cts_repair/ffd_top.odb,$(TREE) $(S)/route.tcl))
 

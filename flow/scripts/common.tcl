@@ -104,19 +104,60 @@ proc tree_shape {net} {
     if {[$out getNet] eq "NULL"} continue
     lassign [tree_shape [$out getNet]] below_widest below_depth below_sinks
     set widest [expr {max($widest, $below_widest)}]
-    set depth [expr {max($depth, $below_depth + 1)}]
+    # a buffer with a single load repeats a long wire and adds no level
+    set below_loads 0
+    foreach below [[$out getNet] getITerms] {
+      if {[$below isInputSignal]} { incr below_loads }
+    }
+    set depth [expr {max($depth, $below_depth + ($below_loads > 1))}]
     incr sinks $below_sinks
   }
   return [list $widest $depth $sinks]
 }
 
-proc check_scan_enable_tree {fanout} {
+# Worst slew on the port and every pin of the tree, as pin name and ps. The case value
+# that func mode puts on scan_en hides the tree from the timer, so it is lifted here and
+# set again after.
+proc scan_enable_worst_slew {} {
+  set port [get_ports scan_en]
+  unset_case_analysis $port
+  set worst [get_property $port slew_max]
+  set worst_pin scan_en
+  set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+      set out [[$inst findITerm Y] getNet]
+      if {$out ne "NULL"} { lappend pending $out }
+    }
+  }
+  set_case_analysis 0 $port
+  return [list $worst_pin $worst]
+}
+
+proc check_scan_enable_tree {fanout {slew_limit ""}} {
   set root [[[ord::get_db_block] findBTerm scan_en] getNet]
   lassign [tree_shape $root] widest depth sinks
   set balanced [expr {int(ceil(log($sinks) / log($fanout)))}]
   utl::report "scan_en tree: $sinks pins, $depth levels of buffers, widest net $widest pins"
   if {$widest > $fanout || $depth > $balanced + 1} {
     utl::error FLW 54 "scan_en is not buffered as a tree ($depth levels, widest net $widest pins)"
+  }
+  if {$slew_limit eq ""} return
+  lassign [scan_enable_worst_slew] worst_pin worst
+  utl::report [format "scan_en tree: worst slew %.1f ps at %s (limit %.1f ps)" $worst $worst_pin $slew_limit]
+  if {$worst > $slew_limit} {
+    utl::error FLW 56 [format "scan_en tree slew %.1f ps at %s is over %.1f ps" $worst $worst_pin $slew_limit]
   }
 }
 

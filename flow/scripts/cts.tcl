@@ -29,6 +29,67 @@ utl::report "[llength $macro_clock_pins] macro clock pins taken off clk_core"
 # Gates are copied where their registers lie apart, so that no gate feeds a die-wide branch.
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
 
+# The builder feeds the SE pins of the copied gates through a buffer of its own, whose net can
+# cross the die (361 ps of slew at SS in an earlier layout). Each such pin moves to the
+# nearest leaf of the scan_en tree that has room, and a buffer left with no load goes.
+source flow/settings/scan.tcl
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match scan_en_tree_0_* [$inst getName]] || [string match *repeat* [$inst getName]]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  lassign [$inst getLocation] x y
+  dict set leaves [$net getName] [list $x $y $loads $net]
+}
+set moved_pins 0
+set feeds {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set se [$inst findITerm SE]
+  set net [$se getNet]
+  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+  set feed_input [[[$driver getInst] findITerm A] getNet]
+  if {$feed_input eq "NULL" || ![dict exists $leaves [$feed_input getName]]} continue
+  lassign [$inst getLocation] x y
+  set nearest ""
+  dict for {name leaf} $leaves {
+    lassign $leaf leaf_x leaf_y loads
+    if {$loads >= $scan_enable_fanout} continue
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$nearest eq "" || $distance < $nearest_distance} {
+      set nearest $name
+      set nearest_distance $distance
+    }
+  }
+  if {$nearest eq ""} {
+    utl::error FLW 74 "no scan_en leaf has room for [$inst getName]/SE"
+  }
+  $se disconnect
+  $se connect [lindex [dict get $leaves $nearest] 3]
+  set leaf [dict get $leaves $nearest]
+  dict set leaves $nearest [lreplace $leaf 2 2 [expr {[lindex $leaf 2] + 1}]]
+  dict set feeds [[$driver getInst] getName] [$driver getInst]
+  incr moved_pins
+}
+set removed_feeds 0
+dict for {name feed} $feeds {
+  set out [[$feed findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$out getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  if {$loads || [llength [$out getBTerms]]} continue
+  odb::dbInst_destroy $feed
+  odb::dbNet_destroy $out
+  incr removed_feeds
+}
+utl::report "scan_en: $moved_pins clock gate pins moved to tree leaves, $removed_feeds buffers removed"
+
 # The builder works from the values per layer, because with the extraction rules in force it
 # built a tree about 15 ps slower, as the rules read it. Everything after it is timed under
 # the rules.

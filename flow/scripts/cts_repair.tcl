@@ -9,8 +9,9 @@ load_tree_stage cts
 set block [ord::get_db_block]
 set_max_fanout $max_fanout [current_design]
 
-# The scan_en tree is held as built, since its paths are not timed in this mode.
-set tree [scan_enable_tree]
+# The scan_en tree is held as built, since its paths are not timed in this mode, and so are
+# the scan_in delay cells, which area recovery would take out.
+set tree [concat [scan_enable_tree] [get_cells scan_in_delay_*]]
 set_dont_touch $tree
 
 slack_line "after the tree"
@@ -43,7 +44,7 @@ estimate_parasitics -placement
 slack_line "after detailed placement"
 
 unset_dont_touch $tree
-check_scan_enable_tree $scan_enable_fanout
+check_scan_enable_tree $scan_enable_fanout $scan_enable_slew_limit
 check_constraints
 save_stage cts_repair
 

@@ -40,7 +40,7 @@ extract_parasitics -for_timing -ext_model_file $platform/$extraction_rules
 set hold_cells 0
 if {min([worst_slack min ss], [worst_slack min ff]) < 0} {
   slack_line "extracted, before the hold repair"
-  set tree [scan_enable_tree]
+  set tree [concat [scan_enable_tree] [get_cells scan_in_delay_*]]
   set_dont_touch $tree
   set cells_before [llength [[ord::get_db_block] getInsts]]
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment

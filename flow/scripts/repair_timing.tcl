@@ -4,12 +4,14 @@ source flow/settings/scan.tcl
 source flow/settings/repair.tcl
 load_stage resize
 
-# The scan_en tree is held as built, since its paths are not timed in this mode.
+# The scan_en tree and the scan_in delay cells are held as built: the tree's paths are not
+# timed in this mode, and area recovery would take out the delay cells, which only shift
+# mode needs.
 set tree [[[ord::get_db_block] findBTerm scan_en] getNet]
 set tree_cells {}
 set tree_nets [list [$tree getName]]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match scan_en_tree_* [$inst getName]]} {
+  if {[string match scan_en_tree_* [$inst getName]] || [string match scan_in_delay_* [$inst getName]]} {
     lappend tree_cells [$inst getName]
     lappend tree_nets [[[$inst findITerm Y] getNet] getName]
   }
@@ -23,6 +25,6 @@ repair_timing -setup -setup_margin $setup_margin
 utl::report [format "after setup repair: worst slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 unset_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
-check_scan_enable_tree $scan_enable_fanout
+check_scan_enable_tree $scan_enable_fanout $scan_enable_slew_limit
 check_constraints
 save_stage repair_timing

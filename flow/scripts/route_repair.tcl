@@ -9,7 +9,7 @@ load_tree_stage global_route
 
 set block [ord::get_db_block]
 set_max_fanout $max_fanout [current_design]
-set tree [scan_enable_tree]
+set tree [concat [scan_enable_tree] [get_cells scan_in_delay_*]]
 set_dont_touch $tree
 
 estimate_parasitics -global_routing
@@ -49,7 +49,7 @@ estimate_parasitics -global_routing
 slack_line "after repair, routes updated"
 
 unset_dont_touch $tree
-check_scan_enable_tree $scan_enable_fanout
+check_scan_enable_tree $scan_enable_fanout $scan_enable_slew_limit
 check_constraints
 save_stage route_repair
 

@@ -1,6 +1,7 @@
 # Scan chains stitched by location, and the scan_en tree
 source flow/scripts/common.tcl
 source flow/settings/scan.tcl
+source flow/settings/cts.tcl
 load_stage global_place
 
 set block [ord::get_db_block]
@@ -85,6 +86,11 @@ if {$apb_chains != 1} {
 }
 lappend chains [list clk_apb [fix_end [snake $flops(clk_apb)]]]
 
+set delay_master [[ord::get_db] findMaster $scan_in_delay_cell]
+if {$delay_master eq "NULL"} {
+  utl::error FLW 55 "no cell $scan_in_delay_cell"
+}
+
 # Each SDFH has only QN, so every stage inverts: scan_out is scan_in after n clocks,
 # inverted when n is odd.
 file mkdir $build/scan_stitch
@@ -94,7 +100,12 @@ set index 0
 foreach entry $chains {
   lassign $entry clock members
   set port_net [[$block findBTerm "scan_in\[$index\]"] getNet]
-  set previous $port_net
+  set delay [odb::dbInst_create $block $delay_master "scan_in_delay_$index"]
+  set previous [odb::dbNet_create $block "scan_in_delay_net_$index"]
+  [$delay findITerm A] connect $port_net
+  [$delay findITerm Y] connect $previous
+  $delay setLocation {*}[[lindex $members 0] getLocation]
+  $delay setPlacementStatus PLACED
   set position 0
   foreach inst $members {
     set si [$inst findITerm SI]
@@ -124,7 +135,7 @@ close $report
 
 # scan_en tree: the pins are bisected by place until a group fits one buffer, each group
 # gets a buffer at its centre, and the buffers are grouped the same way, level by level,
-# up to the port.
+# up to a single buffer beside the port.
 proc bisect {items limit} {
   if {[llength $items] <= $limit} { return [list $items] }
   set xs [lmap item $items { lindex $item 0 }]
@@ -141,30 +152,69 @@ proc pin_place {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}] $iterm]
 }
 
-set root [[$block findBTerm scan_en] getNet]
-set buffer [[ord::get_db] findMaster $scan_enable_buffer]
+# A pin beyond reach of its buffer is fed through repeaters spaced evenly on the way, which
+# count as no level of the tree.
+proc repeat {net iterm x y master tag} {
+  global scan_enable_reach block
+  set dbu [$block getDbUnitsPerMicron]
+  lassign [pin_place $iterm] to_x to_y
+  set distance [expr {(abs($to_x - $x) + abs($to_y - $y)) / double($dbu)}]
+  set count [expr {int(ceil($distance / $scan_enable_reach)) - 1}]
+  for {set step 1} {$step <= $count} {incr step} {
+    set share [expr {double($step) / ($count + 1)}]
+    set inst [odb::dbInst_create $block $master "scan_en_tree_${tag}_repeat_$step"]
+    set next [odb::dbNet_create $block "scan_en_net_${tag}_repeat_$step"]
+    [$inst findITerm A] connect $net
+    [$inst findITerm Y] connect $next
+    $inst setLocation [expr {round($x + $share * ($to_x - $x))}] [expr {round($y + $share * ($to_y - $y))}]
+    $inst setPlacementStatus PLACED
+    set net $next
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set port [$block findBTerm scan_en]
+set root [$port getNet]
+set port_box [$port getBBox]
+set core [$block getCoreArea]
 set items {}
 foreach iterm [$root getITerms] {
   if {[$iterm isInputSignal]} { lappend items [pin_place $iterm] }
 }
+set repeater [[ord::get_db] findMaster $scan_enable_upper_buffer]
 set level 0
-while {[llength $items] > $scan_enable_fanout} {
+while {[llength $items] > 1} {
+  if {$level == 0} {
+    set fanout $scan_enable_fanout
+    set buffer [[ord::get_db] findMaster $scan_enable_buffer]
+  } else {
+    set fanout $scan_enable_upper_fanout
+    set buffer [[ord::get_db] findMaster $scan_enable_upper_buffer]
+  }
+  set groups [bisect $items $fanout]
   set next {}
   set index 0
-  foreach group [bisect $items $scan_enable_fanout] {
+  foreach group $groups {
     # A net must not share its buffer's name, or netlist readers refuse the netlist.
     set inst [odb::dbInst_create $block $buffer "scan_en_tree_${level}_$index"]
     set net [odb::dbNet_create $block "scan_en_net_${level}_$index"]
     [$inst findITerm Y] connect $net
-    set xs [lmap item $group { lindex $item 0 }]
-    set ys [lmap item $group { lindex $item 1 }]
-    $inst setLocation [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}] \
-      [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {[llength $groups] == 1} {
+      set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax] - [[$inst getMaster] getWidth])}]
+      set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
+    } else {
+      set xs [lmap item $group { lindex $item 0 }]
+      set ys [lmap item $group { lindex $item 1 }]
+      set x [expr {round([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    }
+    $inst setLocation $x $y
     $inst setPlacementStatus PLACED
+    set load 0
     foreach item $group {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $net
+      repeat $net [lindex $item 2] $x $y $repeater "${level}_${index}_$load"
+      incr load
     }
     [$inst findITerm A] connect $root
     lappend next [pin_place [$inst findITerm A]]
@@ -175,7 +225,11 @@ while {[llength $items] > $scan_enable_fanout} {
 }
 global_connect
 
-check_scan_enable_tree $scan_enable_fanout
+# The tree's slew is estimated under the extraction rules, which read its long nets several
+# times slower than the values per layer do.
+set_extraction_rules_file $platform/$extraction_rules
+estimate_parasitics -placement
+check_scan_enable_tree $scan_enable_fanout $scan_enable_slew_limit
 
 check_constraints
 save_stage scan_stitch
