@@ -3,6 +3,8 @@ Runs
 
 Timing is at SS in ``func`` with 5% derates, after detailed placement with placement parasitics and ideal clocks, unless the stage says otherwise. Hold is before any hold repair. Overflow is the global route estimate's final overflow in tracks. Cells are placed cells without taps. Records of the runs that decided something are beside this table.
 
+RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sign-off run on it. Its last changes came from a failing test (the header's length rules, R05's admission) and from a sign-off report (the window queue and descriptor rows as packed registers, so that the netlist-to-RTL check could read them). A later RTL change names its report, review row or failing test in its commit and here.
+
 .. list-table::
    :header-rows: 1
 
@@ -138,3 +140,22 @@ Timing is at SS in ``func`` with 5% derates, after detailed placement with place
      - 107,421
      - 41,335
      - r06_routing.rst
+
+The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  drc          3 of 3 items passed   (68390 markers lie in 14 rules that stock blocks break too)
+    PASS  gatesim      24 of 24 items passed
+    FAIL  electrical   7 of 13 items passed
+            fail slew/func/SS: 31 pins over; worst scan_en_tree_2_3/A 0.6838 ns (at most 0.32)
+    PASS  parasitics   3 of 3 items passed
+    FAIL  slack        33 of 36 items passed
+            fail hold/func/FF: -0.005073 ns (at least 0), ... header_q[211]$_DFF_P_/SI; 9 of 36780 endpoints miss
+            fail hold/shift/FF: -0.00872 ns (at least 0), scan_in[7] to ...flags[111]$_DFFE_PP_/SI; 14 of 36507 endpoints miss
+    PASS  ir           2 of 2 items passed
+    PASS  clocks       16 of 16 items passed
+    ERROR record       runs/signoff.csv has no row for ffd_run11
+    figures: setup_slack_ns=0.021267 hold_slack_ns=-0.00872 power_mw=164.42 ir_drop_pct=1.538 clock_skew_ns=0.0686
