@@ -140,6 +140,17 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 107,421
      - 41,335
      - r06_routing.rst
+   * - 12
+     - 59b4d95 RTL, flow of 442c4a2: scan_en tree and scan input delay cells
+     - GDS
+     - +3.4 (extracted)
+     - 0
+     - +17.4 (SS), +3.3 (FF)
+     - not read
+     - 0
+     - 107,505
+     - 41,335
+     - r07_scan_enable.rst
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
