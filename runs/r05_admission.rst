@@ -47,4 +47,4 @@ The count sits on an input path. The port's data arrive 400 ps into the cycle, a
 
 In runs 8 and 9 the count itself came out later than in run 7, because synthesis built the smaller counts from full-adder chains, so neither restructuring paid. The register's only other loads are the ``tready`` port, which has about 400 ps to spare, and its own next state, so the fix is a useful skew: synthesis and placement see the register's clock 60 ps late (constraints/ffd_implementation.sdc), the clock tree is to build that delay, and sign-off lists the register as an offset register. The next-worst paths in run 10 are the error event register (+42.4 ps) and the sequencer's lane outputs (+50 ps).
 
-Not yet done: the clock tree stage does not build the 60 ps delay yet, so timing after the tree will show this path again until it does. Hold at the register (8.4 ps with ideal clocks in run 10) is left to hold repair.
+The clock tree stage builds the delay with two buffers in front of the register (+51.3 ps on the mean register arrival in run 11, aim +60 ps), and sign-off's clocks check leaves the listed register out of the port-register skew bound. Its clock then arrives above the 350 ps insertion target (370.9 ps in run 11, 358.6 ps in run 12), which stays open in signoff/pending.
