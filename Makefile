@@ -44,7 +44,7 @@ ci: check-model bench-full place equiv early check-floorplan
 signoff: gds
 	$(MAKE) scan-sim SCAN_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v
 	$(MAKE) xstate-sim XSTATE_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v
-	$(SIGNOFF) run $(CONFIG) -j 4 --out $(BUILD)/signoff/full
+	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full
 
 clean:
 	rm -rf $(BUILD)/*
