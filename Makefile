@@ -37,7 +37,17 @@ early: place
 check-floorplan: place
 	python3 scripts/check_floorplan.py --placed $(BUILD)/flow/place/ffd_top.def
 
-ci: check-model bench-full place equiv early check-floorplan
+# The bench with its mutants runs beside synthesis and placement, and the equivalence
+# check beside the early sign-off run once the block is placed.
+.PHONY: ci-bench ci-layout
+ci:
+	$(MAKE) -j 2 --output-sync=target ci-bench ci-layout
+
+ci-bench: check-model
+	$(MAKE) bench-full
+
+ci-layout: place
+	$(MAKE) -j 3 --output-sync=target equiv early check-floorplan
 
 # The whole sign-off from a clean checkout: the routed GDS, the netlist simulations of the
 # routed netlist, then every check of the sign-off command.

@@ -1,5 +1,7 @@
 include = "signoff/ffd.limits.toml"
 design = "design.json"
+# At 107,000 cells the single-threaded clock audit ran past its time-out on run 12.
+patience = 3
 
 [files]
 synth = "build/flow/synth/ffd_top.v"
