@@ -14,6 +14,7 @@ all: place
 -include model/model.mk
 -include tools/equiv.mk
 -include tools/sim.mk
+-include flow/views.mk
 
 # test data from the reference model
 cases:
