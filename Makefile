@@ -5,7 +5,7 @@ BUILD ?= build
 SIGNOFF ?= signoff
 CONFIG := signoff/ffd.toml
 
-.PHONY: all ci bench bench-full cases model check-model early check-floorplan equiv signoff clean
+.PHONY: all ci bench bench-full bounds cases model check-model early check-floorplan equiv signoff clean
 
 all: place
 
@@ -31,6 +31,10 @@ bench:
 bench-full:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out $(BUILD)/signoff/bench-full
 
+# every bench run again with the array index checkers bound in, which sign-off's bench can't hold
+bounds:
+	python3 tb/run_bounds.py --out $(BUILD)/bounds --jobs 4
+
 # constraints and taps on the placed layout
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/place/ffd_top.def --out $(BUILD)/signoff/early
@@ -46,6 +50,7 @@ ci:
 
 ci-bench: check-model
 	$(MAKE) bench-full
+	$(MAKE) bounds
 
 ci-layout: place
 	$(MAKE) -j 3 --output-sync=target equiv early check-floorplan

@@ -253,7 +253,7 @@ Each case sets its bit in ``ERR_STATUS``. None of them leaves ``s_axis_tready`` 
 Registers
 ---------
 
-Registers are 32 bits wide and word addressed. Reserved bits are ignored on write and read 0, and the write-only command registers read 0. A command write with neither command bit set completes and does nothing. An access to an address not listed, a write to a read-only register, or a write that the table calls refused completes with ``apb_pslverr`` and changes nothing.
+Registers are 32 bits wide and word addressed. Reserved bits are ignored on write and read 0, and the write-only command registers read 0. A command write with neither command bit set completes and does nothing. An access to an address not listed, a write to a read-only register, or a write that the table calls refused completes with ``apb_pslverr`` and changes nothing. An access that meets a core reset also ends with ``apb_pslverr``, but it may have been done (see below).
 
 .. list-table::
    :header-rows: 1
@@ -323,6 +323,8 @@ Reset values
 
 The APB slave adds no wait state of its own but takes the core's answer across the clock boundary, so an access lasts about four APB cycles. ``DESC_CMD`` and ``DICT_CMD`` complete once the RAM access is done.
 
+A core reset that falls while an access is pending ends it with ``apb_pslverr`` and ``apb_prdata`` 0, unless the core's answer reached the APB side first, in which case the access completes normally. The APB side takes both through two-flop synchronizers on its own edges, so their order there decides. The error does not mean that nothing changed. The core side captures a request on the third core edge after the APB edge that sends it. A register write lands on the fourth, and the RAM access of ``DESC_CMD`` or ``DICT_CMD`` on the fifth when the port is free. The core reset takes hold on the second core edge after ``core_rst_n`` falls, and what lands on that edge or before it stands: a row or dictionary entry written by the command keeps its new contents, and so does a register that the core reset does not clear (staging words, ``DICT_DATA``, ``DICT_FLAGS``, the template fields). What has not landed by then is not done at all. Firmware can't tell these cases apart from the response, so it repeats such an access after the reset.
+
 Where requests meet
 -------------------
 
@@ -342,8 +344,10 @@ Where requests meet
      - never: the group is cut before the second field, which goes to the next group
    * - the same key in consecutive groups, or in any later group
      - the later field sees the earlier field's result, with no stall
-   * - an APB access while the core is in reset, or pending when the core reset arrives
+   * - an APB access while the core is in reset
      - completes with ``apb_pslverr`` and changes nothing, ``apb_prdata`` 0
+   * - an APB access pending when the core reset arrives
+     - completes with ``apb_pslverr`` and ``apb_prdata`` 0 unless the core's answer reached the APB side first. What the core side did before its reset took hold stands (see Registers), so a ``DICT_CMD`` write whose RAM write was made leaves the new entry
    * - an APB access while the APB side is in reset
      - not accepted (``apb_pready`` stays low)
    * - an access while the handshake reset is active on the APB side

@@ -240,6 +240,40 @@ def gen_fields(rng):
         assert sum(head) == WINDOW_BYTES - header
         result = send(head + [1] * 32 + [4] * 24, template_id, empty_last=number == 3)
         assert result.length == 5 * WINDOW_BYTES
+
+    # Admission probes. Every message starts on an empty block, so that only the stop bits
+    # of its first two windows decide s_axis_tready. A first window of c stop bits leaves
+    # room for 32 - c in the second (for c of 8 to 24), and the second has exactly that
+    # many or one more. The four templates share their descriptor rows.
+    probes = {count: Template(2 + number, 12 + number, 8, [Descriptor(UINT32)] * count)
+              for number, count in enumerate((22, 23, 30, 31))}
+    p2 = case.phase(paced=True)
+    writer = ConfigWriter(p2)
+    writer.load_template(probes[31])
+    for count in (22, 23, 30):
+        writer.template(probes[count])
+
+    def spread(fields, size):
+        base, extra = divmod(size, fields)
+        return [base + 1] * extra + [base] * (fields - extra)
+
+    def probe(stops):
+        lengths = spread(stops[0] - 2, WINDOW_BYTES - 2)
+        if len(stops) > 1:
+            lengths += spread(stops[1], WINDOW_BYTES)
+        template = probes[len(lengths)]
+        values = [value_of_length(rng, d, n) for d, n in zip(template.descriptors, lengths)]
+        message = encode_message(template.descriptors, values, template_id=template.template_id)
+        windows = [message[i:i + WINDOW_BYTES] for i in range(0, len(message), WINDOW_BYTES)]
+        assert [sum(b >> 7 for b in w) for w in windows] == list(stops)
+        result = p2.send(message)
+        assert not result.status and not result.dropped
+
+    for stops in (24, 25, 32):
+        probe([stops])
+    for first in (24, 23, 22, 20, 16, 12, 9, 8):
+        probe([first, 32 - first])
+        probe([first, 33 - first])
     return case
 
 
@@ -679,6 +713,18 @@ def gen_core_reset(rng):
     writer.load_keys(templates, initial)
     p2.sacrifice(sacrificial_message(traffic, rng))
     traffic_messages(p2, 24)
+
+    # The testbench resets the core twice more around APB writes, then sends p3 into a
+    # stalled sink, raises scan_en for one cycle and resets the core again.
+    case.core_reset()
+    p3 = case.phase()
+    writer = ConfigWriter(p3)
+    for template in templates:
+        writer.template(template)
+    p3.sacrifice(sacrificial_message(short, rng))
+    for number in range(2):
+        values = [random_value(rng, d, 1.0, 0.0) for d in traffic.descriptors]
+        p3.send(encode_message(traffic.descriptors, values, template_id=80 if number == 0 else None))
     return case
 
 

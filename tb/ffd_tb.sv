@@ -13,6 +13,13 @@ module ffd_tb;
   localparam int DRAIN_CYCLES = 40;
   localparam int LATENCY_LIMIT = 12;
 
+  // Admission: stop bits beyond LANES a cycle may run at most this far ahead.
+  localparam int EXCESS_LIMIT = 3 * LANES;
+
+  // A paced phase starts each message this many cycles after the last record of the
+  // one before, by which time the excess count has drained and the queue is empty.
+  localparam int PACE_CYCLES = 8;
+
   // Synchronized resets take effect a few edges after the input falls, so
   // outputs are judged against a reset only from this many edges on.
   localparam int RESET_LAG = 4;
@@ -25,6 +32,11 @@ module ffd_tb;
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_ERR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_ERR_MASK = 12'h00C;
+  localparam logic [11:0] ADDR_DICT_SEL = 12'h040;
+  localparam logic [11:0] ADDR_DICT_CMD = 12'h044;
+  localparam logic [11:0] ADDR_DICT_FLAGS = 12'h048;
+  localparam logic [11:0] ADDR_DICT_DATA0 = 12'h050;
+  localparam logic [11:0] ADDR_DICT_DATA1 = 12'h054;
   localparam logic [31:0] ID_VALUE = 32'h4646_4401;
 
   // rec_ready patterns
@@ -118,6 +130,8 @@ module ffd_tb;
   int n_msg = 0;
   bit flag_concurrent = 1'b0;
   bit flag_sacrificial = 1'b0;
+  bit flag_paced = 1'b0;
+  int records_before [MAX_WINDOWS];
 
   // progress of the current phase
   longint cycle = 0;
@@ -143,6 +157,23 @@ module ffd_tb;
   bit apb_reset_seen = 1'b0;
   bit drop_pending = 1'b0;
   bit irq_expect_high = 1'b0;
+
+  // admission model, and the windows of a paced phase judged both ways
+  int excess = 0;
+  int input_stops = 0;
+  bit admit_next = 1'b1;
+  string admit_text = "";
+  int probe_expect = -1;
+  int probe_window = 0;
+  bit probe_second = 1'b0;
+  int probes_at_room = 0;
+  int probes_over_room = 0;
+  longint last_record_cycle = 0;
+
+  // scan_en check; scan_out is tied low until the chains are stitched
+  bit scan_chains = 1'b0;
+  bit scan_pulse = 1'b0;
+  bit scan_relaxed = 1'b0;
 
   // record bus history for the stall check
   bit stall_previous = 1'b0;
@@ -216,9 +247,10 @@ module ffd_tb;
     int last_windows;
     bit open;
 
-    if (meta[79:66] != 0) case_error($sformatf("meta.hex phase %0d has unknown flags %04h", number, meta[79:64]));
+    if (meta[79:67] != 0) case_error($sformatf("meta.hex phase %0d has unknown flags %04h", number, meta[79:64]));
     flag_concurrent = meta[64];
     flag_sacrificial = meta[65];
+    flag_paced = meta[66];
     n_apb = int'(meta[63:48]);
     n_win = int'(meta[47:32]);
     n_rec = int'(meta[31:16]);
@@ -264,6 +296,15 @@ module ffd_tb;
           if (wmap_words[i] == '1) case_error($sformatf("%s line %0d is missing", path, i));
         end
         wmap_loaded = 1'b1;
+      end
+      if (flag_paced && !wmap_loaded) case_error($sformatf("paced phase %0d has no wmap.hex", number));
+
+      // records that must have left before each window of a paced phase
+      records_before[0] = 0;
+      for (int i = 1; i < n_win; i++) begin
+        records_before[i] = records_before[i - 1];
+        if (wmap_words[i - 1][23:0] != 24'hFFFFFF && int'(wmap_words[i - 1][23:0]) + 1 > records_before[i])
+          records_before[i] = int'(wmap_words[i - 1][23:0]) + 1;
       end
     end
 
@@ -346,7 +387,7 @@ module ffd_tb;
       end
 
       // held transfer
-      if (stall_previous && core_rst_n && core_reset_age == 0 && rec_valid) begin
+      if (stall_previous && core_rst_n && core_reset_age == 0 && rec_valid && !scan_pulse) begin
         if (rec_mask !== mask_previous)
           fail($sformatf("rec_mask changed from %b to %b while rec_ready was low", mask_previous, rec_mask));
         if (rec_data !== data_previous) begin
@@ -367,6 +408,68 @@ module ffd_tb;
     mask_previous = rec_mask;
   end
 
+  function automatic int stop_count(logic [255:0] data);
+    int count = 0;
+    for (int i = 0; i < 32; i++) count += int'(data[8 * i + 7]);
+    return count;
+  endfunction
+
+  function automatic bit message_start(int index);
+    return index == 0 || window_words[index - 1][288];
+  endfunction
+
+  // s_axis_tready against the admission rule
+  // The register behind tready counts the stop bits of every byte of the window
+  // on the port, whatever tkeep says, and keeps the stop bits accepted beyond
+  // LANES a cycle. That excess trails by the input register. tready may only be
+  // high when the excess, less this cycle's LANES, plus the port window's count
+  // stays within three groups. The queue and the issue rate can hold tready low
+  // as well, so the check is one-sided, except on the first two windows of a
+  // message of a paced phase. The block is empty then, the queue holds at most
+  // the first window and the fields waiting are at most the first window's 24,
+  // so the stop bits alone decide.
+  always @(posedge clk_core) begin
+    int excess_next;
+    int room;
+    int port_stops;
+    bit accepted;
+    bit allowed;
+    bit quiet;
+
+    if (!core_rst_n || !core_reset_seen) begin
+      excess = 0;
+      input_stops = 0;
+      admit_next = 1'b1;
+      probe_expect = -1;
+      probe_second = 1'b0;
+    end else begin
+      if (s_axis_tready === 1'b1 && !admit_next) fail($sformatf("s_axis_tready high after %s", admit_text));
+      if (probe_expect >= 0 && s_axis_tready !== 1'(probe_expect))
+        fail($sformatf("s_axis_tready %b after probe window %0d, %s", s_axis_tready, probe_window, admit_text));
+
+      accepted = s_axis_tvalid && s_axis_tready;
+      port_stops = accepted ? stop_count(s_axis_tdata) : 0;
+      excess_next = excess + input_stops > LANES ? excess + input_stops - LANES : 0;
+      room = EXCESS_LIMIT - excess_next;
+      allowed = excess_next <= EXCESS_LIMIT && port_stops <= room;
+      admit_text = $sformatf("a window of %0d stop bits with room for %0d", port_stops, room);
+
+      probe_expect = -1;
+      quiet = excess == 0 && input_stops == 0;
+      if (accepted && flag_paced && (probe_second || (message_start(presented_index) && quiet))) begin
+        probe_expect = int'(allowed);
+        probe_window = presented_index;
+        if (port_stops == room) probes_at_room++;
+        if (port_stops == room + 1) probes_over_room++;
+      end
+      probe_second = accepted && flag_paced && !probe_second && message_start(presented_index) && quiet;
+
+      admit_next = allowed;
+      excess = excess_next;
+      input_stops = port_stops;
+    end
+  end
+
   function automatic void check_transfer();
     int count = 0;
     logic [95:0] actual;
@@ -379,6 +482,10 @@ module ffd_tb;
     end
     while (count < LANES && rec_mask[count]) count++;
     if (count == 0) empty_transfers++;
+    if (scan_relaxed) begin
+      check_scanned_transfer(count);
+      return;
+    end
     if (count > 0 && records_closed) begin
       fail($sformatf("record after the core reset: %s", record_text(rec_data[95:0])));
       return;
@@ -397,8 +504,34 @@ module ffd_tb;
       record_cycle[record_index] = cycle;
       record_index++;
     end
+    if (count > 0) last_record_cycle = cycle;
     if (count > 0 && pair_first[record_index - 1])
       fail("the first record of a string left without its second in the same transfer");
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (!$isunknown(scan_out) && scan_out != '0) scan_chains = 1'b1;
+  end
+
+  // A paced phase offers a message's first window only once the block is empty.
+  function automatic bit pace_hold(int index);
+    return flag_paced && message_start(index)
+           && (record_index < records_before[index] || cycle < last_record_cycle + PACE_CYCLES);
+  endfunction
+
+  // After the scan_en pulse groups may be lost or repeated, but each transfer must
+  // still hold records that follow one another.
+  function automatic void check_scanned_transfer(int count);
+    bit found = 1'b0;
+    for (int first = 0; first + count <= n_rec && !found; first++) begin
+      found = 1'b1;
+      for (int lane = 0; lane < count; lane++) begin
+        if (rec_data[96*lane +: 96] !== record_words[first + lane]) found = 1'b0;
+      end
+    end
+    if (count > 0 && !found)
+      fail($sformatf("after the scan_en pulse a transfer of %0d records is not a run of the expected ones, lane 0 %s",
+                     count, record_text(rec_data[95:0])));
   endfunction
 
   // window driver
@@ -406,7 +539,7 @@ module ffd_tb;
     if (window_enable && window_index < window_stop) begin
       if (s_axis_tvalid && presented_index == window_index) begin
         // hold until accepted
-      end else if (random_gaps && $urandom_range(7) == 0) begin
+      end else if ((random_gaps && $urandom_range(7) == 0) || pace_hold(window_index)) begin
         idle_window();
       end else begin
         s_axis_tdata <= window_words[window_index][255:0];
@@ -579,8 +712,11 @@ module ffd_tb;
     window_stop = 0;
     apb_index = -1;
     irq_expect_high = 1'b0;
+    probes_at_room = 0;
+    probes_over_room = 0;
     if (flag_concurrent) notes = {notes, ", APB during traffic"};
     if (flag_sacrificial) notes = {notes, ", first message dropped"};
+    if (flag_paced) notes = {notes, ", one message at a time"};
     $display("phase %0d: %0d APB operations, %0d windows, %0d records, %0d messages%s (cycle %0d)", phase, n_apb,
              n_win, n_rec, n_msg, notes, cycle);
   endtask
@@ -604,6 +740,12 @@ module ffd_tb;
 
   task automatic end_phase();
     $display("phase %0d done: %0d records in %0d cycles", phase, record_index, cycle - phase_start_cycle);
+    if (flag_paced) begin
+      $display("phase %0d: %0d probe windows at exactly the room left, %0d at one more", phase, probes_at_room,
+               probes_over_room);
+      if (probes_at_room == 0 || probes_over_room == 0)
+        fail("a paced phase must probe the admission at the room left and one over it");
+    end
   endtask
 
   task automatic run_phase();
@@ -745,6 +887,140 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // Integer bank 15, entry 127, which no template of the core_reset run uses
+  localparam logic [31:0] SPARE_ENTRY = 32'h0000_0F7F;
+
+  task automatic spare_entry_write(input logic [63:0] value);
+    apb_check(1'b1, ADDR_DICT_SEL, SPARE_ENTRY, 1'b0, "spare entry");
+    apb_check(1'b1, ADDR_DICT_DATA0, value[31:0], 1'b0, "spare entry");
+    apb_check(1'b1, ADDR_DICT_DATA1, value[63:32], 1'b0, "spare entry");
+    apb_check(1'b1, ADDR_DICT_FLAGS, '0, 1'b0, "spare entry");
+  endtask
+
+  task automatic spare_entry_check(input logic [63:0] value, input string when);
+    apb_check(1'b1, ADDR_DICT_SEL, SPARE_ENTRY, 1'b0, when);
+    apb_check(1'b1, ADDR_DICT_CMD, 32'h2, 1'b0, when);
+    apb_check(1'b0, ADDR_DICT_DATA0, value[31:0], 1'b0, when);
+    apb_check(1'b0, ADDR_DICT_DATA1, value[63:32], 1'b0, when);
+  endtask
+
+  // A DICT_CMD write whose request has left the APB side when the core reset
+  // falls, delay_ns after the APB edge that launched it. The access completes
+  // with pslverr and read data 0 in both trials. Whether the entry was written
+  // depends only on whether the core made the RAM write before its reset.
+  task automatic write_across_reset(input real delay_ns, input logic [63:0] staged, input logic [63:0] expected,
+                                    input string label);
+    logic [31:0] read_data;
+    logic error;
+
+    apb_check(1'b1, ADDR_DICT_DATA0, staged[31:0], 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_DATA1, staged[63:32], 1'b0, label);
+
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_DICT_CMD, 32'h1);
+    fork
+      apb_complete(read_data, error);
+      begin
+        @(posedge clk_apb);
+        #(delay_ns);
+        core_rst_n = 1'b0;
+        $display("%s: core reset %0.1f ns after the DICT_CMD write left the APB side, cycle %0d", label, delay_ns,
+                 cycle);
+      end
+    join
+    apb_idle();
+    if (error !== 1'b1 || read_data !== '0)
+      fail($sformatf("%s: DICT_CMD write across the core reset gave pslverr %b and %08h, expected pslverr and 0", label,
+                     error, read_data));
+
+    repeat (4) @(posedge clk_apb);
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    records_closed = 1'b1;
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+    spare_entry_check(expected, label);
+    $display("%s: pslverr, entry holds %016h", label, expected);
+  endtask
+
+  task automatic writes_across_reset();
+    logic [63:0] first = 64'h0123_4567_89AB_CDEF;
+    logic [63:0] second = 64'h5A5A_0F0F_C3C3_9696;
+    logic [63:0] third = 64'hFEDC_BA98_7654_3210;
+
+    $display("APB writes across core resets (cycle %0d)", cycle);
+    spare_entry_write(first);
+    apb_check(1'b1, ADDR_DICT_CMD, 32'h1, 1'b0, "spare entry");
+    spare_entry_check(first, "spare entry");
+
+    // The RAM write is made about five core cycles after the request leaves.
+    write_across_reset(7.0, second, second, "reset after the RAM write");
+    write_across_reset(0.2, third, second, "reset before the core took the write");
+  endtask
+
+  // Raising scan_en opens every clock gate, so stalled stages take their inputs.
+  // The sink is held off while the phase's groups fill the output register, the
+  // skid buffer and the stalled stages. scan_en is then high over one core edge
+  // clear of the APB clock's edges, and the held transfer must change. In the RTL
+  // the output register then holds the group that waited behind it, and each
+  // transfer that leaves afterwards is a run of expected records. A netlist with
+  // stitched chains shifts them instead, which its scan_out gives away, so there
+  // only the change is judged. The core reset clears what the pulse left.
+  task automatic scan_enable_phase();
+    logic [96*LANES-1:0] held_data;
+    logic [LANES-1:0] held_mask;
+    int transfers_seen;
+
+    start_phase();
+    run_apb_ops();
+    @(negedge clk_core);
+    ready_mode = READY_LOW;
+    send_windows();
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    if (rec_valid !== 1'b1) fail("scan_en check: the stalled sink holds no transfer");
+
+    @(posedge clk_apb);
+    repeat (2) @(negedge clk_core);
+    held_data = rec_data;
+    held_mask = rec_mask;
+    scan_pulse = 1'b1;
+    scan_en = 1'b1;
+    @(negedge clk_core);
+    scan_en = 1'b0;
+    if (rec_data === held_data && rec_mask === held_mask)
+      fail("scan_en high over a clock edge left the stalled output register as it was");
+    if (scan_chains) $display("scan_en pulse at cycle %0d: the stitched chains shifted the held transfer", cycle);
+    else $display("scan_en pulse at cycle %0d: the clock gates opened and the held transfer changed", cycle);
+
+    if (!scan_chains) begin
+      scan_relaxed = 1'b1;
+      transfers_seen = transfers;
+      @(negedge clk_core);
+      ready_mode = READY_ALWAYS;
+      repeat (DRAIN_CYCLES) @(posedge clk_core);
+      if (transfers == transfers_seen) fail("no transfer left after the scan_en pulse");
+      $display("%0d transfers after the scan_en pulse, each a run of expected records", transfers - transfers_seen);
+    end
+
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    repeat (6) @(posedge clk_apb);
+    scan_relaxed = 1'b0;
+    scan_pulse = 1'b0;
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    records_closed = 1'b1;
+    ready_mode = READY_ALWAYS;
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+    apb_check(1'b0, ADDR_ID, ID_VALUE, 1'b0, "ID after the scan_en check");
+    drain();
+    end_phase();
+  endtask
+
   // figures
   task automatic window_latency(output int largest, output int measured);
     int fields;
@@ -829,12 +1105,14 @@ module ffd_tb;
     for (int number = 0; number < n_phases; number++) begin
       phase = number;
       load_phase(number);
+      if (test_name == "core_reset" && number == 3) writes_across_reset();
       if (n_win > 0 && flag_sacrificial && !drop_pending)
         case_error("flag bit 1 is set, but no core reset came before this phase, so no message is dropped");
       if (n_win > 0 && !flag_sacrificial && drop_pending)
         case_error("flag bit 1 is clear, but the first message after a core reset is always dropped");
       if (test_name == "core_reset" && number == 1) core_reset_traffic();
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
+      else if (test_name == "core_reset" && number == 3) scan_enable_phase();
       else run_phase();
 
       if (test_name == "workload" && number == 1) workload_figures();

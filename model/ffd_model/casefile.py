@@ -14,14 +14,16 @@ APB_READ_ANY = 0x05
 
 FLAG_CONCURRENT = 1
 FLAG_SACRIFICIAL = 2
+FLAG_PACED = 4
 
 NO_RECORD = 0xFFFFFF
 
 
 class Phase:
-    def __init__(self, device, concurrent=False):
+    def __init__(self, device, concurrent=False, paced=False):
         self.device = device
         self.concurrent = concurrent
+        self.paced = paced
         self.sacrificial = False
         self.apb = []
         self.windows = []
@@ -31,7 +33,8 @@ class Phase:
 
     @property
     def flags(self):
-        return (FLAG_CONCURRENT if self.concurrent else 0) | (FLAG_SACRIFICIAL if self.sacrificial else 0)
+        return ((FLAG_CONCURRENT if self.concurrent else 0) | (FLAG_SACRIFICIAL if self.sacrificial else 0)
+                | (FLAG_PACED if self.paced else 0))
 
     # APB
 
@@ -95,8 +98,8 @@ class Case:
         self.device = RegisterFile()
         self.phases = []
 
-    def phase(self, concurrent=False):
-        phase = Phase(self.device, concurrent)
+    def phase(self, concurrent=False, paced=False):
+        phase = Phase(self.device, concurrent, paced)
         self.phases.append(phase)
         return phase
 
