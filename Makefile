@@ -15,6 +15,7 @@ all: place
 -include tools/equiv.mk
 -include tools/sim.mk
 -include flow/views.mk
+-include eco/eco.mk
 
 # test data from the reference model
 cases:
