@@ -24,7 +24,7 @@ set_max_delay 940 -to $bypass_loop_results
 # takes longer than the input budget leaves. The clock tree delays that register's clock
 # by ready_clock_delay (flow/settings/cts.tcl), and sign-off lists it as an offset register.
 # Until the tree is built, synthesis and placement see the same delay here.
-set ready_clock_delay 60
+set ready_clock_delay 20
 set ready_clock_pin {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
   if {[string match {u_front.u_queue.ready*} [get_full_name $pin]]} {

@@ -198,7 +198,9 @@ The two descriptor RAMs (16.7 x 84 um) stand in the west third, flush with the n
 Sizes
 ^^^^^
 
-The macros take 8,240 um\ :sup:`2` (16 x 281, 4 x 234 and 2 x 1,405). Starting utilization is 46%, measured as the standard-cell area after the scan swap, taps included, over the core area less the macro area (R9). The core is sized from the first synthesis, and runs/ records the figures. With 52,000 cells of about 0.12 um\ :sup:`2` on average, the cells take about 6,200 um\ :sup:`2`, the core about 21,700 um\ :sup:`2`, and a 2:1 outline is about 210 x 105 um.
+The macros take 8,240 um\ :sup:`2` (16 x 281, 4 x 234 and 2 x 1,405). Starting utilization is 46%, measured as the standard-cell area after the scan swap, taps included, over the core area less the macro area (R9). The core is sized from the synthesized netlist, and runs/ records the figures.
+
+The specification's 52,000 placed cells was an estimate made before any RTL existed. The first synthesis at ``LANES`` = 8 gave 94,618 cells, about twice that (runs/r01_lane_count.rst). The back end alone is 63,605 of them: about 4,300 in each lane, 18,000 in the dictionary crossbars and register port, 9,363 in the integer empty flags and 3,961 in the formatter and skid buffer. Every ASAP7 scan flop has only an inverted output, so most of the 16,180 flops bring an inverter. We therefore correct the planned size to 104,000 placed cells, which is what the limits give as ``cells``, and sign-off's size check allows the synthesized netlist 1.5 times that. ``LANES`` stays 8 because six lanes give 5,333 and seven 5,818 fields per 1,000 cycles against the goal of 7,000, and because the neighbours are built for eight records on the east bus and 22 macros. With about 15,000 um\ :sup:`2` of cells after the scan swap, taps included, the core is about 41,300 um\ :sup:`2` and the 2:1 outline about 292 x 148 um, within the 43,500 um\ :sup:`2` goal for the die.
 
 Pins
 ^^^^
@@ -215,7 +217,11 @@ Each macro input needs 50 ps of hold at every corner (55 ps with the 10% derate 
 Clock tree and power
 ^^^^^^^^^^^^^^^^^^^^
 
-The ``clk_core`` tree starts at the southwest corner and must reach the northeast string banks and the east-edge record registers within 350 ps at SS, with at most 80 ps of skew. A trunk of strong LVT buffers on M6 and M7 with a non-default rule runs east along the middle of the die to a tapped tree. Macro clock pins are taken off the tree before CTS and joined to the register tree after, so that they are balanced with the registers that talk to them. Clock gates sit one per pipeline stage and lane and one per register group.
+The ``clk_core`` tree starts at the southwest corner and must reach the northeast string banks and the east-edge record registers within 350 ps at SS, with at most 80 ps of skew. The cap holds for every sink, the tready register with its deliberate clock delay included. The tree's nets above the leaves run on M6 and M7 with a non-default rule, and its buffers and the clock gates are SLVT, which takes a few ps off each level. Macro clock pins are taken off the tree before CTS and joined to the register tree after, so that they are balanced with the registers that talk to them. Clock gates sit one per pipeline stage and lane and one per register group.
+
+The tready register counts the stop bits of the window on the port, and that count takes more than the 600 ps that the input budget leaves. Its clock therefore comes 20 ps after the mean register arrival, and setup repair may use SLVT on the count's cone to close the rest. An earlier layout delayed that clock by 60 ps with LVT cells on the cone, which put the register at 358.6 ps.
+
+SLVT is capped at 35% of the cells. We hold our own use to 10%, because an SLVT cell leaks about six times as much as its LVT twin at SS and ten times at TT (a BUFx4 in the platform's Liberty). The clock tree and gates take about 1,700 SLVT cells (1.6%), synthesis picks under 1% on its own paths, and the rest of the budget is for setup repair, which may swap a cell to SLVT only on a failing path. ``scripts/layout_figures.py`` reports the share and its clock and logic parts, and flags a layout over the budget.
 
 The grid has M1 and M2 rails, M5 and M6 straps, and M7 straps that are the block's supply pins. Signals route on M2 to M7 and supply stays at or below M7, so the chip owns M8 and M9. M5 straps cross every macro so that its M4 supply pins are joined. Static IR drop must stay within 2% per rail with 1.5 mW for each macro.
 

@@ -7,12 +7,16 @@ import pathlib
 import re
 import sys
 
-# limits of the specification
-CELL_CEILING = 104000
+# limits of the specification, and the project's own SLVT budget (doc/plan.rst, Sizes)
+PLANNED_CELLS = 104000
 SLVT_SHARE_LIMIT = 35.0
+SLVT_BUDGET = 10.0
+DIE_AREA_GOAL = 43500.0
 
 PHYSICAL_CLASSES = ("CORE WELLTAP", "CORE SPACER")
 HOLD_PREFIX = "hold"
+# clock tree buffers, clock gates and the macros' clock buffers
+CLOCK_CELL = re.compile(r"^(clkbuf_|clone_|macro_clock_|ready_clock_)|u_icg$")
 THRESHOLDS = ("SLVT", "LVT", "RVT")
 
 
@@ -70,6 +74,9 @@ def read_def(path):
     units = re.search(r"^UNITS DISTANCE MICRONS (\d+)\s*;", text, re.M)
     if not units:
         raise FigureError(f"{path}: no UNITS line")
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s*;", text, re.M)
+    if not die:
+        raise FigureError(f"{path}: no rectangular DIEAREA line")
     rows = re.findall(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M)
     if not rows:
         raise FigureError(f"{path}: no rows, so no core")
@@ -79,7 +86,9 @@ def read_def(path):
     components = re.findall(r"^\s*-\s+(\S+)\s+(\S+)([^;]*);", section.group(2), re.M)
     if len(components) != int(section.group(1)):
         raise FigureError(f"{path}: {len(components)} components read, the section declares {section.group(1)}")
-    return float(units.group(1)), rows, components
+    dbu = float(units.group(1))
+    x0, y0, x1, y1 = map(int, die.groups())
+    return dbu, (x1 - x0) * (y1 - y0) / dbu / dbu, rows, components
 
 
 def core_area(dbu, rows, sites):
@@ -99,9 +108,9 @@ def core_area(dbu, rows, sites):
 def figures(args):
     masters, sites = read_lef(args.lef)
     libraries = read_liberty(args.liberty)
-    dbu, rows, components = read_def(args.def_file)
+    dbu, die, rows, components = read_def(args.def_file)
 
-    count = dict.fromkeys(("cells", "hold", "physical", "macros", "unplaced") + THRESHOLDS, 0)
+    count = dict.fromkeys(("cells", "hold", "physical", "macros", "unplaced", "clock_slvt") + THRESHOLDS, 0)
     area = dict.fromkeys(("cells", "physical", "macros"), 0.0)
     for name, master, rest in components:
         if master not in masters:
@@ -121,6 +130,8 @@ def figures(args):
             threshold, lib_area = libraries[master]
             count["cells"] += 1
             count[threshold] += 1
+            if threshold == "SLVT" and CLOCK_CELL.search(name.replace("\\", "")):
+                count["clock_slvt"] += 1
             area["cells"] += lib_area
             if name.startswith(HOLD_PREFIX):
                 count["hold"] += 1
@@ -128,7 +139,7 @@ def figures(args):
         raise FigureError(f"{count['unplaced']} components are not placed")
     if not count["cells"]:
         raise FigureError("no standard cell is placed")
-    return count, area, core_area(dbu, rows, sites)
+    return count, area, core_area(dbu, rows, sites), die
 
 
 def main():
@@ -138,7 +149,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="one corner's Liberty of every cell")
     args = parser.parse_args()
     try:
-        count, area, core = figures(args)
+        count, area, core, die = figures(args)
     except FigureError as error:
         print(f"error: {error}", file=sys.stderr)
         return 1
@@ -146,11 +157,14 @@ def main():
     slvt = 100.0 * count["SLVT"] / count["cells"]
     free = core - area["macros"]
     lines = [
-        ("placed cells", f"{count['cells']}", CELL_CEILING, count["cells"] > CELL_CEILING),
+        ("placed cells", f"{count['cells']}", f"planned {PLANNED_CELLS}", count["cells"] > PLANNED_CELLS),
         ("  hold buffers", f"{count['hold']}", None, False),
         ("  other cells", f"{count['cells'] - count['hold']}", None, False),
         ("SLVT share", f"{slvt:.1f}% ({count['SLVT']} SLVT, {count['LVT']} LVT, {count['RVT']} RVT)",
-         f"{SLVT_SHARE_LIMIT:.0f}%", slvt > SLVT_SHARE_LIMIT),
+         f"limit {SLVT_SHARE_LIMIT:.0f}%, budget {SLVT_BUDGET:.0f}%", slvt > SLVT_BUDGET),
+        ("  clock tree and gates", f"{count['clock_slvt']} SLVT", None, False),
+        ("  logic", f"{count['SLVT'] - count['clock_slvt']} SLVT", None, False),
+        ("die", f"{die:.1f} um2", f"goal {DIE_AREA_GOAL:.0f} um2", die > DIE_AREA_GOAL),
         ("cell area", f"{area['cells']:.1f} um2", None, False),
         ("taps, fill and decap", f"{count['physical']} cells, {area['physical']:.1f} um2", None, False),
         ("macros", f"{count['macros']}, {area['macros']:.1f} um2", None, False),
@@ -160,7 +174,7 @@ def main():
     ]
     print(f"layout figures of {args.def_file}")
     for label, value, limit, over in lines:
-        note = "" if limit is None else f"limit {limit}" + (", over it" if over else "")
+        note = "" if limit is None else f"{limit}" + (", over it" if over else "")
         print(f"{label:22s} {value:50s} {note}".rstrip())
     return 0
 

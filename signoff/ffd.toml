@@ -36,7 +36,7 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 
 [[timing.offset]]
 name = ["u_front.u_queue.ready*"]
-reason = "the register behind s_axis_tready counts the stop bits of the window on the port, which takes longer than the input budget leaves, so the clock tree delays its clock by 60 ps; its own output has about 400 ps to spare"
+reason = "the register behind s_axis_tready counts the stop bits of the window on the port, which takes longer than the input budget leaves, so the clock tree delays its clock by 20 ps and setup repair may put SLVT cells on that count; its own output has about 400 ps to spare"
 
 [[allow]]
 what = "constant_output"

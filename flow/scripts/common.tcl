@@ -66,6 +66,20 @@ proc save_stage {stage} {
   write_def $::build/$stage/ffd_top.def
 }
 
+# Setup repair works with LVT and RVT first. Where a path still fails, its cells may then
+# swap to SLVT, and nothing else changes in that pass. With SLVT free from the start, the
+# placement's repair swapped about 7,000 cells to it and its cell moves lengthened the
+# placed wires by 3 to 5%.
+proc repair_setup {margin} {
+  repair_timing -setup -setup_margin $margin
+  set worst [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack]
+  if {![llength $worst] || [get_property [lindex $worst 0] slack] >= 0} return
+  unset_dont_use $::layout_dont_use
+  set_dont_use [lsearch -all -inline -not -exact $::layout_dont_use $::setup_repair_vt]
+  repair_timing -setup -setup_margin $margin -sequence vt_swap
+  set_dont_use $::layout_dont_use
+}
+
 # Every endpoint is timed and every port has its delay, or the stage fails.
 proc check_constraints {} {
   utl::teeStringBegin

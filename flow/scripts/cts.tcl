@@ -27,11 +27,24 @@ foreach inst [$block getInsts] {
 utl::report "[llength $macro_clock_pins] macro clock pins taken off clk_core"
 
 # Gates are copied where their registers lie apart, so that no gate feeds a die-wide branch.
+unset_dont_use $clock_buffers
 clock_tree_synthesis -buf_list $clock_buffers -max_skew $clock_max_skew -clone_clock_gates
+
+# The clock gates and their copies take SLVT, as the tree's buffers do. The builder copies
+# no SLVT gate, so the swap comes after it.
+set swapped_gates 0
+foreach inst [$block getInsts] {
+  if {[regexp {^(ICGx[0-9a-zA-Z]+)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> size]} {
+    $inst swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+    incr swapped_gates
+  }
+}
+utl::report "$swapped_gates clock gates swapped to SLVT"
 
 # The builder feeds the SE pins of the copied gates through a buffer of its own, whose net can
 # cross the die (361 ps of slew at SS in an earlier layout). Each such pin moves to the
-# nearest leaf of the scan_en tree that has room, and a buffer left with no load goes.
+# nearest leaf of the scan_en tree that has room, and a buffer left with no load goes. So
+# does the pin of a gate that the builder moved out of its leaf's reach.
 source flow/settings/scan.tcl
 set leaves {}
 foreach inst [$block getInsts] {
@@ -50,12 +63,20 @@ foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   set se [$inst findITerm SE]
   set net [$se getNet]
-  if {$net eq "NULL" || [dict exists $leaves [$net getName]]} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
-  set feed_input [[[$driver getInst] findITerm A] getNet]
-  if {$feed_input eq "NULL" || ![dict exists $leaves [$feed_input getName]]} continue
+  if {$net eq "NULL"} continue
   lassign [$inst getLocation] x y
+  set driver NULL
+  if {[dict exists $leaves [$net getName]]} {
+    # The builder also moves gates, and one can end up far from its own leaf.
+    lassign [dict get $leaves [$net getName]] own_x own_y
+    set own_distance [expr {abs($own_x - $x) + abs($own_y - $y)}]
+    if {$own_distance <= $scan_enable_reach * $dbu} continue
+  } else {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+    set feed_input [[[$driver getInst] findITerm A] getNet]
+    if {$feed_input eq "NULL" || ![dict exists $leaves [$feed_input getName]]} continue
+  }
   set nearest ""
   dict for {name leaf} $leaves {
     lassign $leaf leaf_x leaf_y loads
@@ -69,11 +90,17 @@ foreach inst [$block getInsts] {
   if {$nearest eq ""} {
     utl::error FLW 74 "no scan_en leaf has room for [$inst getName]/SE"
   }
+  if {$driver eq "NULL" && $nearest_distance >= $own_distance} continue
+  if {$driver eq "NULL"} {
+    set leaf [dict get $leaves [$net getName]]
+    dict set leaves [$net getName] [lreplace $leaf 2 2 [expr {[lindex $leaf 2] - 1}]]
+  } else {
+    dict set feeds [[$driver getInst] getName] [$driver getInst]
+  }
   $se disconnect
   $se connect [lindex [dict get $leaves $nearest] 3]
   set leaf [dict get $leaves $nearest]
   dict set leaves $nearest [lreplace $leaf 2 2 [expr {[lindex $leaf 2] + 1}]]
-  dict set feeds [[$driver getInst] getName] [$driver getInst]
   incr moved_pins
 }
 set removed_feeds 0

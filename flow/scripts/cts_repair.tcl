@@ -15,14 +15,14 @@ set tree [concat [scan_enable_tree] [get_cells scan_in_delay_*]]
 set_dont_touch $tree
 
 slack_line "after the tree"
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup $cts_setup_margin
 slack_line "after setup repair"
 
 # The repair's own estimates of the wires it touched run ahead of a fresh estimate under the
 # extraction rules, so setup is estimated afresh and repaired again.
 estimate_parasitics -placement
 slack_line "setup repair, estimated afresh"
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_setup $cts_setup_margin
 estimate_parasitics -placement
 slack_line "after the second setup repair"
 

@@ -21,7 +21,7 @@ set_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 utl::report [format "before setup repair: worst slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
-repair_timing -setup -setup_margin $setup_margin
+repair_setup $setup_margin
 utl::report [format "after setup repair: worst slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
 
 unset_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]

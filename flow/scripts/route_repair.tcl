@@ -17,7 +17,7 @@ slack_line "global routes"
 
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
 global_route -start_incremental -allow_congestion
-repair_timing -setup -setup_margin $route_setup_margin
+repair_setup $route_setup_margin
 estimate_parasitics -global_routing
 slack_line "after setup repair"
 

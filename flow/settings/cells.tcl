@@ -8,11 +8,11 @@ set synthesis_dont_use {
   *x1p*_ASAP7_* *xp*_ASAP7_*
 }
 
-# Layout may resize scan flops and clock gates but adds no plain flop. Its buffers and
-# resized cells stay LVT or RVT: SLVT comes only from synthesis, where a path needs it,
-# which holds SLVT to its 35% share.
+# Layout may resize scan flops and clock gates but adds no plain flop. SLVT is kept for the
+# clock tree and for setup repair, which swaps a cell to it only where a path needs it.
 set layout_dont_use {
   DFF* SDFL* DHL* DLL*
   *x1p*_ASAP7_* *xp*_ASAP7_*
   *_ASAP7_75t_SL
 }
+set setup_repair_vt *_ASAP7_75t_SL

@@ -11,8 +11,11 @@ set clock_wire_layer M5
 set extraction_rules rcx_patterns.rules
 # Clock nets above the leaves route on M6 and M7, the leaf nets on the signal layers.
 set clock_tree_layers M6-M7
+# SLVT buffers, with the clock gates swapped to SLVT after the tree (cts.tcl), brought the
+# latest register from about 332 to about 300 ps at SS at this stage, which leaves the late
+# tready register and the spread between layouts room under the 350 ps target.
 set clock_buffers {
-  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+  BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
 }
 # Skew bound of the register tree, so that the macros fit 40 ps ahead within the 80 ps target.
 set clock_max_skew 40
@@ -20,7 +23,7 @@ set clock_max_skew 40
 # The tready register's clock comes this much after the mean register arrival (useful skew
 # for the stop-bit count from the port). The same value stands in the implementation SDC.
 set ready_clock_register {u_front.u_queue.ready$_DFF_P_}
-set ready_clock_delay 60
+set ready_clock_delay 20
 set ready_clock_buffer BUFx2_ASAP7_75t_R
 set ready_clock_buffers 6
 set ready_clock_tolerance 3
@@ -28,10 +31,10 @@ set ready_clock_tolerance 3
 # Macro clock pins join the tree this much ahead of the mean arrival at the registers that
 # drive their inputs, through a buffer of their own.
 set macro_clock_lead 40
-set macro_leaf_buffer BUFx12f_ASAP7_75t_L
+set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
 # sizes the leaf buffers may take at the end, to trim each macro's arrival
-set macro_leaf_sizes {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set macro_feed_buffer BUFx16f_ASAP7_75t_L
+set macro_leaf_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set macro_feed_buffer BUFx16f_ASAP7_75t_SL
 # first guess of a buffer's delay, and the wire's delay per micron, until seen
 set macro_stage_delay 35
 set macro_wire_delay 0.25
