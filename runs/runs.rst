@@ -151,6 +151,28 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 107,505
      - 41,335
      - r07_scan_enable.rst
+   * - 13
+     - 59b4d95 RTL, flow of 9e44e85: SLVT clock tree and gates, tready register 20 ps late, SLVT in a second setup pass, 5 ps hold margin on extracted wires
+     - repair on the global routes (trial)
+     - +11.4 (global routes)
+     - 0
+     - +23.7 (SS), +3.8 (FF)
+     - 11,919
+     - 79 (router, after 4 calls)
+     - 107,222
+     - 41,335
+     - r14_clock_insertion.rst, r15_hold_slvt_routing.rst
+   * - 13, seed 2
+     - as run 13, placer seed 2
+     - repair on the global routes
+     - -32.6 (global routes)
+     - -47.6
+     - +22.3 (SS), +4.5 (FF)
+     - 8,893
+     - not run
+     - 106,662
+     - 41,335
+     - r14_clock_insertion.rst
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 

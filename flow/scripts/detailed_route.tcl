@@ -36,8 +36,8 @@ save_stage detailed_route
 extract_parasitics -for_timing -ext_model_file $platform/$extraction_rules
 
 # Hold under the margin on the extracted wires is repaired in place, and the changed nets
-# are routed again. The repair on the global routes leaves ends within a few ps of 0, and
-# most of them read a few ps better once extracted.
+# are routed again. Only the ends under the margin are padded: without -hold_missed_only
+# the repair also padded ends that met it narrowly, 2,634 cells for 52 ends in run 13.
 set hold_cells 0
 if {min([worst_slack min ss], [worst_slack min ff]) < $extracted_hold_margin} {
   slack_line "extracted, before the hold repair"
@@ -47,7 +47,7 @@ if {min([worst_slack min ss], [worst_slack min ff]) < $extracted_hold_margin} {
   set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
   global_route -start_incremental -allow_congestion
   unset_dont_use $hold_delay_cells
-  repair_timing -hold -hold_margin $extracted_hold_margin
+  repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only
   set_dont_use $hold_delay_cells
   set hold_cells [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}]
   utl::report "hold repair on the extracted wires added $hold_cells cells"

@@ -25,4 +25,4 @@ set extracted_hold_margin 5
 set detailed_route_threads 8
 set detailed_route_iterations 64
 # most calls of the router on one stage, while its violations fall
-set detailed_route_calls 4
+set detailed_route_calls 6
