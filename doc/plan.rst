@@ -230,7 +230,7 @@ Late changes
 
 ECO 1 makes ``uint32`` increment and delta wrap modulo 2^32. It gates both the carry into the upper word and the sign extension of the delta's upper word, because gating the carry alone turns 5 - 3 into 0xFFFF_FFFF_0000_0002 (R8). With one control signal for each in every lane the change is a few gates a lane, on the bypass loop, which keeps 40 ps of slack for it.
 
-ECO 2 adds one sticky status bit in ``clk_core`` and one input to the error OR. It compares the presence-map length with the presence bits the template uses, template ID bit included. Unused zero bits in the last byte of a map are padding, so the used bit count is first rounded up to whole seven-bit bytes (a template with four used bits is satisfied by a one-byte map). Any set bit beyond the used bits is flagged too. The comparison is made in HDR from the whole map and carried to the message's last group.
+ECO 2 adds one sticky status bit in ``clk_core`` and one input to the error OR. It compares the presence-map length with the presence bits the template uses, template ID bit included. Unused zero bits in the last byte of a map are padding, so the used bit count is first rounded up to whole seven-bit bytes (a template with four used bits is satisfied by a one-byte map). Any set bit beyond the used bits is flagged too. HDR measures the map and finds its last set bit, because HDR does not know how many presence bits the template uses. The length travels with the message's windows in an array of its own beside the header record, and the descriptor fetch compares it with the used bits at the message's last row.
 
 Both ECOs run on the routed base database with the clock tree and macros frozen and at most 400 cells added or moved.
 
