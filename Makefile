@@ -16,6 +16,7 @@ all: place
 -include tools/sim.mk
 -include flow/views.mk
 -include eco/eco.mk
+-include flow/eco.mk
 
 # test data from the reference model
 cases:

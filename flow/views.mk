@@ -73,8 +73,8 @@ VIEWS_$(1)_FILES := $(VIEWS)/$(1)/ffd_top.gds $(VIEWS)/$(1)/ffd_top.lef $(VIEWS)
 views-$(1): $(VIEWS)/$(1)/check.txt $$(VIEWS_$(1)_FILES)
 	@ls -l $$(VIEWS_$(1)_FILES)
 
-$(2)/ffd_top.odb $(2)/ffd_top.def $(2)/ffd_top.gds:
-	@echo "views-$(1): $$@ does not exist. $(3)"; exit 1
+$(if $(filter base,$(1)),$(2)/ffd_top.odb $(2)/ffd_top.def $(2)/ffd_top.gds:
+	@echo "views-$(1): $$@ does not exist. $(3)"; exit 1)
 
 $(VIEWS)/$(1)/gds.sha256: $(2)/ffd_top.gds views-force
 	@$(VIEWS_STAMP) $$@ $(2)/ffd_top.gds
