@@ -173,6 +173,17 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 106,662
      - 41,335
      - r14_clock_insertion.rst
+   * - 14
+     - 59b4d95 RTL, flow of 0614ed8: run 13 with extracted hold repaired at missed ends only
+     - GDS, whole sign-off run
+     - +14.9 (extracted), +17.8 (sign-off)
+     - 0
+     - +23.2 (SS), +5.1 (FF); +1.3 at sign-off
+     - 11,919
+     - 92
+     - 107,274
+     - 41,335
+     - r14_clock_insertion.rst, r15_hold_slvt_routing.rst
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
@@ -192,3 +203,23 @@ The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files 
     PASS  clocks       16 of 16 items passed
     ERROR record       runs/signoff.csv has no row for ffd_run11
     figures: setup_slack_ns=0.021267 hold_slack_ns=-0.00872 power_mw=164.42 ir_drop_pct=1.538 clock_skew_ns=0.0686
+
+The whole sign-off run on run 14 (signoff/ffd.toml with ``--record``, eight jobs, 106 minutes, the layout that ``make gds`` builds from commit 0614ed8) ended SIGNOFF FAIL. Its main lines:
+
+.. code-block:: text
+
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  electrical   13 of 13 items passed
+    PASS  drc          3 of 3 items passed   (71028 markers lie in 14 rules that stock blocks break too)
+    PASS  ir           2 of 2 items passed   (1.54 % on VDD)
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed   (150 of 55512 compare points rest on 20000 random cycles)
+    FAIL  lvs          6 of 7 items passed
+            fail shorts: 15 shorts: VDD to _017541_ to _017813_ to _081912_, VSS to _017261_ ... and 10 more
+    FAIL  routing      4 of 16 items passed
+            fail rules/Short/M4: 18 ... VDD and _017541_ at 208.074 7.980 um ...
+            fail rules/Short/M6: 14 ... _023293_ and net70877 at 199.332 112.464 um ...
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    figures: setup_slack_ns=0.017756 hold_slack_ns=0.001319 power_mw=166.54 die_area_um2=43217 synth_cells=90663
+    SIGNOFF FAIL ffd (not signed off): 26 passed; failed: routing, lvs
