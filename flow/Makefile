@@ -95,7 +95,7 @@ $(BUILD)/place/floorplan_check.txt: $(BUILD)/place/floorplan_check.sha256
 TREE := flow/scripts/tree.tcl $(S)/cts.tcl
 $(eval $(call stage,cts,$(BUILD)/place/ffd_top.odb,$(S)/cts.tcl $(S)/scan.tcl))
 $(eval $(call stage,cts_repair,$(BUILD)/cts/ffd_top.odb,$(TREE) $(S)/repair.tcl $(S)/scan.tcl))
-$(eval $(call stage,global_route,$(BUILD)/cts_repair/ffd_top.odb,$(TREE) $(S)/route.tcl))
+$(eval $(call stage,global_route,$(BUILD)/cts_repair/ffd_top.odb,$(TREE) $(S)/route.tcl flow/scripts/routing.tcl))
 
 cts: $(BUILD)/cts/clock_report.rpt $(BUILD)/cts_repair/clock_report.rpt
 	@cat $(BUILD)/cts_repair/summary.rpt
@@ -106,7 +106,7 @@ route-global: $(BUILD)/global_route/ffd_top.odb $(BUILD)/global_route/clock_repo
 # Repair on the global routes, detailed routing, antennas, fill and the final views. Each
 # stage reads the one before it.
 .PHONY: route_repair detailed_route antennas fill final route gds
-ROUTE := $(TREE) $(S)/route.tcl
+ROUTE := $(TREE) $(S)/route.tcl flow/scripts/routing.tcl
 $(eval $(call stage,route_repair,$(BUILD)/global_route/ffd_top.odb,$(ROUTE) $(S)/repair.tcl $(S)/scan.tcl))
 $(eval $(call stage,detailed_route,$(BUILD)/route_repair/ffd_top.odb,$(ROUTE)))
 $(eval $(call stage,antennas,$(BUILD)/detailed_route/ffd_top.odb,$(ROUTE)))

@@ -3,6 +3,7 @@ source flow/scripts/common.tcl
 source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/scripts/routing.tcl
 load_tree_stage route_repair
 set_thread_count $detailed_route_threads
 
@@ -44,7 +45,7 @@ if {min([worst_slack min ss], [worst_slack min ff]) < $extracted_hold_margin} {
   set tree [concat [scan_enable_tree] [get_cells scan_in_delay_*]]
   set_dont_touch $tree
   set cells_before [llength [[ord::get_db_block] getInsts]]
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+  set_route_adjustments
   global_route -start_incremental -allow_congestion
   unset_dont_use $hold_delay_cells
   repair_timing -hold -hold_margin $extracted_hold_margin -hold_missed_only

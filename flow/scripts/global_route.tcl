@@ -3,9 +3,10 @@ source flow/scripts/common.tcl
 source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/scripts/routing.tcl
 load_tree_stage cts_repair
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_route_adjustments
 
 set reports $build/global_route
 file mkdir $reports

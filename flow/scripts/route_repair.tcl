@@ -4,6 +4,7 @@ source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/settings/repair.tcl
 source flow/settings/route.tcl
+source flow/scripts/routing.tcl
 source flow/settings/scan.tcl
 load_tree_stage global_route
 
@@ -15,7 +16,7 @@ set_dont_touch $tree
 estimate_parasitics -global_routing
 slack_line "global routes"
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_route_adjustments
 global_route -start_incremental -allow_congestion
 repair_setup $route_setup_margin
 estimate_parasitics -global_routing

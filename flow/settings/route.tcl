@@ -7,6 +7,13 @@ set congestion_iterations 50
 # does. With none kept, run 5's global route had no overflow where detailed routing then
 # left 1,600 violations over the integer banks.
 set layer_adjustment 0.25
+# Each macro's M4 pins sit 24 nm from the ends of its M4 supply stripes, in line with them,
+# so the router can reach a pin cleanly only along M4 away from the macro. In run 14 the
+# M4 tracks in front of the integer banks' pin faces were as full as anywhere else, and
+# detailed routing left 92 markers there (shorts onto the stripes, V5 cut spacing). Global
+# routing keeps more of M4 back in a band this wide (um) on each side of the pins' extent.
+set pin_face_band 1.0
+set pin_face_adjustment {M4 0.6}
 
 # repair on the global routes
 set route_setup_margin 5
