@@ -3,7 +3,7 @@ source flow/scripts/common.tcl
 source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
-load_tree_stage detailed_route
+load_tree_stage route_timing
 set_thread_count $detailed_route_threads
 
 set reports $build/antennas
@@ -27,7 +27,7 @@ if {$left > 0} {
   utl::error FLW 94 "$left antenna violations are left after repair"
 }
 
-set violations [expr {$repaired ? [drc_count $reports/drc.rpt] : [drc_count $build/detailed_route/drc.rpt]}]
+set violations [expr {$repaired ? [drc_count $reports/drc.rpt] : [drc_count $build/route_timing/drc.rpt]}]
 save_stage antennas
 set file [open $reports/summary.rpt w]
 puts $file "antenna violations: $found after detailed routing, $left after repair"
