@@ -57,12 +57,31 @@ ci-bench: check-model
 ci-layout: place
 	$(MAKE) -j 3 --output-sync=target equiv early check-floorplan
 
-# The whole sign-off from a clean checkout: the routed GDS, the netlist simulations of the
-# routed netlist, then every check of the sign-off command.
-signoff: gds
-	$(MAKE) scan-sim SCAN_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v
-	$(MAKE) xstate-sim XSTATE_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v
-	$(SIGNOFF) run $(CONFIG) -j 8 --out $(BUILD)/signoff/full
+# The whole sign-off from a clean checkout: the base, ECO 1 on the base and ECO 2 on ECO 1,
+# each routed to GDS, its netlist simulated for scan shift and four states, and every check of
+# the sign-off command run on it. SIGNOFF_FLAGS takes --record or --release.
+SIGNOFF_FLAGS ?=
+.PHONY: signoff-base signoff-eco1 signoff-eco2
+signoff: signoff-base signoff-eco1 signoff-eco2
+
+signoff-base: gds
+	$(MAKE) scan-sim SCAN_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v SIM_DIR=$(BUILD)/netsim/base
+	$(MAKE) xstate-sim XSTATE_SIM_NETLIST=$(BUILD)/flow/final/ffd_top.v SIM_DIR=$(BUILD)/netsim/base
+	$(SIGNOFF) run $(CONFIG) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/full
+
+signoff-eco1: signoff-base
+	$(MAKE) eco1 eco1-equiv
+	$(MAKE) scan-sim SCAN_SIM_NETLIST=$(BUILD)/eco/eco1/final/ffd_top.v SCAN_SIM_RECORD=$(BUILD)/eco/eco1/final/chains.txt \
+	  SIM_DIR=$(BUILD)/netsim/eco1
+	$(MAKE) xstate-sim XSTATE_SIM_NETLIST=$(BUILD)/eco/eco1/final/ffd_top.v SIM_DIR=$(BUILD)/netsim/eco1
+	$(SIGNOFF) run signoff/ffd_eco1.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1
+
+signoff-eco2: signoff-eco1
+	$(MAKE) eco2 eco2-equiv
+	$(MAKE) scan-sim SCAN_SIM_NETLIST=$(BUILD)/eco/eco2/final/ffd_top.v SCAN_SIM_RECORD=$(BUILD)/eco/eco2/final/chains.txt \
+	  SIM_DIR=$(BUILD)/netsim/eco2
+	$(MAKE) xstate-sim XSTATE_SIM_NETLIST=$(BUILD)/eco/eco2/final/ffd_top.v SIM_DIR=$(BUILD)/netsim/eco2
+	$(SIGNOFF) run signoff/ffd_eco2.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco2
 
 clean:
 	rm -rf $(BUILD)/*
