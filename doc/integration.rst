@@ -35,7 +35,7 @@ Every rule is stamped by the content of its inputs, like the flow's stages, so a
 
 ``scripts/check_views.py`` runs last in each revision. It reads the routed DEF and fails when the LEF's name, size, pins, directions, uses, layers or pin shapes differ from the DEF's design, die and ports, or when a Liberty model's cell, pins, directions or supply pins differ from its ports. ``make check-views-mutant`` gives it an abstract with a pin dropped, a pin moved to M3 and a width of 100 um, and a model with ``rec_ready`` renamed and ``s_axis_tlast`` turned into an output. The target passes only when the check fails on all six faults.
 
-The base views were made from run 12 (RTL of commit 59b4d95, flow of commit 442c4a2), as ``make gds`` rebuilt it at commit a719e1b. The rebuild's clock report, final timing and cell counts are those of run 12. The first ``make views-base`` on it took 3 min 26 s, and a run with nothing to redo takes about 8 s, most of it to hash the database and the GDS.
+The base views were made from run 16 (RTL of commit 59b4d95, flow of commit 71f3b58), as ``make gds`` builds it at commit eca98df. The final stage of that build reads +15.9 ps of setup and +24.5 ps of hold at SS and +5.1 ps of hold at FF in ``func``. The first ``make views-base`` on it took 3 min 12 s, of which the six sessions took 182 s. On run 12 a run with nothing to redo took about 8 s, most of it to hash the database and the GDS.
 
 .. list-table::
    :header-rows: 1
@@ -46,29 +46,29 @@ The base views were made from run 12 (RTL of commit 59b4d95, flow of commit 442c
      - output
      - size
    * - abstract and netlist
-     - 3 s
+     - 2 s
      - LEF, Verilog
      - 0.2 MB, 16.2 MB
    * - SS, TT, FF
-     - 39 s, 39 s, 42 s
+     - 35 s, 36 s, 37 s
      - Liberty, SPEF
-     - 3.1 MB, 121.3 MB each
+     - 3.0 to 3.1 MB, 122.7 MB each
    * - ``func``, ``shift``
-     - 38 s, 37 s
+     - 34 s, 38 s
      - SDC
-     - 0.55 MB, 0.43 MB
+     - 0.52 MB, 0.41 MB
    * - GDS copy
      - under 1 s
      - GDS
-     - 241.2 MB
+     - 249.8 MB
 
 The check of the base views printed::
 
     build/flow/final/ffd_top.def: ffd_top, die 292.086 x 147.960 um, 1188 signal ports, supplies VDD VSS
-    .../views/base/ffd_top.lef: ffd_top, 292.086 x 147.960 um, 1190 pins, supplies VDD VSS on M7
-    .../views/base/ffd_top_ss.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
-    .../views/base/ffd_top_tt.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
-    .../views/base/ffd_top_ff.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
+    build/views/base/ffd_top.lef: ffd_top, 292.086 x 147.960 um, 1190 pins, supplies VDD VSS on M7
+    build/views/base/ffd_top_ss.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
+    build/views/base/ffd_top_tt.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
+    build/views/base/ffd_top_ff.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
     check_views: passed
 
 The broken copies failed as they must::
@@ -85,7 +85,7 @@ The broken copies failed as they must::
       FAIL directions that differ: 1 (s_axis_tlast output for input)
     check_views: FAILED
 
-As a test outside ``make``, the base netlist, the SS and FF SPEF and the written SDC were read in a session without our scripts or the sign-off helper. In ``func`` they gave the worst slack of the flow's final stage (+3.4 ps of setup and +17.4 ps of hold at SS, +3.3 ps of hold at FF). In ``shift`` they gave +108.1 ps of setup at SS and +3.3 ps of hold at FF. OpenSTA and OpenROAD read the three models, and OpenROAD the abstract, without an error. The final views have not been made, because ECO 2's database does not exist yet. The final revision's rules were run once on a scratch folder that linked to the base layout (3 min 28 s). Their check passed, and the abstract, netlist, models, SDC and GDS equalled the base's byte for byte (the SPEF files were not compared).
+As a test outside ``make``, run 16's base netlist, SS and FF SPEF and written SDC were read with the kit's SS and FF cell libraries in a plain OpenSTA session on two threads, without our scripts or the sign-off helper. In ``func`` it found the final stage's worst paths. Hold matched (+24.5 ps at SS, and +5.0 ps against +5.1 ps at FF on the same path), and setup at SS read +16.9 ps against +15.9 ps on the same path into the tready register. The 1.0 ps comes from the port budget's reference register. The written SDC takes the register nearest the mean arrival at all three corners, and the final stage, which has only SS and FF loaded, took one whose clock arrives 1.0 ps later at SS. In ``shift`` the session gave +774.5 ps of setup at SS and +6.5 ps of hold at FF. OpenSTA read the three models, and OpenROAD the abstract and the models, without an error. The final views have not been made, because ECO 2's database does not exist yet. On run 12 the final revision's rules were run once on a scratch folder that linked to the base layout (3 min 28 s). Their check passed, and the abstract, netlist, models, SDC and GDS equalled the base's byte for byte (the SPEF files were not compared).
 
 Pins
 ----
@@ -124,14 +124,14 @@ The block routes signals on M2 to M7 and keeps its supply at or below M7, so the
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's M7 straps, 27 of each, 0.544 um wide, running north to south from y 2.151 to 145.809 um. The pairs repeat every 10.8 um, with ``VSS`` centred at x = 4.16 + 10.8 k um and ``VDD`` 0.8 um east of it (k = 0 to 26). The top joins them from M8 through V7 vias. The block's static IR drop was 1.54% (10.8 mV) in run 11's sign-off, an estimate with the grid fed along its M7 straps, against the limit of 2% per rail. The drop of the top's own grid down to M7 adds to it.
+``VDD`` and ``VSS`` are the block's M7 straps, 27 of each, 0.544 um wide, running north to south from y 2.151 to 145.809 um. The pairs repeat every 10.8 um, with ``VSS`` centred at x = 4.16 + 10.8 k um and ``VDD`` 0.8 um east of it (k = 0 to 26). The top joins them from M8 through V7 vias. The block's static IR drop was 1.54% (10.8 mV) in the whole sign-off run on run 14, an estimate with the grid fed along its M7 straps, against the limit of 2% per rail. The drop of the top's own grid down to M7 adds to it.
 
 Clocks
 ------
 
 ``clk_core`` enters on M5 at the south edge 4.13 um from the southwest corner, and ``clk_apb`` 9.89 um from it. The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``, and ``clk_apb`` at 100 MHz in both.
 
-The insertion delay at SS, from the flow's clock report of the base revision (``build/flow/final/clock_report.rpt`` of run 12), is the mean of the early and late rising arrival at each clock pin with the 5% derates, measured from the clock port with the SDC's BUFx2 driver on it.
+The insertion delay at SS, from the flow's clock report of the base revision (``build/flow/final/clock_report.rpt`` of run 16), is the mean of the early and late rising arrival at each clock pin with the 5% derates, measured from the clock port with the SDC's BUFx2 driver on it.
 
 .. list-table::
    :header-rows: 1
@@ -146,29 +146,29 @@ The insertion delay at SS, from the flow's clock report of the base revision (``
    * - ``clk_core``
      - registers
      - 17,087
-     - 288.0
-     - 333.2
-     - 45.1
+     - 240.4
+     - 291.6
+     - 51.2
    * - ``clk_core``
      - SRAM clock pins
      - 42
-     - 261.7
-     - 275.6
-     - 13.9
+     - 213.6
+     - 238.7
+     - 25.1
    * - ``clk_core``
      - tready register, late on purpose
      - 1
-     - 358.6
-     - 358.6
+     - 277.5
+     - 277.5
      -
    * - ``clk_apb``
      - registers
      - 92
-     - 140.9
-     - 142.9
-     - 2.0
+     - 132.7
+     - 138.2
+     - 5.6
 
-The mean register arrival of ``clk_core`` is 305.1 ps. The SRAM clock pins are clocked 30 to 43 ps ahead of that mean by design, and the register behind ``s_axis_tready`` is clocked 53.5 ps after the mean so that the stop-bit count of the window on the port meets setup. That register is the one sink above the 350 ps insertion target, which is an open item of the block. The timing models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, without a driver. At a rising input slew of 0 ps they give 222.7 to 335.2 ps for ``clk_core`` at SS, 171.0 to 249.1 ps at TT and 141.1 to 201.1 ps at FF, and 106.6 to 114.7 ps, 80.0 to 86.6 ps and 65.0 to 71.5 ps for ``clk_apb``.
+The mean register arrival of ``clk_core`` is 260.2 ps. The SRAM clock pins are clocked 21.5 to 46.6 ps ahead of that mean by design, and the register behind ``s_axis_tready`` is clocked 17.2 ps after the mean (the tree aims at 20 ps) so that the stop-bit count of the window on the port meets setup. That register is within the 350 ps insertion target like every other sink. The timing models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, without a driver. At a rising input slew of 0 ps run 16's models give 179.0 to 264.8 ps for ``clk_core`` at SS, 144.1 to 210.9 ps at TT and 125.1 to 184.3 ps at FF, and 101.3 to 111.8 ps, 78.7 to 86.8 ps and 66.7 to 73.4 ps for ``clk_apb``.
 
 Port budgets
 ------------
@@ -218,9 +218,9 @@ The specification's budgets hold at the block's pins. Each delay counts from the
 
 The ports that a mode leaves idle (scan ports in ``func``, stream, record and APB ports in ``shift``) are bounded by a 1 ns maximum delay and have no hold check. The resets are bounded the same way, because each goes only into two-flop synchronizers. ``scan_en`` is held by case analysis in both modes, so it must be static while either mode is timed and is not timed itself. Bits 1 and 0 of ``apb_paddr`` are read by nothing.
 
-The timing models hold the block's derates (5% on cells and wires, 10% on the SRAM macros) in the setup and hold checks of the inputs only. Their clock-to-output arcs and clock tree paths are written without them. We saw this by writing the SS model once more with every derate set to 1, where the checks changed and those arcs did not. At ``rec_valid`` the block's own timer puts the output 593.5 ps after the clock edge at SS with the derates and 565.3 ps without, and the model gives the latter. The top should therefore derate the cell delays of the block's instance by 5%, early and late (``set_timing_derate -cell_delay`` on the instance), which brings those arcs to the block's own figures and leaves the checks as they are.
+The timing models hold the block's derates (5% on cells and wires, 10% on the SRAM macros) in the setup and hold checks of the inputs only. Their clock-to-output arcs and clock tree paths are written without them. We saw this on run 12 by writing the SS model once more with every derate set to 1, where the checks changed and those arcs did not. On run 16, with the port drivers left out as in the model, the block's own timer puts ``rec_valid`` 473.2 ps after the clock edge at SS with the derates and 450.7 ps without, and the SS model gives 451.1 ps. The top should therefore derate the cell delays of the block's instance by 5%, early and late (``set_timing_derate -cell_delay`` on the instance), which brings those arcs to the block's own figures and leaves the checks as they are.
 
-The models cover ``func`` only. They leave out path exceptions with ``-to``, so they time ``scan_out`` as a plain clock-to-output arc of ``clk_core`` or ``clk_apb``, where our SDC bounds it by 1 ns, and the top should treat ``scan_out`` as idle in ``func``. For shift timing across the boundary, the top reads the netlist, a SPEF and ``ffd_top_shift.sdc``. Every input goes straight to a register and every output comes straight from one, so the models have setup, hold and clock-to-output arcs only and no path through the block. The ``area`` of the model is the cell and macro area (24,864 um\ :sup:`2`). The footprint is the LEF's.
+The models cover ``func`` only. They leave out path exceptions with ``-to``, so they time ``scan_out`` as a plain clock-to-output arc of ``clk_core`` or ``clk_apb``, where our SDC bounds it by 1 ns, and the top should treat ``scan_out`` as idle in ``func``. For shift timing across the boundary, the top reads the netlist, a SPEF and ``ffd_top_shift.sdc``. Every input goes straight to a register and every output comes straight from one, so the models have setup, hold and clock-to-output arcs only and no path through the block. The ``area`` of the model is the area of the cells and macros in their Liberty files (24,774 um\ :sup:`2` in run 16). The footprint is the LEF's.
 
 The written SDC names register clock pins of the netlist as the reference of each port delay, so it is read with ``ffd_top.v`` and not with the model.
 
@@ -245,7 +245,7 @@ At power-up we assert both resets with both clocks running, release them, and wa
 Scan
 ----
 
-The block has full scan with 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_apb``. No chain mixes clocks, and every ``scan_in`` reaches its first flop through a delay cell for hold. Mode ``func`` has ``scan_en`` low. Mode ``shift`` has ``scan_en`` high and both clocks at 10 ns from the tester. The scan flops have only an inverted output, so a chain of odd length inverts its data. In the base revision (the stitching record of run 12, ``build/flow/scan_stitch/chains.txt``) chains 4, 9 and 14 hold 1,140 flops and do not invert, the other chains on ``clk_core`` hold 1,139 flops and invert, and chain 15 holds 92 flops and does not invert. ECO 2's new flop joins an existing chain, so the final revision's lengths come from ECO 2's record, and the test patterns of one revision do not fit the other.
+The block has full scan with 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_apb``. No chain mixes clocks, and every ``scan_in`` reaches its first flop through a delay cell for hold. Mode ``func`` has ``scan_en`` low. Mode ``shift`` has ``scan_en`` high and both clocks at 10 ns from the tester. The scan flops have only an inverted output, so a chain of odd length inverts its data. In the base revision (the stitching record of run 16, ``build/flow/scan_stitch/chains.txt``) chains 4, 9 and 14 hold 1,140 flops and do not invert, the other chains on ``clk_core`` hold 1,139 flops and invert, and chain 15 holds 92 flops and does not invert. ECO 2's new flop joins an existing chain, so the final revision's lengths come from ECO 2's record, and the test patterns of one revision do not fit the other.
 
 Registers
 ---------
@@ -255,4 +255,4 @@ The register map is in the Bastia-FFD interface, section Registers. The base rev
 Estimates
 ---------
 
-The 22 SRAM macros have a typical Liberty view only. The SS and FF sessions read that view for the macros, under the SDC's 10% derate, so every figure of a path into or out of a macro at SS or FF is an estimate. The port arcs of the models do not pass through a macro, but the block's own closure does (the models' ``minimum_period`` of ``clk_core`` is 996.6 ps at SS), and so does the clock tree's balance between the macros and the registers. Power and IR drop rest on the stated 1.5 mW of each macro. ASAP7 has one set of RC rules, so the three SPEF files carry the same parasitics (about a hundred values differ in their last digits) and the corners differ by their cell libraries alone.
+The 22 SRAM macros have a typical Liberty view only. The SS and FF sessions read that view for the macros, under the SDC's 10% derate, so every figure of a path into or out of a macro at SS or FF is an estimate. The port arcs of the models do not pass through a macro, but the block's own closure does (the ``minimum_period`` of ``clk_core`` in run 16's SS model is 983.7 ps), and so does the clock tree's balance between the macros and the registers. Power and IR drop rest on the stated 1.5 mW of each macro. ASAP7 has one set of RC rules, so the three SPEF files carry the same parasitics (about a hundred values differ in their last digits) and the corners differ by their cell libraries alone.
