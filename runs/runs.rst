@@ -184,6 +184,17 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 107,274
      - 41,335
      - r14_clock_insertion.rst, r15_hold_slvt_routing.rst
+   * - 16
+     - 59b4d95 RTL, flow of 71f3b58: M4 kept back at the macros' pin faces in global routing, setup repair on the extracted routes
+     - GDS, whole sign-off run (SIGNOFF PASS)
+     - +15.9 (extracted), +20.6 (sign-off)
+     - 0
+     - +24.5 (SS), +5.1 (FF); +2.8 at sign-off
+     - 12,176
+     - 0
+     - 107,266
+     - 41,335
+     - r16_pin_faces.rst
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
