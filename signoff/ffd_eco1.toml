@@ -1,4 +1,4 @@
-include = "signoff/ffd.limits.toml"
+include = ["signoff/ffd.limits.toml", "$build/eco/eco1/final/frozen.toml"]
 name = "ffd-eco1"
 design = "$build/eco/eco1/design.json"
 # At 107,000 cells the single-threaded clock audit ran past its time-out on run 12.
@@ -90,8 +90,7 @@ reason = "answer held from the acknowledge toggle until the next request, captur
 [frozen]
 start = "$build/flow/final/ffd_top.def"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco1_*", "u_back.g_lane*.u_lane.u_pack.opr_uint32*"]
-reason = "ECO 1 adds the cells named eco1_* and one flop a lane that tells OPR to cut the carry into the upper word of a uint32 sum; the flops join the lane's existing clock gate and a scan chain"
+reason = "ECO 1 adds one flop a lane that tells OPR to cut the carry into the upper word of a uint32 sum, and each flop joins the lane's existing clock gate and a scan chain; gates of the start that the edit leaves without loads are removed. The layout flow lists those flops and gates in the included frozen.toml, since the gates' names differ from one start to the next"
 
 [[goal]]
 figure = "eco_cells_changed"

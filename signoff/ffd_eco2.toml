@@ -1,4 +1,4 @@
-include = "signoff/ffd.limits.toml"
+include = ["signoff/ffd.limits.toml", "$build/eco/eco2/final/frozen.toml"]
 name = "ffd-eco2"
 design = "$build/eco/eco2/design.json"
 # At 107,000 cells the single-threaded clock audit ran past its time-out on run 12.
@@ -90,8 +90,7 @@ reason = "answer held from the acknowledge toggle until the next request, captur
 [frozen]
 start = "$build/eco/eco1/final/ffd_top.def"
 keep = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement"]
-except = ["eco2_*", "u_front.u_header.map_last*", "u_front.u_queue.map_last_q*", "u_front.u_desc.map_room*", "u_front.err_event[8]*", "u_regs.err_status[8]*", "u_regs.err_mask[8]*"]
-reason = "ECO 2 adds the cells named eco2_* and the flops that carry the presence map's length from the header through the window queue to the descriptor fetch, count its unused bits there, and hold the PMAP_EXCESS event, status and mask bits; the flops join existing clock gates and scan chains"
+reason = "ECO 2 adds the flops that carry the presence map's length from the header through the window queue to the descriptor fetch, count its unused bits there, and hold the PMAP_EXCESS event, status and mask bits, and the flops join existing clock gates and scan chains; the old logic of the error interrupt and of bit 8 of the read data is removed. The layout flow lists those flops and gates in the included frozen.toml, since the gates' names differ from one start to the next"
 
 [[goal]]
 figure = "eco_cells_changed"

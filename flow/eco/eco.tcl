@@ -166,7 +166,7 @@ proc repair_touched {nets cells hold_margin} {
     }
   }
 
-  set_global_routing_layer_adjustment $::min_routing_layer-$::max_routing_layer $::layer_adjustment
+  set_route_adjustments
   global_route -start_incremental -allow_congestion
   repair_design -slew_margin $::eco_slew_margin -cap_margin $::eco_cap_margin
   # A repair that stops short of the margin is called again while it gains.

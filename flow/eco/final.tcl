@@ -3,11 +3,12 @@ source flow/scripts/common.tcl
 source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/scripts/routing.tcl
 source flow/settings/final.tcl
 source flow/eco/settings.tcl
 source flow/eco/eco.tcl
-load_eco_stage $eco_dir/route/ffd_top.odb
 set_thread_count $eco_threads
+load_eco_stage $eco_dir/route/ffd_top.odb
 set build $eco_dir
 
 filler_placement $filler_cells

@@ -5,8 +5,8 @@ source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/eco/settings.tcl
 source flow/eco/eco.tcl
-load_eco_stage $::env(LOOP_DB)
 set_thread_count $eco_threads
+load_eco_stage $::env(LOOP_DB)
 read_spef -corner ss $::env(LOOP_SPEF)
 read_spef -corner ff $::env(LOOP_SPEF)
 

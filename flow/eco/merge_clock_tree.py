@@ -27,6 +27,49 @@ def flat_name(name):
     return re.sub(r"[^A-Za-z0-9]", "_", name.lstrip("\\"))
 
 
+def same_function(design, first, second):
+    """Whether two nets compute the same function of the registers, ports and macro
+    outputs in their cones, by a decision diagram over those nets. Repair can rebuild the
+    enable of a copied clock gate into other gates than its original's."""
+    diagrams = cone_patch.Diagrams(cone_patch.DIAGRAM_LIMIT)
+    variables = {}
+    done = {}
+
+    def function(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in done:
+                stack.pop()
+                continue
+            key = design.hasher.keys[design.net_id(current)]
+            if key[0] == "const":
+                done[current] = cone_patch.Function(diagrams, key[1])
+            elif current not in design.driver or design.library.get(
+                    design.netlist.instances[design.driver[current][0]][0])["leaf"]:
+                index = variables.setdefault(design.net_id(current), len(variables))
+                done[current] = cone_patch.Function(diagrams, diagrams.node(index, 0, 1))
+            else:
+                name, pin = design.driver[current]
+                master, pins = design.netlist.instances[name]
+                cell = design.library.get(master)
+                inputs = [pins[p] for p in cell["inputs"]]
+                pending = [i for i in inputs if i not in done]
+                if pending:
+                    stack.extend(pending)
+                    continue
+                zero, one = cone_patch.Function(diagrams, 0), cone_patch.Function(diagrams, 1)
+                done[current] = eval(cell["functions"][pin], {"ZERO": zero, "ONE": one},
+                                     {"v": [done[i] for i in inputs]})
+            stack.pop()
+        return done[net].node
+
+    try:
+        return function(first) == function(second)
+    except (cone_patch.DiagramFull, RecursionError):
+        return False
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("netlist")
@@ -99,7 +142,8 @@ def main():
                 pending.append(out)
 
     # The enables of a copy and its original are compared gate for gate, through the
-    # buffers, inverter pairs and copied gates that repair left on them.
+    # buffers, inverter pairs and copied gates that repair left on them, and otherwise
+    # by their functions.
     library = cone_patch.CellLibrary(cone_patch.read_liberty(args.liberty))
     design = cone_patch.Design(cone_patch.Netlist(args.netlist), cone_patch.Hasher(library), cone_patch.Patterns())
 
@@ -123,7 +167,8 @@ def main():
         if root_clock(pins["CLK"]) is None or root_clock(pins["CLK"]) != root_clock(first["CLK"]):
             fail(f"{name}/CLK is not on the clock of {original}/CLK")
         for pin in ("ENA", "SE"):
-            if design.net_id(pins[pin]) != design.net_id(first[pin]):
+            if design.net_id(pins[pin]) != design.net_id(first[pin]) \
+                    and not same_function(design, pins[pin], first[pin]):
                 fail(f"{name}/{pin} has other logic than {original}/{pin}")
         replace[pins["GCLK"]] = first["GCLK"]
         removed.add(name)

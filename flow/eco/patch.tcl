@@ -4,11 +4,12 @@ source flow/scripts/common.tcl
 source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
+source flow/scripts/routing.tcl
 source flow/settings/scan.tcl
 source flow/eco/settings.tcl
 source flow/eco/eco.tcl
-load_eco_stage $::env(ECO_START)
 set_thread_count $eco_threads
+load_eco_stage $::env(ECO_START)
 
 set block [ord::get_db_block]
 set reports $eco_dir/patch
@@ -38,7 +39,7 @@ foreach inst [$block getInsts] {
   dict set start_places [$inst getName] [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $layer_adjustment
+set_route_adjustments
 global_route -start_incremental -allow_congestion
 
 # Nets of the edit by reference: a layout net, a new net, a register's output, a port,
