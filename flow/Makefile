@@ -109,7 +109,7 @@ route-global: $(BUILD)/global_route/ffd_top.odb $(BUILD)/global_route/clock_repo
 ROUTE := $(TREE) $(S)/route.tcl flow/scripts/routing.tcl
 $(eval $(call stage,route_repair,$(BUILD)/global_route/ffd_top.odb,$(ROUTE) $(S)/repair.tcl $(S)/scan.tcl))
 $(eval $(call stage,detailed_route,$(BUILD)/route_repair/ffd_top.odb,$(ROUTE)))
-$(eval $(call stage,route_timing,$(BUILD)/detailed_route/ffd_top.odb,$(ROUTE)))
+$(eval $(call stage,route_timing,$(BUILD)/detailed_route/ffd_top.odb,$(ROUTE) $(PNR_HOOKS)))
 $(eval $(call stage,antennas,$(BUILD)/route_timing/ffd_top.odb,$(ROUTE)))
 $(eval $(call stage,fill,$(BUILD)/antennas/ffd_top.odb,$(S)/final.tcl))
 $(eval $(call stage,final,$(BUILD)/fill/ffd_top.odb,$(ROUTE) $(S)/final.tcl))

@@ -4,6 +4,7 @@ source flow/scripts/tree.tcl
 source flow/settings/cts.tcl
 source flow/settings/route.tcl
 source flow/scripts/routing.tcl
+source $::env(PNR_HOOKS)
 load_tree_stage detailed_route
 set_thread_count $detailed_route_threads
 set_route_adjustments
@@ -25,11 +26,8 @@ if {$setup_before < $routed_setup_margin} {
   set tree [concat [scan_enable_tree] [get_cells scan_in_delay_*]]
   set_dont_touch $tree
   unset_dont_use $hold_delay_cells
-  repair_routed_timing -setup_margin $routed_setup_margin -hold_margin $extracted_hold_margin \
-    -extract_args [list -ext_model_file $platform/$extraction_rules] \
-    -hold_args [list -hold_missed_only] \
-    -route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-      -droute_end_iter $detailed_route_iterations]
+  repair_extracted_routes $routed_setup_margin $extracted_hold_margin $platform/$extraction_rules \
+    $min_routing_layer $max_routing_layer $detailed_route_iterations
   set_dont_use $hold_delay_cells
   unset_dont_touch $tree
 }
