@@ -85,7 +85,7 @@ The broken copies failed as they must::
       FAIL directions that differ: 1 (s_axis_tlast output for input)
     check_views: FAILED
 
-As a test outside ``make``, run 16's base netlist, SS and FF SPEF and written SDC were read with the kit's SS and FF cell libraries in a plain OpenSTA session on two threads, without our scripts or the sign-off helper. In ``func`` it found the final stage's worst paths. Hold matched (+24.5 ps at SS, and +5.0 ps against +5.1 ps at FF on the same path), and setup at SS read +16.9 ps against +15.9 ps on the same path into the tready register. The 1.0 ps comes from the port budget's reference register. The written SDC takes the register nearest the mean arrival at all three corners, and the final stage, which has only SS and FF loaded, took one whose clock arrives 1.0 ps later at SS. In ``shift`` the session gave +774.5 ps of setup at SS and +6.5 ps of hold at FF. OpenSTA read the three models, and OpenROAD the abstract and the models, without an error. The final views have not been made, because ECO 2's database does not exist yet. On run 12 the final revision's rules were run once on a scratch folder that linked to the base layout (3 min 28 s). Their check passed, and the abstract, netlist, models, SDC and GDS equalled the base's byte for byte (the SPEF files were not compared).
+As a test outside ``make``, run 16's base netlist, SS and FF SPEF and written SDC were read with the kit's SS and FF cell libraries in a plain OpenSTA session on two threads, without our scripts or the sign-off helper. In ``func`` it found the final stage's worst paths. Hold matched (+24.5 ps at SS, and +5.0 ps against +5.1 ps at FF on the same path), and setup at SS read +16.9 ps against +15.9 ps on the same path into the tready register. The 1.0 ps comes from the port budget's reference register. The written SDC takes the register nearest the mean arrival at all three corners, and the final stage, which has only SS and FF loaded, took one whose clock arrives 1.0 ps later at SS. In ``shift`` the session gave +774.5 ps of setup at SS and +6.5 ps of hold at FF. OpenSTA read the three models, and OpenROAD the abstract and the models, without an error. The final views were made by ``make views-final`` from ECO 2's routed database on run 16 (runs/r17_ecos_on_run16.rst), and their check passed with the same die, 1,188 signal ports and 1,190 LEF pins as the base. On run 12 the final revision's rules were run once on a scratch folder that linked to the base layout (3 min 28 s). Their check passed, and the abstract, netlist, models, SDC and GDS equalled the base's byte for byte (the SPEF files were not compared).
 
 Pins
 ----
@@ -245,7 +245,7 @@ At power-up we assert both resets with both clocks running, release them, and wa
 Scan
 ----
 
-The block has full scan with 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_apb``. No chain mixes clocks, and every ``scan_in`` reaches its first flop through a delay cell for hold. Mode ``func`` has ``scan_en`` low. Mode ``shift`` has ``scan_en`` high and both clocks at 10 ns from the tester. The scan flops have only an inverted output, so a chain of odd length inverts its data. In the base revision (the stitching record of run 16, ``build/flow/scan_stitch/chains.txt``) chains 4, 9 and 14 hold 1,140 flops and do not invert, the other chains on ``clk_core`` hold 1,139 flops and invert, and chain 15 holds 92 flops and does not invert. ECO 2's new flop joins an existing chain, so the final revision's lengths come from ECO 2's record, and the test patterns of one revision do not fit the other.
+The block has full scan with 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_apb``. No chain mixes clocks, and every ``scan_in`` reaches its first flop through a delay cell for hold. Mode ``func`` has ``scan_en`` low. Mode ``shift`` has ``scan_en`` high and both clocks at 10 ns from the tester. The scan flops have only an inverted output, so a chain of odd length inverts its data. In the base revision (the stitching record of run 16, ``build/flow/scan_stitch/chains.txt``) chains 4, 9 and 14 hold 1,140 flops and do not invert, the other chains on ``clk_core`` hold 1,139 flops and invert, and chain 15 holds 92 flops and does not invert. The 8 flops of ECO 1 and the 42 of ECO 2 join existing chains, so the final revision's chains differ from the base's, and the test patterns of one revision do not fit the other. In ECO 2's record (``build/eco/eco2/final/chains.txt`` on run 16) chains 4, 5, 6, 9 and 14 hold 1,142, 1,148, 1,168, 1,140 and 1,140 flops and do not invert, chains 0, 1, 2, 3, 7, 8, 10, 11, 12 and 13 hold 1,139 to 1,143 flops and invert, and chain 15 is unchanged.
 
 Registers
 ---------
