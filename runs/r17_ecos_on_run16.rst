@@ -57,9 +57,6 @@ Results
    * - nets new, removed, rewired, routed anew
      -
      - 71, 0, 67, 949
-   * - nets new, removed, rewired, routed anew (ECO 2)
-     -
-     -
      - 391, 35, 397, 738
    * - router and antenna violations
      - 0, 0
@@ -110,4 +107,22 @@ The check that the first build failed is the one that this change answers, so th
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``signoff run signoff/ffd_eco1.toml --record`` on ECO 1 (four jobs, 134 minutes) ended SIGNOFF PASS, and runs/signoff.csv holds its figures:
+
+.. code-block:: text
+
+    PASS  frozen       7 of 7 items passed   (clock_tree: frozen.except allows 8 changes)
+    PASS  equiv        6 of 6 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed   (74388 markers lie in 13 rules that stock blocks break too)
+    PASS  mutants      2 of 2 items passed   (28 of 30, 19 of 20 in control logic)
+    PASS  goals        4 of 4 items passed
+    figures: setup_slack_ns=0.021896 hold_slack_ns=0.00279 power_mw=166.44 eco_cells_changed=71
+    SIGNOFF PASS ffd-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+ECO 2's whole run started beside ECO 1's, at four jobs each, and the machine ran out of memory 16 minutes in (47 GB, with each run's main process holding about 12 GB while it compared the placements for the frozen check). The kernel stopped ECO 2's run, and ECO 1's went on. That run was on the first, faulty build of ECO 2 in any case. On the corrected build, runs of single checks passed equiv, frozen and the 400-cell goal (above), and structure, crossings, slack (36 of 36) and electrical (13 of 13) ECO2_RTL. ECO 2 has had no whole run, which takes about 100 minutes at eight jobs and has to run alone, so it is open in signoff/pending, and release 1.0 is not made.
