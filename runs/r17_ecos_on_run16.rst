@@ -92,7 +92,7 @@ ECO 1 took 17.7 ps of the loop's margin by sign-off's parasitics (+29.1 to +11.4
 Equivalence
 -----------
 
-``make eco1-equiv`` proved ECO 1's routed netlist equal to the patched RTL (EQUIVALENT, 123 s). On the first build of ECO 2, ``make eco2-equiv`` ended without an answer, at its 900 s budget and again with 3,000 s (exit 2 after 1,225 s, "no relation between the registers was found", 238 reference registers unpaired, the diagnosis pointing at the inputs of the low descriptor RAM). That build was wrong, as sign-off's check showed above. On run 12 the same proof took 232 s.
+``make eco1-equiv`` proved ECO 1's routed netlist equal to the patched RTL (EQUIVALENT, 123 s). It ran in a scratch worktree of the same commit files, whose ECO 1 netlist and synthesis are byte for byte those of the build folder that sign-off read. On the first build of ECO 2, ``make eco2-equiv`` ended without an answer, at its 900 s budget and again with 3,000 s (exit 2 after 1,225 s, "no relation between the registers was found", 238 reference registers unpaired, the diagnosis pointing at the inputs of the low descriptor RAM). That build was wrong, as sign-off's check showed above. On run 12 the same proof took 232 s.
 
 On the second build, ``make eco2-equiv`` proved ECO 2's routed netlist equal to the patched RTL (EQUIVALENT, 155 s), and sign-off's equivalence and frozen checks passed:
 
@@ -125,4 +125,4 @@ Sign-off
     figures: setup_slack_ns=0.021896 hold_slack_ns=0.00279 power_mw=166.44 eco_cells_changed=71
     SIGNOFF PASS ffd-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-ECO 2's whole run started beside ECO 1's, at four jobs each, and the machine ran out of memory 16 minutes in (47 GB, with each run's main process holding about 12 GB while it compared the placements for the frozen check). The kernel stopped ECO 2's run, and ECO 1's went on. That run was on the first, faulty build of ECO 2 in any case. On the corrected build, runs of single checks passed equiv, frozen and the 400-cell goal (above), and structure, crossings, slack (36 of 36) and electrical (13 of 13) ECO2_RTL. ECO 2 has had no whole run, which takes about 100 minutes at eight jobs and has to run alone, so it is open in signoff/pending, and release 1.0 is not made.
+ECO 2's whole run started beside ECO 1's, at four jobs each, and the machine ran out of memory 16 minutes in (47 GB, with each run's main process holding about 12 GB while it compared the placements for the frozen check). The kernel stopped ECO 2's run, and ECO 1's went on. That run was on the first, faulty build of ECO 2 in any case. On the corrected build, runs of single checks passed equiv, frozen and the 400-cell goal (above), and structure, crossings, slack (36 of 36), electrical (13 of 13) and rtl (7 of 7). ECO 2 has had no whole run, which takes about 100 minutes at eight jobs and has to run alone, so it is open in signoff/pending, and release 1.0 is not made.
