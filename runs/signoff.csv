@@ -32,3 +32,20 @@ ffd-eco1,setup_slack_ns,0.021896
 ffd-eco1,synth_cells,90619
 ffd-eco1,timed_endpoints,75424
 ffd-eco1,wire_length_um,1.37975e+06
+ffd-eco2,bench_cycles,12003
+ffd-eco2,bench_fields_per_kcycle,7048
+ffd-eco2,bench_latency_cycles,10
+ffd-eco2,cell_area_um2,16756.9
+ffd-eco2,core_area_um2,41334.7
+ffd-eco2,die_area_um2,43217
+ffd-eco2,eco_cells_changed,387
+ffd-eco2,excepted_endpoints,2814
+ffd-eco2,exceptions,12
+ffd-eco2,hold_slack_ns,0.001847
+ffd-eco2,max_delays_ns,1
+ffd-eco2,period_ns,1
+ffd-eco2,power_mw,166.465
+ffd-eco2,setup_slack_ns,0.023367
+ffd-eco2,synth_cells,90436
+ffd-eco2,timed_endpoints,75592
+ffd-eco2,wire_length_um,1.3871e+06
