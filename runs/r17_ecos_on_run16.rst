@@ -125,4 +125,24 @@ Sign-off
     figures: setup_slack_ns=0.021896 hold_slack_ns=0.00279 power_mw=166.44 eco_cells_changed=71
     SIGNOFF PASS ffd-eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-ECO 2's whole run started beside ECO 1's, at four jobs each, and the machine ran out of memory 16 minutes in (47 GB, with each run's main process holding about 12 GB while it compared the placements for the frozen check). The kernel stopped ECO 2's run, and ECO 1's went on. That run was on the first, faulty build of ECO 2 in any case. On the corrected build, runs of single checks passed equiv, frozen and the 400-cell goal (above), and structure, crossings, slack (36 of 36), electrical (13 of 13) and rtl (7 of 7). ECO 2 has had no whole run, which takes about 100 minutes at eight jobs and has to run alone, so it is open in signoff/pending, and release 1.0 is not made.
+ECO 2's first whole run started beside ECO 1's, at four jobs each, and the machine ran out of memory 16 minutes in (47 GB, with each run's main process holding about 12 GB while it compared the placements for the frozen check). The kernel stopped ECO 2's run, and ECO 1's went on. That run was on the first, faulty build of ECO 2 in any case.
+
+On the corrected build, ``signoff run signoff/ffd_eco2.toml --record`` (eight jobs, 93 minutes, started alone at commit 01c9e85 with signoff/pending empty) ended SIGNOFF PASS, and runs/signoff.csv holds its figures. The main process peaked at about 15.5 GB, and the machine at 32.7 GB, during the frozen, LVS and mutant checks:
+
+.. code-block:: text
+
+    PASS  equiv        6 of 6 items passed
+    PASS  frozen       7 of 7 items passed   (clock_tree: frozen.except allows 42 changes; placement: 35)
+    PASS  lvs          7 of 7 items passed
+    PASS  mutants      2 of 2 items passed   (29 of 30, 19 of 20 in control logic; survivors 15 and 97, see R09)
+    PASS  slack        36 of 36 items passed (hold/func/FF 0.001847 ns, u_front.u_desc.rows[302] to u_front.u_queue.header_q[227]/SI)
+    PASS  rtl          7 of 7 items passed   (152 of 55662 compare points rest on 20000 random cycles)
+    PASS  drc          3 of 3 items passed   (74677 markers lie in 13 rules that stock blocks break too)
+    PASS  ir           2 of 2 items passed   (VSS 1.6319 %, VDD 1.5381 %)
+    PASS  routing      6 of 6 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  goals        4 of 4 items passed   (eco_cells_changed 387, at most 400)
+    figures: setup_slack_ns=0.023367 hold_slack_ns=0.001847 power_mw=166.46 eco_cells_changed=387
+    SIGNOFF PASS ffd-eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Sign-off's hold at FF is +1.8 ps after ECO 2, against +2.8 ps on the base and on ECO 1, on the scan path from ``u_front.u_desc.rows[302]`` to ``u_front.u_queue.header_q[227]``, neither of whose registers the ECO changed (final/changes.txt); whether a rerouted net runs beside it was not traced. The layout's own extraction read +4.5 ps at FF. The margin is thin but met at every corner in both modes. The run also notes that the ECO's design.json, which eco/eco.mk writes into the build folder, names its flow SDC by an absolute path there (``flow.sdc``), which the main mode does not list; the mode lists the same constraints by their path in the repository. It is a note, not a failed item, and was left as it is so that the release runs read the same inputs as the recorded one.
