@@ -87,6 +87,10 @@ The broken copies failed as they must::
 
 As a test outside ``make``, run 16's base netlist, SS and FF SPEF and written SDC were read with the kit's SS and FF cell libraries in a plain OpenSTA session on two threads, without our scripts or the sign-off helper. In ``func`` it found the final stage's worst paths. Hold matched (+24.5 ps at SS, and +5.0 ps against +5.1 ps at FF on the same path), and setup at SS read +16.9 ps against +15.9 ps on the same path into the tready register. The 1.0 ps comes from the port budget's reference register. The written SDC takes the register nearest the mean arrival at all three corners, and the final stage, which has only SS and FF loaded, took one whose clock arrives 1.0 ps later at SS. In ``shift`` the session gave +774.5 ps of setup at SS and +6.5 ps of hold at FF. OpenSTA read the three models, and OpenROAD the abstract and the models, without an error. The final views were made by ``make views-final`` from ECO 2's routed database on run 16 (runs/r17_ecos_on_run16.rst), and their check passed with the same die, 1,188 signal ports and 1,190 LEF pins as the base. On run 12 the final revision's rules were run once on a scratch folder that linked to the base layout (3 min 28 s). Their check passed, and the abstract, netlist, models, SDC and GDS equalled the base's byte for byte (the SPEF files were not compared).
 
+Each corner's model is written in a layout session that loads only that corner's libraries, since a session with several corners loaded gives the fast model the slow corner's clock-to-output and hides hold misses at the top. In the final revision's models (ECO 2 of run 16, as the flow of commit 43fc320 builds it), the clock-to-output arc of ``rec_valid`` reads 246.8 to 373.8 ps over its table at FF, 303.3 to 491.0 ps at TT and 407.7 to 708.5 ps at SS.
+
+Hold inside the block is thin at FF. Sign-off's whole runs read +2.8 ps on the base and on ECO 1 and +1.8 ps on the final revision, on the scan path from ``u_front.u_desc.rows[302]`` to ``u_front.u_queue.header_q[227]`` (``func`` and ``shift`` alike). The sign-off command's own notes on closing ASAP7 blocks of this size report hold inside a block 4 to 6 ps worse in flat timing of the top than in the block alone. The top should therefore time the block flat at FF (its netlist, ``ffd_top_ff.spef`` and ``ffd_top_func.sdc``) before it relies on the FF model's internal margin, and we would take a miss found there as a block ECO of delay cells on the paths named.
+
 Pins
 ----
 
