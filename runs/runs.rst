@@ -196,6 +196,8 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 41,335
      - r16_pin_faces.rst
 
+ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst.
+
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
 .. code-block:: text
