@@ -103,3 +103,8 @@ ECO 2 (final revision)
     PASS  record       19 of 19 items passed (every figure equal to the recorded one)
     figures: setup_slack_ns=0.023367 hold_slack_ns=0.001847 power_mw=166.46 eco_cells_changed=387
     SIGNOFF PASS ffd-eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Further DRC draws on the final revision
+---------------------------------------
+
+Each sign-off run's DRC deck runs on 90 of the die's 450 windows, drawn by the run's seed. Two more draws were run on ECO 2's GDS after the release runs, with ``signoff run signoff/ffd_eco2.toml --only drc --seed 2`` and ``--seed 3`` (three jobs each, side by side, 46 and 47 minutes). These runs are not sign-off. Both passed with no judged violation: 74,767 markers in 14 stock rules (seed 2) and 73,935 in 13 (seed 3) are not judged. How far the three draws overlap was not counted, so at most 270 of the 450 windows have been checked on the final revision.
