@@ -937,6 +937,27 @@ def gen_apb(rng):
     p6.read(REG_ERR_STATUS, expect=1 << ERR_UNKNOWN_TEMPLATE)
     p6.write(REG_ERR_STATUS, 0xFF, expect_ok=True)
     p6.read(REG_ERR_STATUS, expect=0)
+
+    # An integer read fills DICT_DATA0 and 1 and leaves 2 and 3 as written.
+    p7 = case.phase()
+    writer = ConfigWriter(p7)
+    writer.int_entry(3, 5, 0x0BAD_BEEF_0000_1111)
+    p7.write(REG_DICT_SEL, 0x0000, expect_ok=True)
+    p7.write(REG_DICT_DATA + 4 * 2, 0xCAFE_F00D, expect_ok=True)
+    p7.write(REG_DICT_DATA + 4 * 3, 0x1234_5678, expect_ok=True)
+    p7.write(REG_DICT_SEL, 0x0305, expect_ok=True)
+    p7.write(REG_DICT_CMD, 2, expect_ok=True)
+    p7.read(REG_DICT_DATA + 4 * 0, expect=0x0000_1111)
+    p7.read(REG_DICT_DATA + 4 * 1, expect=0x0BAD_BEEF)
+    p7.read(REG_DICT_DATA + 4 * 2, expect=0xCAFE_F00D)
+    p7.read(REG_DICT_DATA + 4 * 3, expect=0x1234_5678)
+
+    # The same after a string read has filled all four words.
+    writer.read_entry(True, 1, 63)
+    p7.write(REG_DICT_SEL, 0x0305, expect_ok=True)
+    p7.write(REG_DICT_CMD, 2, expect_ok=True)
+    p7.read(REG_DICT_DATA + 4 * 2, expect=0x4241_3938)
+    p7.read(REG_DICT_DATA + 4 * 3, expect=0x4645_4443)
     return case
 
 

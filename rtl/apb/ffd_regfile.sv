@@ -341,8 +341,9 @@ module ffd_regfile #(
     logic data_clk;
     logic [31:0] value;
 
+    // an integer read loads words 0 and 1 only
     assign write_word = write_ok & hit_dict_data & (word_q[1:0] == 2'(w));
-    assign load_word = dict_req & dict_ack & ~dict_write;
+    assign load_word = dict_req & dict_ack & ~dict_write & ((w < 2) | dict_string);
 
     ffd_clock_gate u_gate (
       .clk     (clk),
