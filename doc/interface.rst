@@ -361,7 +361,7 @@ Where requests meet
    * - the core reset alone
      - pipeline, window queue, stored template ID and the registers listed above are cleared. Dictionary and descriptor RAMs keep their contents. The APB side refuses core accesses until the reset ends
    * - the APB reset alone
-     - the core keeps decoding. ``irq_error`` is low while the APB side is in reset. A pending access is done on the core side at most once, and its answer is dropped
+     - the core keeps decoding. ``irq_error`` is low while the APB side is in reset. A pending access is done on the core side at most once, and its answer is dropped. A ``DESC_CMD`` or ``DICT_CMD`` that still waits for its RAM port is not done at all, so the first access after the handshake reset does not wait behind it
    * - reset length
      - each reset input must stay asserted for at least 4 APB cycles (40 ns), so that both sides see it
 

@@ -763,6 +763,30 @@ def gen_apb_reset(rng):
     p2.read(REG_ERR_MASK, expect=0xFF)
     p2.write(REG_ERR_STATUS, 1 << ERR_EMPTY_PREVIOUS, expect_ok=True)
     p2.read(REG_ERR_STATUS, expect=0)
+
+    # A burst of one-window messages of a three-row template keeps the descriptor
+    # fetch reading in every cycle. Row 240 holds one set of words and the staging
+    # words another, for a DESC_CMD write that the testbench starts in the burst
+    # and that the APB reset must drop.
+    rows = Template(2, 92, 2, [Descriptor(UINT32) for _ in range(17)])
+    kept = [Descriptor(UINT32, NONE, False, 0, c).word() for c in range(8)]
+    staged = [Descriptor(INT32, NONE, False, 1, c).word() for c in range(8)]
+    p3 = case.phase()
+    writer = ConfigWriter(p3)
+    writer.load_template(rows)
+    writer.row(240, kept)
+    for column, word in enumerate(staged):
+        p3.write(REG_DESC_STAGE + 4 * column, word, expect_ok=True)
+    for number in range(150):
+        values = [rng.randrange(128) for _ in rows.descriptors]
+        p3.send(encode_message(rows.descriptors, values, template_id=92 if number == 0 else None))
+
+    p4 = case.phase()
+    writer = ConfigWriter(p4)
+    writer.read_row(240)
+    for column in range(8):
+        p4.read(REG_DESC_STAGE + 4 * column, expect=kept[column])
+    p4.read(REG_ERR_STATUS, expect=0)
     return case
 
 

@@ -887,6 +887,69 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // APB reset while a DESC_CMD write waits for the descriptor RAM behind a
+  // burst that keeps the fetch reading in every cycle. The reset must drop the
+  // command (p4 reads the row back), and an ID read 9 APB cycles after the
+  // release must be answered in the time of a plain access while the burst runs.
+  localparam logic [11:0] ADDR_DESC_CMD = 12'h014;
+  localparam int COMMAND_HELD_CYCLES = 8;
+  localparam int ANSWER_LIMIT_CYCLES = 6;
+
+  task automatic apb_reset_command();
+    int waited;
+
+    start_phase();
+    run_apb_ops();
+    fork
+      send_windows();
+      begin
+        while (window_index < 8) @(posedge clk_core);
+        @(negedge clk_apb);
+        apb_setup(1'b1, ADDR_DESC_CMD, 32'h1);
+        @(negedge clk_apb);
+        apb_penable <= 1'b1;
+        repeat (COMMAND_HELD_CYCLES) begin
+          @(posedge clk_apb);
+          if (apb_pready === 1'b1) fail("the DESC_CMD write completed in the burst, so no command was held");
+        end
+
+        @(negedge clk_apb);
+        apb_psel <= 1'b0;
+        apb_penable <= 1'b0;
+        #1.0;
+        apb_rst_n = 1'b0;
+        $display("APB reset asserted with a DESC_CMD write waiting, cycle %0d, window %0d", cycle, window_index);
+        #50.0;
+        apb_rst_n = 1'b1;
+
+        repeat (9) @(posedge clk_apb);
+        @(negedge clk_apb);
+        apb_setup(1'b0, ADDR_ID, '0);
+        @(negedge clk_apb);
+        apb_penable <= 1'b1;
+        waited = 0;
+        do begin
+          @(posedge clk_apb);
+          waited++;
+        end while (apb_pready !== 1'b1 && waited < ANSWER_LIMIT_CYCLES);
+        if (apb_pready !== 1'b1)
+          fail($sformatf("ID read after the APB reset not answered in %0d APB cycles", ANSWER_LIMIT_CYCLES));
+        else if (apb_pslverr !== 1'b0 || apb_prdata !== ID_VALUE)
+          fail($sformatf("ID read after the APB reset gave pslverr %b and %08h", apb_pslverr, apb_prdata));
+        else if (record_index >= n_rec)
+          fail("the burst ended before the ID read was answered, so the read proves nothing");
+        else
+          $display("ID read after the APB reset answered in %0d APB cycles, record %0d of %0d", waited, record_index,
+                   n_rec);
+        idle = 0;
+        apb_idle();
+      end
+    join
+    wait_records();
+    drain();
+    end_phase();
+  endtask
+
   // Integer bank 15, entry 127, which no template of the core_reset run uses
   localparam logic [31:0] SPARE_ENTRY = 32'h0000_0F7F;
 
@@ -1112,6 +1175,7 @@ module ffd_tb;
         case_error("flag bit 1 is clear, but the first message after a core reset is always dropped");
       if (test_name == "core_reset" && number == 1) core_reset_traffic();
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
+      else if (test_name == "apb_reset" && number == 3) apb_reset_command();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
       else run_phase();
 

@@ -2,7 +2,8 @@
 // captured when the synchronized req_toggle differs from ack_toggle, executed in
 // the next cycle, and answered by flipping ack_toggle with the read data and
 // error held in registers. DESC_CMD and DICT_CMD hold their level request to the
-// front or back end until its one-cycle ack, and only then answer.
+// front or back end until its one-cycle ack, and only then answer. The handshake
+// reset drops a command that still waits for its RAM port.
 module ffd_regfile #(
   parameter int LANES = 8
 ) (
@@ -274,8 +275,11 @@ module ffd_regfile #(
   assign command_start = write_ok & (word_q == WORD_DESC_CMD || word_q == WORD_DICT_CMD) & (wdata_q[1:0] != 2'b00);
   assign command_done = (desc_req & desc_ack) | (dict_req & dict_ack);
 
+  // The handshake reset withdraws a command that waits for its RAM port. An ack
+  // can trail the request by two cycles, and the reset lasts 16, so a late ack
+  // is ignored and never taken for the next command.
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (handshake_rst) begin
       desc_req <= 1'b0;
       dict_req <= 1'b0;
     end else begin
@@ -408,8 +412,6 @@ module ffd_regfile #(
   end
 
   // Answer
-  // A command cut off by the handshake reset still runs to its ack, so that
-  // the front and back ends see a complete request, but its answer is dropped.
   assign answer = (execute & ~command_start) | (command_done & open);
 
   always_ff @(posedge clk) begin
