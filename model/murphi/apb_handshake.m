@@ -2,7 +2,10 @@
 --
 -- The APB side toggles req and holds the access until the synchronized ack equals
 -- req. The core side performs the access when its synchronized req differs from ack,
--- then toggles ack. Each side synchronizes both raw resets through two flops and ORs
+-- then toggles ack. A DESC_CMD or DICT_CMD access first waits on the core side for
+-- its RAM port, which may stay busy for any number of core edges, and the core takes
+-- no other request meanwhile. The core side's handshake reset drops such a waiting
+-- command. Each side synchronizes both raw resets through two flops and ORs
 -- them into its own handshake reset register, which clears its toggle and the
 -- synchronizer of the other side's toggle. The APB side stretches its handshake
 -- reset by APB_STRETCH cycles, the core side by CORE_STRETCH cycles. An access that
@@ -23,7 +26,9 @@
 --
 -- Checks: the core performs no access twice and none after it was refused, an access
 -- that completes without pslverr was performed, an access that starts within seven
--- APB cycles of the later reset release is refused, and the APB side can always
+-- APB cycles of the later reset release is refused, a register access out of reset
+-- is answered within ANSWER_LIMIT APB edges however busy the RAM ports are (so it
+-- never waits behind a command that a reset cut off), and the APB side can always
 -- return to idle. Note that an access can be performed and still complete with
 -- pslverr, when the core reset arrives after the core performed it and before ack
 -- returned.
@@ -39,12 +44,14 @@ const
   RESETS: 3;
   REFUSED_AFTER: 7;
   CORE_EDGES: 3;
+  ANSWER_LIMIT: 3;
 
 type
   stretch_t: 0..4;
   hold_t: 0..RESET_MIN;
   since_t: 0..REFUSED_AFTER;
   edges_t: 0..CORE_EDGES;
+  answer_wait_t: 0..ANSWER_LIMIT;
   slave_t: enum { IDLE, WAIT };
   answer_t: enum { OPEN, DONE, REFUSED, DROPPED };
 
@@ -80,10 +87,13 @@ var
   req1: boolean;
   req2: boolean;
   ack: boolean;
+  waiting: boolean;
 
   -- the access held on the APB side
+  command: boolean;
   performed: 0..1;
   answer: answer_t;
+  answer_wait: answer_wait_t;
 
 startstate
 begin
@@ -113,8 +123,11 @@ begin
   req1 := false;
   req2 := false;
   ack := false;
+  waiting := false;
+  command := false;
   performed := 0;
   answer := DONE;
+  answer_wait := 0;
 end;
 
 -- raw resets
@@ -155,49 +168,65 @@ begin
   undefine core_hold;
 end;
 
--- clk_core edge
+-- clk_core edge, with the RAM port of a waiting command free or busy
 
-rule "clk_core"
-  true
-==>
-var
-  start: boolean;
-begin
-  start := c_core2 | c_apb2;
-  if c_hs then
-    ack := false;
-    req1 := false;
-    req2 := false;
-  else
-    if req2 != ack then
-      assert performed = 0 "the core performs an access twice";
-      assert answer != REFUSED "the core performs an access that was refused";
-      performed := 1;
-      ack := !ack;
+ruleset ram_free: boolean do
+  rule "clk_core"
+    true
+  ==>
+  var
+    start: boolean;
+  begin
+    start := c_core2 | c_apb2;
+    if c_hs then
+      ack := false;
+      req1 := false;
+      req2 := false;
+      waiting := false;
+    else
+      if waiting then
+        if ram_free then
+          assert performed = 0 "the core performs an access twice";
+          assert answer != REFUSED "the core performs an access that was refused";
+          performed := 1;
+          ack := !ack;
+          waiting := false;
+        end;
+      elsif req2 != ack then
+        if command then
+          waiting := true;
+        else
+          assert performed = 0 "the core performs an access twice";
+          assert answer != REFUSED "the core performs an access that was refused";
+          performed := 1;
+          ack := !ack;
+        end;
+      end;
+      req2 := req1;
+      req1 := req;
     end;
-    req2 := req1;
-    req1 := req;
-  end;
-  c_hs := start | c_count != 0;
-  if start then
-    c_count := CORE_STRETCH;
-  elsif c_count != 0 then
-    c_count := c_count - 1;
-  end;
-  c_core2 := c_core1;
-  c_core1 := core_rst;
-  c_apb2 := c_apb1;
-  c_apb1 := apb_rst;
-  if core_edges < CORE_EDGES then
-    core_edges := core_edges + 1;
+    c_hs := start | c_count != 0;
+    if start then
+      c_count := CORE_STRETCH;
+    elsif c_count != 0 then
+      c_count := c_count - 1;
+    end;
+    c_core2 := c_core1;
+    c_core1 := core_rst;
+    c_apb2 := c_apb1;
+    c_apb1 := apb_rst;
+    if core_edges < CORE_EDGES then
+      core_edges := core_edges + 1;
+    end;
   end;
 end;
 
--- clk_apb edge, with or without a new access from the master
+-- clk_apb edge, with or without a new access from the master, which is a register
+-- access or a command
 
-ruleset access: boolean do
+ruleset access: boolean; is_command: boolean do
   rule "clk_apb"
-    core_edges = CORE_EDGES & (!access | (slave = IDLE & !a_apb2))
+    core_edges = CORE_EDGES & (!access | (slave = IDLE & !a_apb2)) & (access | !is_command)
   ==>
   var
     start: boolean;
@@ -219,6 +248,7 @@ ruleset access: boolean do
       assert since_release = REFUSED_AFTER | apb_rst | core_rst
         "an access soon after the reset release is not refused";
       req := !req;
+      command := is_command;
       performed := 0;
       answer := OPEN;
       slave := WAIT;
@@ -226,6 +256,14 @@ ruleset access: boolean do
       assert performed = 1 "an access completes without pslverr but was not performed";
       answer := DONE;
       slave := IDLE;
+    end;
+
+    -- time a register access has waited out of reset
+    if slave = WAIT & !command & !apb_rst & !core_rst then
+      assert answer_wait < ANSWER_LIMIT "a register access is not answered in time";
+      answer_wait := answer_wait + 1;
+    else
+      answer_wait := 0;
     end;
 
     -- toggle and its synchronizer
