@@ -20,8 +20,11 @@ module ffd_tb;
   // one before, by which time the excess count has drained and the queue is empty.
   localparam int PACE_CYCLES = 8;
 
-  // Synchronized resets take effect a few edges after the input falls, so
-  // outputs are judged against a reset only from this many edges on.
+  // A synchronized reset takes hold on the second edge of its clock after the
+  // raw input falls, and the handshakes it closes are low from the next edge on.
+  localparam int RESET_HOLD_EDGE = 2;
+
+  // Other outputs are judged against a reset only from this many edges on.
   localparam int RESET_LAG = 4;
 
   // The handshake reset ends 7 APB cycles after a release, so ordinary
@@ -370,9 +373,9 @@ module ffd_tb;
       if (rec_valid === 1'b1 && $isunknown(rec_mask)) fail($sformatf("unknown rec_mask %b with rec_valid", rec_mask));
 
       // core reset
-      if (core_reset_age > RESET_LAG) begin
-        if (s_axis_tready) fail("s_axis_tready high during core reset");
-        if (rec_valid) fail("rec_valid high during core reset");
+      if (core_reset_age > RESET_HOLD_EDGE) begin
+        if (s_axis_tready) fail($sformatf("s_axis_tready high at core edge %0d after core_rst_n fell", core_reset_age));
+        if (rec_valid) fail($sformatf("rec_valid high at core edge %0d after core_rst_n fell", core_reset_age));
       end
 
       // window handshake
@@ -722,7 +725,6 @@ module ffd_tb;
   endtask
 
   task automatic send_windows();
-    window_index = 0;
     window_stop = n_win;
     window_enable = 1'b1;
     while (window_index < window_stop) @(posedge clk_core);
@@ -821,6 +823,7 @@ module ffd_tb;
     ready_mode = READY_LOW;
     window_stop = n_win;
     repeat (6) @(posedge clk_core);
+    if (rec_valid !== 1'b1) fail("stalled: rec_valid low before the core reset");
     core_reset_pulse(1'b0, "stalled");
 
     // second reset with windows flowing, after which the traffic stops
@@ -834,6 +837,50 @@ module ffd_tb;
     apb_check(1'b0, ADDR_ERR_MASK, '0, 1'b0, "ERR_MASK after the core resets");
     drain();
     $display("phase %0d: %0d records before the resets, none after, %0d windows sent", phase, record_index, window_index);
+    end_phase();
+  endtask
+
+  // Core reset of an idle block, with the phase's first window put on the port
+  // after the core edge at which the reset takes hold. That window must wait for
+  // the release and then be the only message dropped, so every record of the
+  // phase is still expected.
+  task automatic idle_reset_phase();
+    start_phase();
+    if (n_win < 2 || !window_words[0][288]) case_error("the idle reset needs a one-window message ahead of the traffic");
+
+    @(negedge clk_core);
+    if (s_axis_tready !== 1'b1 || rec_valid !== 1'b0) fail("idle reset: the block was not idle");
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    $display("idle reset: core reset asserted at cycle %0d", cycle);
+
+    // edges 1 and 2, with the port still open
+    for (int edge_number = 1; edge_number <= RESET_HOLD_EDGE; edge_number++) begin
+      @(posedge clk_core);
+      if (s_axis_tready !== 1'b1)
+        fail($sformatf("idle reset: s_axis_tready already low at core edge %0d, so the reset edge is not probed", edge_number));
+    end
+
+    window_stop = 1;
+    window_enable = 1'b1;
+    @(posedge clk_core);
+    if (s_axis_tvalid !== 1'b1) fail("idle reset: the window is not on the port at the edge after the reset took hold");
+    repeat (4) @(posedge clk_apb);
+    @(negedge clk_core);
+    if (window_index != 0) fail("idle reset: a window was transferred during the core reset");
+
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    $display("idle reset: core reset released at cycle %0d", cycle);
+    while (window_index == 0) @(posedge clk_core);
+    window_enable = 1'b0;
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+
+    run_apb_ops();
+    send_windows();
+    wait_records();
+    drain();
     end_phase();
   endtask
 
@@ -1111,6 +1158,7 @@ module ffd_tb;
       if (n_win > 0 && !flag_sacrificial && drop_pending)
         case_error("flag bit 1 is clear, but the first message after a core reset is always dropped");
       if (test_name == "core_reset" && number == 1) core_reset_traffic();
+      else if (test_name == "core_reset" && number == 2) idle_reset_phase();
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
       else run_phase();

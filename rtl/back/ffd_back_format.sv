@@ -38,6 +38,7 @@ module ffd_back_format #(
   localparam int MASK_BIT = 74;
 
   logic push;
+  logic output_valid;
   logic output_load;
   logic skid_nonempty;
   logic take_skid;
@@ -68,7 +69,7 @@ module ffd_back_format #(
 
   // flow control
   assign push = adv & |wbk_valid;
-  assign output_load = ~rec_valid | rec_ready;
+  assign output_load = ~output_valid | rec_ready;
   assign skid_nonempty = |skid_valid;
   assign take_skid = output_load & skid_nonempty;
   assign to_skid = push & ~(output_load & ~skid_nonempty);
@@ -76,13 +77,13 @@ module ffd_back_format #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      rec_valid <= 1'b0;
+      output_valid <= 1'b0;
       skid_valid <= 2'b00;
       skid_write <= 1'b0;
       skid_read <= 1'b0;
     end else begin
       if (output_load) begin
-        rec_valid <= skid_nonempty | push;
+        output_valid <= skid_nonempty | push;
       end
       if (take_skid) begin
         skid_valid[skid_read] <= 1'b0;
@@ -95,8 +96,12 @@ module ffd_back_format #(
     end
   end
 
+  // The valid register only clears on the edge after the core reset takes
+  // hold, so the reset itself closes the port for that cycle.
+  assign rec_valid = output_valid & ~rst;
+
   // stall
-  assign occupancy = 3'(rec_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(push);
+  assign occupancy = 3'(output_valid) + 3'(skid_valid[0]) + 3'(skid_valid[1]) + 3'(push);
 
   always_ff @(posedge clk) begin
     adv <= ~rst & (occupancy <= 3'd2);

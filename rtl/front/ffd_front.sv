@@ -42,6 +42,7 @@ module ffd_front
   logic [5:0]    in_count;
   logic          port_accept;
   logic [5:0]    port_count;
+  logic          queue_ready;
 
   logic          loc_valid;
   logic [255:0]  loc_data;
@@ -170,7 +171,7 @@ module ffd_front
     .in_count     (in_count),
     .port_accept  (port_accept),
     .port_count   (port_count),
-    .ready        (s_axis_tready),
+    .ready        (queue_ready),
     .write        (loc_valid),
     .write_data   (loc_data),
     .write_fields (loc_fields),
@@ -197,6 +198,10 @@ module ffd_front
     .header       (header),
     .header_pop   (header_pop)
   );
+
+  // The queue's ready register only clears on the edge after the core reset
+  // takes hold, so the reset itself closes the port for that cycle.
+  assign s_axis_tready = queue_ready & ~rst;
 
   ffd_front_desc #(
     .LANES (LANES)
