@@ -46,6 +46,7 @@ module ffd_top #(
   logic [31:0] ack_rdata;
   logic        ack_error;
   logic        irq_core;
+  logic        apb_ready;
 
   logic [32*32-1:0] template_table;
   logic             desc_req;
@@ -111,7 +112,7 @@ module ffd_top #(
     .paddr      (apb_paddr),
     .pwdata     (apb_pwdata),
     .prdata     (apb_prdata),
-    .pready     (apb_pready),
+    .pready     (apb_ready),
     .pslverr    (apb_pslverr),
     .req_toggle (req_toggle),
     .req_word   (req_word),
@@ -123,6 +124,10 @@ module ffd_top #(
     .irq_core   (irq_core),
     .irq_error  (irq_error)
   );
+
+  // The slave's pready register only clears on the edge after the APB reset
+  // takes hold, so the reset itself closes the port for that cycle.
+  assign apb_pready = apb_ready & ~apb_rst;
 
   ffd_regfile #(.LANES(LANES)) u_regs (
     .clk            (clk_core),

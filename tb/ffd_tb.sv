@@ -610,10 +610,10 @@ module ffd_tb;
     if (apb_reset_seen) begin
       if ($isunknown(apb_pready) || $isunknown(irq_error))
         fail($sformatf("unknown APB output: apb_pready %b, irq_error %b", apb_pready, irq_error));
-      if (apb_reset_age > RESET_LAG) begin
-        if (apb_pready) fail("apb_pready high during APB reset");
-        if (irq_error) fail("irq_error high during APB reset");
-      end else if (apb_rst_n && apb_pready === 1'b1) begin
+      if (apb_reset_age > RESET_HOLD_EDGE && apb_pready)
+        fail($sformatf("apb_pready high at APB edge %0d after apb_rst_n fell", apb_reset_age));
+      if (apb_reset_age > RESET_LAG && irq_error) fail("irq_error high during APB reset");
+      if (apb_rst_n && apb_pready === 1'b1) begin
         if (!(apb_psel && apb_penable)) fail("apb_pready high outside an access phase");
         if ($isunknown(apb_pslverr) || $isunknown(apb_prdata))
           fail($sformatf("unknown APB answer: apb_pslverr %b, apb_prdata %h", apb_pslverr, apb_prdata));
@@ -884,6 +884,67 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // An ID read is timed so that its answer would raise apb_pready in the cycle
+  // after the APB edge at which the APB reset takes hold. A first read gives the
+  // edge, counted from the setup edge, at which apb_pready is seen. The second
+  // read must not complete in the reset, and it is refused after the release.
+  task automatic apb_reset_at_answer();
+    logic [31:0] read_data;
+    logic error;
+    int answer_edge;
+    bit answered;
+
+    @(negedge clk_apb);
+    apb_setup(1'b0, ADDR_ID, '0);
+    @(posedge clk_apb);
+    answer_edge = 1;
+    @(negedge clk_apb);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge clk_apb);
+      answer_edge++;
+    end while (apb_pready !== 1'b1 && answer_edge < HANDSHAKE_CYCLES);
+    answered = apb_pready === 1'b1;
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_idle();
+    if (!answered || error !== 1'b0 || read_data !== ID_VALUE)
+      fail($sformatf("answer timing: ID read gave pready %b, pslverr %b and %08h", answered, error, read_data));
+    if (answer_edge < RESET_HOLD_EDGE + 2) fail($sformatf("answer timing: ID read answered at edge %0d, too early to time", answer_edge));
+    $display("answer timing: the ID read sees apb_pready at APB edge %0d from its setup edge", answer_edge);
+
+    // same read, with the reset taking hold on edge answer_edge - 1
+    @(negedge clk_apb);
+    apb_setup(1'b0, ADDR_ID, '0);
+    for (int edge_number = 1; edge_number < answer_edge; edge_number++) begin
+      @(posedge clk_apb);
+      if (apb_pready !== 1'b0) fail($sformatf("answer timing: apb_pready high at edge %0d of the second read", edge_number));
+      @(negedge clk_apb);
+      if (edge_number == 1) apb_penable <= 1'b1;
+      if (edge_number == answer_edge - 1 - RESET_HOLD_EDGE) begin
+        #1.0;
+        apb_rst_n = 1'b0;
+        $display("answer timing: APB reset asserted after edge %0d of the second read, cycle %0d", edge_number, cycle);
+      end
+    end
+    repeat (RESET_LAG) @(posedge clk_apb);
+
+    @(negedge clk_apb);
+    #1.0;
+    apb_rst_n = 1'b1;
+    forever begin
+      @(posedge clk_apb);
+      if (apb_pready === 1'b1) break;
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_idle();
+    if (error !== 1'b1 || read_data !== '0)
+      fail($sformatf("answer timing: the read across the APB reset gave pslverr %b and %08h, expected pslverr and 0",
+                     error, read_data));
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+  endtask
+
   // APB reset during a clearing write of ERR_STATUS, with traffic and one
   // error message decoded while the APB side is in reset.
   task automatic apb_reset_traffic();
@@ -892,6 +953,7 @@ module ffd_tb;
 
     start_phase();
     run_apb_ops();
+    apb_reset_at_answer();
 
     @(negedge clk_apb);
     apb_setup(1'b1, ADDR_ERR_STATUS, 32'hFFFF_FFFF);
