@@ -20,8 +20,11 @@ module ffd_tb;
   // one before, by which time the excess count has drained and the queue is empty.
   localparam int PACE_CYCLES = 8;
 
-  // Synchronized resets take effect a few edges after the input falls, so
-  // outputs are judged against a reset only from this many edges on.
+  // A synchronized reset takes hold on the second edge of its clock after the
+  // raw input falls, and the handshakes it closes are low from the next edge on.
+  localparam int RESET_HOLD_EDGE = 2;
+
+  // Other outputs are judged against a reset only from this many edges on.
   localparam int RESET_LAG = 4;
 
   // The handshake reset ends 7 APB cycles after a release, so ordinary
@@ -370,9 +373,9 @@ module ffd_tb;
       if (rec_valid === 1'b1 && $isunknown(rec_mask)) fail($sformatf("unknown rec_mask %b with rec_valid", rec_mask));
 
       // core reset
-      if (core_reset_age > RESET_LAG) begin
-        if (s_axis_tready) fail("s_axis_tready high during core reset");
-        if (rec_valid) fail("rec_valid high during core reset");
+      if (core_reset_age > RESET_HOLD_EDGE) begin
+        if (s_axis_tready) fail($sformatf("s_axis_tready high at core edge %0d after core_rst_n fell", core_reset_age));
+        if (rec_valid) fail($sformatf("rec_valid high at core edge %0d after core_rst_n fell", core_reset_age));
       end
 
       // window handshake
@@ -607,10 +610,10 @@ module ffd_tb;
     if (apb_reset_seen) begin
       if ($isunknown(apb_pready) || $isunknown(irq_error))
         fail($sformatf("unknown APB output: apb_pready %b, irq_error %b", apb_pready, irq_error));
-      if (apb_reset_age > RESET_LAG) begin
-        if (apb_pready) fail("apb_pready high during APB reset");
-        if (irq_error) fail("irq_error high during APB reset");
-      end else if (apb_rst_n && apb_pready === 1'b1) begin
+      if (apb_reset_age > RESET_HOLD_EDGE && apb_pready)
+        fail($sformatf("apb_pready high at APB edge %0d after apb_rst_n fell", apb_reset_age));
+      if (apb_reset_age > RESET_LAG && irq_error) fail("irq_error high during APB reset");
+      if (apb_rst_n && apb_pready === 1'b1) begin
         if (!(apb_psel && apb_penable)) fail("apb_pready high outside an access phase");
         if ($isunknown(apb_pslverr) || $isunknown(apb_prdata))
           fail($sformatf("unknown APB answer: apb_pslverr %b, apb_prdata %h", apb_pslverr, apb_prdata));
@@ -722,7 +725,6 @@ module ffd_tb;
   endtask
 
   task automatic send_windows();
-    window_index = 0;
     window_stop = n_win;
     window_enable = 1'b1;
     while (window_index < window_stop) @(posedge clk_core);
@@ -821,6 +823,7 @@ module ffd_tb;
     ready_mode = READY_LOW;
     window_stop = n_win;
     repeat (6) @(posedge clk_core);
+    if (rec_valid !== 1'b1) fail("stalled: rec_valid low before the core reset");
     core_reset_pulse(1'b0, "stalled");
 
     // second reset with windows flowing, after which the traffic stops
@@ -837,6 +840,111 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // Core reset of an idle block, with the phase's first window put on the port
+  // after the core edge at which the reset takes hold. That window must wait for
+  // the release and then be the only message dropped, so every record of the
+  // phase is still expected.
+  task automatic idle_reset_phase();
+    start_phase();
+    if (n_win < 2 || !window_words[0][288]) case_error("the idle reset needs a one-window message ahead of the traffic");
+
+    @(negedge clk_core);
+    if (s_axis_tready !== 1'b1 || rec_valid !== 1'b0) fail("idle reset: the block was not idle");
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    $display("idle reset: core reset asserted at cycle %0d", cycle);
+
+    // edges 1 and 2, with the port still open
+    for (int edge_number = 1; edge_number <= RESET_HOLD_EDGE; edge_number++) begin
+      @(posedge clk_core);
+      if (s_axis_tready !== 1'b1)
+        fail($sformatf("idle reset: s_axis_tready already low at core edge %0d, so the reset edge is not probed", edge_number));
+    end
+
+    window_stop = 1;
+    window_enable = 1'b1;
+    @(posedge clk_core);
+    if (s_axis_tvalid !== 1'b1) fail("idle reset: the window is not on the port at the edge after the reset took hold");
+    repeat (4) @(posedge clk_apb);
+    @(negedge clk_core);
+    if (window_index != 0) fail("idle reset: a window was transferred during the core reset");
+
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    $display("idle reset: core reset released at cycle %0d", cycle);
+    while (window_index == 0) @(posedge clk_core);
+    window_enable = 1'b0;
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+
+    run_apb_ops();
+    send_windows();
+    wait_records();
+    drain();
+    end_phase();
+  endtask
+
+  // An ID read is timed so that its answer would raise apb_pready in the cycle
+  // after the APB edge at which the APB reset takes hold. A first read gives the
+  // edge, counted from the setup edge, at which apb_pready is seen. The second
+  // read must not complete in the reset, and it is refused after the release.
+  task automatic apb_reset_at_answer();
+    logic [31:0] read_data;
+    logic error;
+    int answer_edge;
+    bit answered;
+
+    @(negedge clk_apb);
+    apb_setup(1'b0, ADDR_ID, '0);
+    @(posedge clk_apb);
+    answer_edge = 1;
+    @(negedge clk_apb);
+    apb_penable <= 1'b1;
+    do begin
+      @(posedge clk_apb);
+      answer_edge++;
+    end while (apb_pready !== 1'b1 && answer_edge < HANDSHAKE_CYCLES);
+    answered = apb_pready === 1'b1;
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_idle();
+    if (!answered || error !== 1'b0 || read_data !== ID_VALUE)
+      fail($sformatf("answer timing: ID read gave pready %b, pslverr %b and %08h", answered, error, read_data));
+    if (answer_edge < RESET_HOLD_EDGE + 2) fail($sformatf("answer timing: ID read answered at edge %0d, too early to time", answer_edge));
+    $display("answer timing: the ID read sees apb_pready at APB edge %0d from its setup edge", answer_edge);
+
+    // same read, with the reset taking hold on edge answer_edge - 1
+    @(negedge clk_apb);
+    apb_setup(1'b0, ADDR_ID, '0);
+    for (int edge_number = 1; edge_number < answer_edge; edge_number++) begin
+      @(posedge clk_apb);
+      if (apb_pready !== 1'b0) fail($sformatf("answer timing: apb_pready high at edge %0d of the second read", edge_number));
+      @(negedge clk_apb);
+      if (edge_number == 1) apb_penable <= 1'b1;
+      if (edge_number == answer_edge - 1 - RESET_HOLD_EDGE) begin
+        #1.0;
+        apb_rst_n = 1'b0;
+        $display("answer timing: APB reset asserted after edge %0d of the second read, cycle %0d", edge_number, cycle);
+      end
+    end
+    repeat (RESET_LAG) @(posedge clk_apb);
+
+    @(negedge clk_apb);
+    #1.0;
+    apb_rst_n = 1'b1;
+    forever begin
+      @(posedge clk_apb);
+      if (apb_pready === 1'b1) break;
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    apb_idle();
+    if (error !== 1'b1 || read_data !== '0)
+      fail($sformatf("answer timing: the read across the APB reset gave pslverr %b and %08h, expected pslverr and 0",
+                     error, read_data));
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+  endtask
+
   // APB reset during a clearing write of ERR_STATUS, with traffic and one
   // error message decoded while the APB side is in reset.
   task automatic apb_reset_traffic();
@@ -845,6 +953,7 @@ module ffd_tb;
 
     start_phase();
     run_apb_ops();
+    apb_reset_at_answer();
 
     @(negedge clk_apb);
     apb_setup(1'b1, ADDR_ERR_STATUS, 32'hFFFF_FFFF);
@@ -1174,6 +1283,7 @@ module ffd_tb;
       if (n_win > 0 && !flag_sacrificial && drop_pending)
         case_error("flag bit 1 is clear, but the first message after a core reset is always dropped");
       if (test_name == "core_reset" && number == 1) core_reset_traffic();
+      else if (test_name == "core_reset" && number == 2) idle_reset_phase();
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
       else if (test_name == "apb_reset" && number == 3) apb_reset_command();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
