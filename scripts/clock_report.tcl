@@ -1,5 +1,4 @@
-# Insertion delay and skew of both clocks at SS, over every register and macro clock pin; the
-# tready register, clocked late on purpose, is reported apart
+# Insertion delay and skew of both clocks at SS, and the tready register's offset
 
 source flow/scripts/common.tcl
 source flow/settings/cts.tcl
@@ -9,6 +8,12 @@ source flow/settings/cts.tcl
 set stage $::env(STAGE)
 set parasitics placement
 if {[info exists ::env(PARASITICS)]} { set parasitics $::env(PARASITICS) }
+
+# A miss fails the stage only on extracted routes. Before detailed routing the tree is timed
+# on estimated wires, which read the latest register some ps early and move the tready
+# offset by about a ps, so there a miss is reported and the build goes on.
+set judged [expr {$parasitics eq "extracted"}]
+
 read_timing_libraries
 read_db $build/$stage/ffd_top.odb
 set ::clock_tree_built 1
@@ -77,7 +82,14 @@ if {[llength $missing]} {
 set report [open $build/$stage/clock_report.rpt w]
 puts $report "Clock tree at SS after stage $stage, $parasitics parasitics"
 puts $report "arrival: mean of early and late rising arrival at the pin, derates included"
-puts $report [format "limits: insertion %d ps, skew %d ps" $clock_insertion_limit $clock_skew_limit]
+puts $report [format "limits: insertion %d ps over every sink, skew %d ps over the registers and macros" \
+  $clock_insertion_limit $clock_skew_limit]
+puts $report [format "tready register: %+d +/- %d ps on the mean register arrival" $ready_clock_delay $ready_clock_tolerance]
+if {$judged} {
+  puts $report "a miss fails this stage"
+} else {
+  puts $report "a miss is reported only, on estimated wires"
+}
 puts $report ""
 puts $report [format "%-9s %-10s %7s %11s %11s %9s %7s" clock sinks count "first (ps)" "last (ps)" "skew (ps)" result]
 set failed {}
@@ -94,7 +106,6 @@ foreach clock {clk_core clk_apb} {
     if {$time eq ""} {
       utl::error FLW 82 "[get_full_name $pin] has no rising arrival of $clock"
     }
-    set kind registers
     set groups {registers all}
     set inst [sta::sta_to_db_inst [$pin instance]]
     if {[[$inst getMaster] isBlock]} {
@@ -120,12 +131,14 @@ foreach clock {clk_core clk_apb} {
     lassign [dict get $spans $group] first first_pin last last_pin
     set skew [expr {$last - $first}]
     set result ""
-    if {$group eq "all"} {
+    if {$group in {offset all}} {
       set result pass
       if {$last > $clock_insertion_limit} {
-        lappend failed [format "%s insertion %.1f ps over %d ps" $clock $last $clock_insertion_limit]
+        lappend failed [format "%s insertion %.1f ps at %s, over %d ps" $clock $last $last_pin $clock_insertion_limit]
         set result fail
       }
+    }
+    if {$group eq "all"} {
       if {$skew > $clock_skew_limit} {
         lappend failed [format "%s skew %.1f ps over %d ps" $clock $skew $clock_skew_limit]
         set result fail
@@ -142,16 +155,23 @@ dict for {clock pins} $ends {
   puts $report "$clock last:  [lindex $pins 1]"
 }
 puts $report ""
-puts $report "offset registers, left out of the limits, against the mean register arrival"
-if {![llength $offsets]} {
-  utl::error FLW 85 "$ready_clock_register is not among the clock sinks"
+puts $report "tready register against the mean register arrival, left out of the skew"
+if {[llength $offsets] != 1} {
+  utl::error FLW 85 "[llength $offsets] clock pins of $ready_clock_register among the clock sinks"
 }
 foreach entry $offsets {
   lassign $entry clock name time
   set times [dict get $register_times $clock]
   set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-  puts $report [format "  %-8s %-50s %7.1f, %+.1f ps on the mean of %.1f ps (aim %+d ps)" $clock $name $time \
-    [expr {$time - $mean}] $mean $ready_clock_delay]
+  set offset [expr {$time - $mean}]
+  set result pass
+  if {abs($offset - $ready_clock_delay) > $ready_clock_tolerance} {
+    lappend failed [format "tready register %+.1f ps on the mean register arrival, aim %+d +/- %d ps" \
+      $offset $ready_clock_delay $ready_clock_tolerance]
+    set result fail
+  }
+  puts $report [format "  %-8s %-50s %7.1f, %+.1f ps on the mean of %.1f ps (aim %+d +/- %d ps) %s" $clock $name \
+    $time $offset $mean $ready_clock_delay $ready_clock_tolerance $result]
 }
 puts $report ""
 puts $report "macro clock pins"
@@ -159,8 +179,19 @@ foreach entry [lsort -index 1 $details] {
   lassign $entry clock name time
   puts $report [format "  %-8s %-50s %7.1f" $clock $name $time]
 }
+puts $report ""
+if {![llength $failed]} {
+  puts $report "all clock targets met"
+} elseif {$judged} {
+  puts $report "missed: [join $failed {, }]"
+} else {
+  puts $report "missed on estimated wires, reported only: [join $failed {, }]"
+}
 close $report
 
-if {[llength $failed]} {
+if {[llength $failed] && $judged} {
   utl::error FLW 83 "clock targets missed: [join $failed {, }]"
+}
+if {[llength $failed]} {
+  utl::warn FLW 86 "clock targets missed on $parasitics parasitics, reported only: [join $failed {, }]"
 }
