@@ -105,13 +105,17 @@ $(BUILD)/eco/$(1)/final/layout_figures.rpt: $(BUILD)/eco/$(1)/final/layout_figur
 	@mv $$@.tmp $$@
 
 # scripts/clock_report.tcl finds a stage below build/flow, so the folder is given from there.
+# The script writes its report before it fails on a miss, so the report is moved aside,
+# or the next make would take it as done.
 $(BUILD)/eco/$(1)/final/clock_report.sha256: $(BUILD)/eco/$(1)/final/ffd_top.odb scripts/clock_report.tcl \
   flow/eco/clock_report.tcl $(ECO_COMMON) eco-force
 	@$$(ECO_STAMP) $$@ --text '$$(ECO_PNR_RUN)' --text '$$(PNR_VERSION)' $$(filter-out eco-force,$$^)
 $(BUILD)/eco/$(1)/final/clock_report.rpt: $(BUILD)/eco/$(1)/final/clock_report.sha256
 	STAGE=$$$$(realpath -m --relative-to=build/flow $(BUILD)/eco/$(1)/final) PARASITICS=extracted \
 	  PLATFORM_DIR=$(ECO_PLATFORM) $$(ECO_PNR_RUN) flow/eco/clock_report.tcl > $(BUILD)/eco/$(1)/final/clock_report.log 2>&1 \
-	  || { tail -n 3 $(BUILD)/eco/$(1)/final/clock_report.log; exit 1; }
+	  || { mv -f $$@ $(BUILD)/eco/$(1)/final/clock_report.failed.rpt 2>/dev/null; \
+	       cat $(BUILD)/eco/$(1)/final/clock_report.failed.rpt 2>/dev/null; \
+	       tail -n 3 $(BUILD)/eco/$(1)/final/clock_report.log; exit 1; }
 	@cat $$@
 
 $(BUILD)/eco/$(1)/final/changes.sha256: $(BUILD)/eco/$(1)/final/ffd_top.odb flow/eco/compare.py eco-force
