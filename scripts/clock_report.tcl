@@ -166,11 +166,11 @@ foreach entry $offsets {
   set offset [expr {$time - $mean}]
   set result pass
   if {abs($offset - $ready_clock_delay) > $ready_clock_tolerance} {
-    lappend failed [format "tready register %+.1f ps on the mean register arrival, aim %+d +/- %d ps" \
+    lappend failed [format "tready register %+.2f ps on the mean register arrival, aim %+d +/- %d ps" \
       $offset $ready_clock_delay $ready_clock_tolerance]
     set result fail
   }
-  puts $report [format "  %-8s %-50s %7.1f, %+.1f ps on the mean of %.1f ps (aim %+d +/- %d ps) %s" $clock $name \
+  puts $report [format "  %-8s %-50s %7.2f, %+.2f ps on the mean of %.2f ps (aim %+d +/- %d ps) %s" $clock $name \
     $time $offset $mean $ready_clock_delay $ready_clock_tolerance $result]
 }
 puts $report ""
