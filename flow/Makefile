@@ -155,9 +155,9 @@ $(BUILD)/final/layout_figures.rpt: $(BUILD)/final/layout_figures.sha256
 	  --liberty $(LIBERTY_FILES) > $@.tmp || { cat $@.tmp; rm -f $@.tmp; exit 1; }
 	@mv $@.tmp $@
 
-# Insertion delay and skew of both clocks at SS, and the tready register's offset. A miss
-# fails the step on extracted routes (detailed_route, final) and is reported only before
-# them, where the clock wires are estimates.
+# Insertion delay and skew of both clocks at SS, which fail the step when missed, and the
+# tready register's offset, which fails it on extracted routes (detailed_route, final) and is
+# reported only before them, where the clock wires are estimates.
 PARASITICS := placement
 $(BUILD)/global_route/clock_report.rpt: PARASITICS := global_routing
 $(BUILD)/route_repair/clock_report.rpt: PARASITICS := global_routing

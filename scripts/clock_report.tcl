@@ -9,10 +9,11 @@ set stage $::env(STAGE)
 set parasitics placement
 if {[info exists ::env(PARASITICS)]} { set parasitics $::env(PARASITICS) }
 
-# A miss fails the stage only on extracted routes. Before detailed routing the tree is timed
-# on estimated wires, which read the latest register some ps early and move the tready
-# offset by about a ps, so there a miss is reported and the build goes on.
+# Insertion and skew fail every stage. The tready offset fails only on extracted routes:
+# before detailed routing the tree is timed on estimated wires, which move the offset by
+# about a ps, so there a miss of it is reported and the build goes on.
 set judged [expr {$parasitics eq "extracted"}]
+set offset_missed {}
 
 read_timing_libraries
 read_db $build/$stage/ffd_top.odb
@@ -88,7 +89,7 @@ puts $report [format "tready register: %+d +/- %d ps on the mean register arriva
 if {$judged} {
   puts $report "a miss fails this stage"
 } else {
-  puts $report "a miss is reported only, on estimated wires"
+  puts $report "a miss of insertion or skew fails this stage, a miss of the offset is reported only"
 }
 puts $report ""
 puts $report [format "%-9s %-10s %7s %11s %11s %9s %7s" clock sinks count "first (ps)" "last (ps)" "skew (ps)" result]
@@ -166,7 +167,7 @@ foreach entry $offsets {
   set offset [expr {$time - $mean}]
   set result pass
   if {abs($offset - $ready_clock_delay) > $ready_clock_tolerance} {
-    lappend failed [format "tready register %+.2f ps on the mean register arrival, aim %+d +/- %d ps" \
+    lappend offset_missed [format "tready register %+.2f ps on the mean register arrival, aim %+d +/- %d ps" \
       $offset $ready_clock_delay $ready_clock_tolerance]
     set result fail
   }
@@ -180,18 +181,24 @@ foreach entry [lsort -index 1 $details] {
   puts $report [format "  %-8s %-50s %7.1f" $clock $name $time]
 }
 puts $report ""
-if {![llength $failed]} {
+if {$judged} {
+  set failed [concat $failed $offset_missed]
+  set offset_missed {}
+}
+if {![llength $failed] && ![llength $offset_missed]} {
   puts $report "all clock targets met"
-} elseif {$judged} {
+}
+if {[llength $failed]} {
   puts $report "missed: [join $failed {, }]"
-} else {
-  puts $report "missed on estimated wires, reported only: [join $failed {, }]"
+}
+if {[llength $offset_missed]} {
+  puts $report "missed on estimated wires, reported only: [join $offset_missed {, }]"
 }
 close $report
 
-if {[llength $failed] && $judged} {
+if {[llength $failed]} {
   utl::error FLW 83 "clock targets missed: [join $failed {, }]"
 }
-if {[llength $failed]} {
-  utl::warn FLW 86 "clock targets missed on $parasitics parasitics, reported only: [join $failed {, }]"
+if {[llength $offset_missed]} {
+  utl::warn FLW 86 "tready offset missed on $parasitics parasitics, reported only: [join $offset_missed {, }]"
 }
