@@ -3,7 +3,7 @@ R19: the clock check holds the tready register to the cap
 
 The plan caps ``clk_core`` insertion at 350 ps at SS for every sink, the tready register with its deliberate clock delay included (Bastia-FFD plan, Clock tree and power). The flow's clock report put that register (``u_front.u_queue.ready$_DFF_P_``) into a group of its own, judged insertion and skew on the other sinks only, and printed the register as left out of the limits. Sign-off's clocks check lists it as an offset register too. A layout like run 11, where the register sat at 370.9 ps, would therefore have passed.
 
-scripts/clock_report.tcl now judges the register's insertion against the cap like every other sink. Its offset from the mean register arrival is checked against the flow's ``ready_clock_delay`` and ``ready_clock_tolerance`` (+20 +/- 3 ps), where the mean is taken over the registers without the macros and without the tready register, as the tree stage takes it. Skew is still judged over the registers and macros alone, because the register's 20 ps is useful skew and has its own check. A miss fails the step on extracted routes (detailed_route, final and each ECO's final). On the placement and global-route estimates before them it is printed in the report and as warning FLW-0086, and the build goes on. The ECO rule now moves a failed report aside as the base rule does. Before, a second make of an ECO's clock report after a miss found the report newer than its stamp and ended with exit 0.
+scripts/clock_report.tcl now judges the register's insertion against the cap like every other sink. Its offset from the mean register arrival is checked against the flow's ``ready_clock_delay`` and ``ready_clock_tolerance`` (+20 +/- 3 ps), where the mean is taken over the registers without the macros and without the tready register, as the tree stage takes it. Skew is still judged over the registers and macros alone, because the register's 20 ps is useful skew and has its own check. A miss of insertion or skew fails the step at every stage, as before. A miss of the offset fails it on extracted routes (detailed_route, final and each ECO's final). On the placement and global-route estimates before them an offset miss is printed in the report and as warning FLW-0086, and the build goes on. The ECO rule now moves a failed report aside as the base rule does. Before, a second make of an ECO's clock report after a miss found the report newer than its stamp and ended with exit 0.
 
 Inputs
 ------
