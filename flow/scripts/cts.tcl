@@ -194,7 +194,7 @@ proc location {iterm} {
 
 # The tready register takes its clock ready_clock_delay after the mean register arrival,
 # which constraints/ffd_implementation.sdc gives it as a latency until the tree stands. It is
-# an offset register, so the mean, the latest register and the clock report leave it out.
+# an offset register, so the mean and the latest register leave it out.
 proc plain_register_pins {} {
   set pins {}
   foreach pin [all_registers -clock clk_core -clock_pins -edge_triggered] {
@@ -220,42 +220,6 @@ proc net_driver {net} {
   }
   return ""
 }
-
-# Buffers go in front of the clock pin one at a time. The last is taken back if it passes
-# the aim by more than the arrival before it fell short.
-set ready_clock [get_pins -quiet $ready_clock_register/CLK]
-if {[llength $ready_clock] != 1} {
-  utl::error FLW 73 "the clock pin of $ready_clock_register is not found"
-}
-unset_clock_latency $ready_clock
-set ready_aim [expr {[mean_register_arrival] + $ready_clock_delay}]
-set ready_iterm [sta::sta_to_db_pin $ready_clock]
-set ready_location [location $ready_iterm]
-set ready_buffers 0
-set ready_miss [expr {[mid_arrival $ready_clock] - $ready_aim}]
-while {$ready_miss < -$ready_clock_tolerance} {
-  if {$ready_buffers == $ready_clock_buffers} {
-    utl::error FLW 74 [format "%d buffers leave the tready register's clock %.1f ps short of its aim" \
-      $ready_buffers [expr {-$ready_miss}]]
-  }
-  set feed [$ready_iterm getNet]
-  insert_buffer -buffer_cell $ready_clock_buffer -load_pins $ready_clock -location $ready_location \
-    -buffer_name ready_clock_delay -net_name ready_clock_net_net
-  estimate_parasitics -placement
-  set miss [expr {[mid_arrival $ready_clock] - $ready_aim}]
-  if {$miss > -$ready_miss} {
-    set net [$ready_iterm getNet]
-    odb::dbInst_destroy [net_driver $net]
-    odb::dbNet_destroy $net
-    $ready_iterm connect $feed
-    estimate_parasitics -placement
-    break
-  }
-  incr ready_buffers
-  set ready_miss $miss
-}
-utl::report [format "tready register clocked at %.1f ps through %d buffers, aim %.1f ps" \
-  [mid_arrival $ready_clock] $ready_buffers $ready_aim]
 
 # aim of each macro: the mean arrival at the registers behind the inputs of its clock pins,
 # less the lead
@@ -464,6 +428,65 @@ tune_joins
 size_leaves
 check_placement -verbose
 estimate_parasitics -placement
+
+# The tready register's delay is set once the macros have joined the tree, because the
+# joins load it and move the mean register arrival by several ps.
+# Buffers go in front of the clock pin one at a time. The last is taken back if it passes
+# the aim by more than the arrival before it fell short.
+set ready_clock [get_pins -quiet $ready_clock_register/CLK]
+if {[llength $ready_clock] != 1} {
+  utl::error FLW 73 "the clock pin of $ready_clock_register is not found"
+}
+unset_clock_latency $ready_clock
+set ready_aim [expr {[mean_register_arrival] + $ready_clock_delay}]
+set ready_iterm [sta::sta_to_db_pin $ready_clock]
+set ready_location [location $ready_iterm]
+set ready_buffers 0
+set ready_miss [expr {[mid_arrival $ready_clock] - $ready_aim}]
+while {$ready_miss < -$ready_clock_tolerance} {
+  if {$ready_buffers == $ready_clock_buffers} {
+    utl::error FLW 74 [format "%d buffers leave the tready register's clock %.1f ps short of its aim" \
+      $ready_buffers [expr {-$ready_miss}]]
+  }
+  set feed [$ready_iterm getNet]
+  insert_buffer -buffer_cell $ready_clock_buffer -load_pins $ready_clock -location $ready_location \
+    -buffer_name ready_clock_delay -net_name ready_clock_net_net
+  estimate_parasitics -placement
+  set miss [expr {[mid_arrival $ready_clock] - $ready_aim}]
+  if {$miss > -$ready_miss} {
+    set net [$ready_iterm getNet]
+    odb::dbInst_destroy [net_driver $net]
+    odb::dbNet_destroy $net
+    $ready_iterm connect $feed
+    estimate_parasitics -placement
+    break
+  }
+  incr ready_buffers
+  set ready_miss $miss
+}
+
+# The last buffer takes the size that brings the register nearest its aim, since one buffer
+# is several times the tolerance.
+if {$ready_buffers > 0} {
+  set last [net_driver [$ready_iterm getNet]]
+  set best_master [[$last getMaster] getName]
+  set best_miss [expr {abs([mid_arrival $ready_clock] - $ready_aim)}]
+  foreach master $ready_clock_trim_buffers {
+    $last swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set miss [expr {abs([mid_arrival $ready_clock] - $ready_aim)}]
+    if {$miss < $best_miss} {
+      set best_master $master
+      set best_miss $miss
+    }
+  }
+  $last swapMaster [[ord::get_db] findMaster $best_master]
+  detailed_placement
+  estimate_parasitics -placement
+}
+utl::report [format "tready register clocked at %.1f ps through %d buffers, aim %.1f ps" \
+  [mid_arrival $ready_clock] $ready_buffers $ready_aim]
+
 
 set worst_miss 0.0
 dict for {macro pins} $macro_pins {
