@@ -128,7 +128,7 @@ The block routes signals on M2 to M7 and keeps its supply at or below M7, so the
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's M7 straps, 27 of each, 0.544 um wide, running north to south from y 2.151 to 145.809 um. The pairs repeat every 10.8 um, with ``VSS`` centred at x = 4.16 + 10.8 k um and ``VDD`` 0.8 um east of it (k = 0 to 26). The top joins them from M8 through V7 vias. The block's static IR drop was 1.54% (10.8 mV) in the whole sign-off run on run 14, an estimate with the grid fed along its M7 straps, against the limit of 2% per rail. The drop of the top's own grid down to M7 adds to it.
+``VDD`` and ``VSS`` are the block's M7 straps, 27 of each, 0.544 um wide, running north to south from y 2.151 to 145.809 um. The pairs repeat every 10.8 um, with ``VSS`` centred at x = 4.16 + 10.8 k um and ``VDD`` 0.8 um east of it (k = 0 to 26). The top joins them from M8 through V7 vias. The block's static IR drop is 1.63% (11.4 mV) on ``VSS`` and 1.54% (10.8 mV) on ``VDD`` in the sign-off runs of run 16, an estimate with the grid fed along its M7 straps, against the limit of 2% per rail. The drop of the top's own grid down to M7 adds to it.
 
 Clocks
 ------

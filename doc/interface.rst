@@ -123,7 +123,7 @@ Presence map
    Up to ten bytes, so at most 70 bits. Bit ``i`` of the map is bit ``6 - i mod 7`` of byte ``i / 7``. Bits past the end of the map are 0, and set bits past the template's own presence bits are ignored. A map is too long when none of its first ten bytes has a stop bit and an eleventh byte exists.
 
 Template ID
-   Presence bit 0 belongs to the template ID, which has the copy operator. When bit 0 is set, the ID follows the map as an unsigned integer field and is stored as the current template ID. Every sent ID replaces the stored one, known or not, and a message dropped before its ID is read leaves the stored ID as it was. An ID field longer than 10 bytes sets ``FIELD_LONG``, the message is dropped, and the stored ID then matches no template. When bit 0 is clear, the stored ID is used. Core reset clears the stored ID, and a message with bit 0 clear and no stored ID is an error. IDs above 0xFFFF match no template.
+   Presence bit 0 belongs to the template ID, which has the copy operator. When bit 0 is set, the ID follows the map as an unsigned integer field and is stored as the current template ID. Every sent ID replaces the stored one, known or not, and a message dropped before its ID is read leaves the stored ID as it was. An ID field longer than 10 bytes sets ``FIELD_LONG``, the message is dropped, and the stored ID then matches no template. When bit 0 is clear, the stored ID is used. Core reset clears the stored ID, and a message with bit 0 clear and no stored ID is an error. IDs above 0xFFFF match no template. The ID is not taken modulo 2^64, so a set bit above bit 15 in any of its groups matches no template.
 
 Field presence bits
    The ``k``-th descriptor of the template that uses a presence bit takes map bit ``k + 1``. A template may use at most 64 presence bits. The operators that use one are default, copy and increment, and constant on a nullable field.
@@ -174,7 +174,7 @@ The table gives the record for each case. ``P`` is the dictionary entry, ``pbit`
      - yes
      - pbit set: ``wire`` or null. pbit clear: ``P + 1``, or null or error when ``P`` is empty
      - when pbit set
-     - the value, or empty on null
+     - pbit set: the value, or empty on null. pbit clear: ``P + 1``, and unchanged when ``P`` is empty
    * - delta
      - no
      - ``P + wire``; null when a nullable field sends null; error when ``P`` is empty
@@ -230,7 +230,7 @@ Each case sets its bit in ``ERR_STATUS``. None of them leaves ``s_axis_tready`` 
      - bytes after the last stop bit of a message's last window, also in a message dropped for another reason. They are discarded. A field with no stop bit at ``tlast`` is unfinished, never ``FIELD_LONG``. A message that ends before its header is complete (no presence map, or presence bit 0 set and no template ID) is dropped and sets this bit too
    * - 1
      - ``SURPLUS``
-     - fields left after the template's last descriptor. They are dropped up to ``tlast``
+     - complete fields (ending in a stop bit) left after the template's last descriptor. They are dropped up to ``tlast``
    * - 2
      - ``MISSING``
      - the message ends while descriptors still need bytes. Each of them gives an error record. Descriptors that need no bytes decode as usual
@@ -306,7 +306,7 @@ Registers are 32 bits wide and word addressed. Reserved bits are ignored on writ
    * - 0x050 to 0x05C
      - ``DICT_DATA0`` to ``3``
      - RW
-     - entry value, ``DICT_DATA0`` least significant. An integer uses words 0 and 1, a string all four (character 0 in bits 7:0 of word 0)
+     - entry value, ``DICT_DATA0`` least significant. An integer uses words 0 and 1, a string all four (character 0 in bits 7:0 of word 0). For a string, a ``DICT_CMD`` write ignores bit 7 of ``DICT_DATA0`` and a ``DICT_CMD`` read loads it as 0. ``DICT_FLAGS`` carries the empty flag
    * - 0x100 to 0x17C
      - ``TEMPLATE0`` to ``31``
      - RW
@@ -321,9 +321,9 @@ Template table
 Reset values
    Core reset clears ``ERR_STATUS``, ``ERR_MASK``, the valid bits of the template table, ``DESC_ROW``, ``DICT_SEL`` and the stored template ID. The other template fields, the staging words, the descriptor RAMs and the dictionary keep their contents and are undefined after power-up, so firmware loads every entry that its templates use.
 
-The APB slave adds no wait state of its own but takes the core's answer across the clock boundary, so an access lasts about four APB cycles. ``DESC_CMD`` and ``DICT_CMD`` complete once the RAM access is done.
+The APB slave adds no wait state of its own but takes the core's answer across the clock boundary. A register access lasts at most five APB cycles, setup phase included, with ``clk_core`` at 1.0 GHz. ``DESC_CMD`` and ``DICT_CMD`` add their wait for the RAM port.
 
-A core reset that falls while an access is pending ends it with ``apb_pslverr`` and ``apb_prdata`` 0, unless the core's answer reached the APB side first, in which case the access completes normally. The APB side takes both through two-flop synchronizers on its own edges, so their order there decides. The error does not mean that nothing changed. The core side captures a request on the third core edge after the APB edge that sends it. A register write lands on the fourth, and the RAM access of ``DESC_CMD`` or ``DICT_CMD`` on the fifth when the port is free. The core reset takes hold on the second core edge after ``core_rst_n`` falls, and what lands on that edge or before it stands: a row or dictionary entry written by the command keeps its new contents, and so does a register that the core reset does not clear (staging words, ``DICT_DATA``, ``DICT_FLAGS``, the template fields). What has not landed by then is not done at all. Firmware can't tell these cases apart from the response, so it repeats such an access after the reset.
+A core reset that falls while an access is pending ends it with ``apb_pslverr`` and ``apb_prdata`` 0, unless the core's answer reached the APB side first, in which case the access completes normally. The APB side takes both through two-flop synchronizers on its own edges, so their order there decides. The error does not mean that nothing changed. The core side captures a request on the third core edge after the APB edge that samples its setup phase. A register write lands on the fourth, and the RAM access of ``DESC_CMD`` or ``DICT_CMD`` on the fifth when the port is free. The core reset takes hold on the second core edge after ``core_rst_n`` falls, and what lands on that edge or before it stands: a row or dictionary entry written by the command keeps its new contents, and so does a register that the core reset does not clear (staging words, ``DICT_DATA``, ``DICT_FLAGS``, the template fields). What has not landed by then is not done at all. Firmware can't tell these cases apart from the response, so it repeats such an access after the reset.
 
 Where requests meet
 -------------------
@@ -335,11 +335,11 @@ Where requests meet
    * - case
      - outcome
    * - ``DESC_CMD`` against a sequencer read of the descriptor RAM
-     - the sequencer has the port. The command waits for a cycle in which the sequencer does not read, then completes. A message in flight whose rows are rewritten may decode with old or new descriptors, so firmware clears a template's valid bit before loading its rows
+     - the sequencer has the port. The command waits for a cycle in which the sequencer does not read, then completes. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free. A message in flight whose rows are rewritten may decode each row with its old or its new descriptors, so one message can mix both. Clearing the valid bit keeps new messages of the template out but not one already taken, and no register shows when its last message has left
    * - ``DICT_CMD`` write against a write-back to the same bank and entry
-     - write-back has the port. The APB write is done in the next cycle without a write-back to that bank, and the later write stands. The order against groups in flight that use the key is free, so firmware loads keys whose templates are idle
+     - write-back has the port. The APB write is done in the next cycle without a write-back to that bank, and the later write stands. The order against groups in flight that use the key is free, so firmware loads keys whose templates are idle. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free
    * - ``DICT_CMD`` read against a group's read of the same bank
-     - the group has the port. The APB read waits for a free cycle and returns the entry as written at that time
+     - the group has the port. The APB read waits for a free cycle and returns the entry as written at that time. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free
    * - two fields of one group in one bank or string pair
      - never: the group is cut before the second field, which goes to the next group
    * - the same key in consecutive groups, or in any later group

@@ -237,7 +237,7 @@ Both ECOs run on the routed base database with the clock tree and macros frozen 
 Verification
 ------------
 
-The interface document and a Python reference model (model/) come first. The model encodes and decodes messages and writes the test cases in tests/cases/ with its generator. The self-checking testbench (tb/) is written from the specification by another author than the RTL and checks every record against the model. It has twelve runs, all short. The ``workload`` run is a sustained stream of back-to-back 64-field messages of integer fields, each encoded in at most eight windows, with the record sink always ready. It prints ``FIGURE fields_per_kcycle`` (fields decoded per 1,000 cycles from the first accepted window to the last record) and ``FIGURE latency_cycles`` (the largest window-to-last-record latency of a window of up to eight fields). The goals are at least 7,000 and at most 12.
+The interface document and a Python reference model (model/) come first. The model encodes and decodes messages and writes the test cases in tests/cases/ with its generator. The self-checking testbench (tb/) is written from the specification by another author than the RTL and checks every record against the model. It has twelve runs, all short. The ``workload`` run is a sustained stream of back-to-back 64-field messages of integer fields, each encoded in at most eight windows, with the record sink always ready. It prints ``FIGURE fields_per_kcycle`` (fields decoded per 1,000 cycles from the first accepted window to the last record) and ``FIGURE latency_cycles`` (the largest window-to-last-record latency of a window of up to eight fields). Latency counts clock edges from the one that accepts a window to the one at which ``rec_ready`` takes its last record, so a window alone takes 10. A window's fields are the fields that end in it. The presence map and the template ID, which the header takes and no lane, do not count, and a string counts once. The goals are at least 7,000 and at most 12. They hold for ``LANES`` = 8. At another lane count the throughput goal is 7,000 x ``LANES`` / 8, and the latency limit holds for windows of up to ``LANES`` fields.
 
 The dictionary pipeline and the APB handshake with independent resets are model-checked in Murphi (model/murphi/, ``make model``).
 
