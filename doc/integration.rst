@@ -233,7 +233,7 @@ Resets
 
 ``core_rst_n`` and ``apb_rst_n`` are asynchronous and active low. Each is synchronized by two flops in each clock domain, and the registers take the synchronized reset synchronously, so both clocks must run while a reset is asserted. Each reset must stay asserted for at least 4 APB cycles (40 ns). Each reset alone has a defined outcome (below), so no order is required between them. Either reset starts the handshake reset of the APB bridge on both sides, which ends on the APB side 7 APB cycles after the later release. An APB access before then completes with ``apb_pslverr``, so firmware starts its first access at least 8 APB cycles after the later release.
 
-At power-up we assert both resets with both clocks running, release them, and wait out the handshake reset. Firmware then loads every descriptor row and dictionary entry that its templates use, because the RAMs are undefined after power-up, and only then sets the templates' valid bits. ``s_axis_tready`` is low until the core reset has ended. The first window accepted after a core reset starts a drop up to the next ``tlast``, so a parser that was idle at the reset loses its first message.
+At power-up we assert both resets with both clocks running, release them, and wait out the handshake reset. Firmware then loads every descriptor row and dictionary entry that its templates use, because the RAMs are undefined after power-up, and only then sets the templates' valid bits. ``s_axis_tready`` is low until the core reset has ended. The first window accepted after a core reset starts a drop up to the next ``tlast``, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
 
 .. list-table::
    :header-rows: 1
@@ -242,9 +242,9 @@ At power-up we assert both resets with both clocks running, release them, and wa
    * - reset alone
      - outcome
    * - ``core_rst_n``
-     - The pipeline, the window queue, the stored template ID, ``ERR_STATUS``, ``ERR_MASK``, the template valid bits, ``DESC_ROW`` and ``DICT_SEL`` are cleared. ``s_axis_tready`` and ``rec_valid`` are low during the reset. The dictionary and descriptor RAMs keep their contents. APB accesses to the core, and one pending when the reset arrives, complete with ``apb_pslverr``
+     - The pipeline, the window queue, the stored template ID, ``ERR_STATUS``, ``ERR_MASK``, the template valid bits, ``DESC_ROW`` and ``DICT_SEL`` are cleared. ``s_axis_tready`` and ``rec_valid`` are low from the second core edge after ``core_rst_n`` falls until the reset ends. The dictionary and descriptor RAMs keep their contents. APB accesses to the core, and one pending when the reset arrives, complete with ``apb_pslverr``
    * - ``apb_rst_n``
-     - The APB slave and the handshake are reset and ``irq_error`` is low, while the core keeps decoding. A pending access is done on the core side at most once and its answer is dropped. ``apb_pready`` stays low while the APB side is in reset
+     - The APB slave and the handshake are reset and ``irq_error`` is low, while the core keeps decoding. A pending access is done on the core side at most once and its answer is dropped. ``apb_pready`` is low from the second APB edge after ``apb_rst_n`` falls until the reset ends
 
 Scan
 ----

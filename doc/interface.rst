@@ -110,7 +110,7 @@ Window stream
 
 A message is a run of windows that ends with ``s_axis_tlast``. Every message starts at byte 0 of a window. All 32 bytes of a window without ``tlast`` belong to the message, whatever ``tkeep`` says. On the window with ``tlast``, the message holds bytes 0 to ``n-1``, where ``n`` is the index of the lowest clear bit of ``tkeep`` (32 when all are set), so only a contiguous mask from byte 0 is meaningful. A last window with ``n`` = 0 ends the message with no further bytes.
 
-``s_axis_tready`` comes from a register. It is low while the core is in reset, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more stop bits than it can issue in time (for example two cycles after a window of 32 one-byte fields). ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A parser that was idle at the reset loses the first message after it.
+``s_axis_tready`` comes from a register, gated with the synchronized core reset. It is low from the second core edge after ``core_rst_n`` falls, where the core reset takes hold, until the reset has ended, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more stop bits than it can issue in time (for example two cycles after a window of 32 one-byte fields). ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A window offered from that edge on waits for the release, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
 
 Encoding
 --------
@@ -211,7 +211,7 @@ Records
    * - 95:90
      - 0
 
-Every descriptor of a decoded message gives one record, or two for a string, in template order. A string's two records are in consecutive lanes of one transfer, and a null or error string gives two null or error records, both with the string bit set. The lanes of a transfer that carry records are ``rec_mask``'s low bits, and records leave in field order within and across transfers. ``rec_valid`` does not wait for ``rec_ready``, and ``rec_data`` and ``rec_mask`` hold their values while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_ready`` may fall in any cycle without a record being lost or repeated.
+Every descriptor of a decoded message gives one record, or two for a string, in template order. A string's two records are in consecutive lanes of one transfer, and a null or error string gives two null or error records, both with the string bit set. The lanes of a transfer that carry records are ``rec_mask``'s low bits, and records leave in field order within and across transfers. ``rec_valid`` does not wait for ``rec_ready``, and ``rec_data`` and ``rec_mask`` hold their values while ``rec_valid`` is high and ``rec_ready`` is low. ``rec_ready`` may fall in any cycle without a record being lost or repeated. ``rec_valid`` is low from the second core edge after ``core_rst_n`` falls until the core reset has ended, so a transfer can still be taken on that edge and none after it.
 
 Errors
 ------
@@ -349,7 +349,7 @@ Where requests meet
    * - an APB access pending when the core reset arrives
      - completes with ``apb_pslverr`` and ``apb_prdata`` 0 unless the core's answer reached the APB side first. What the core side did before its reset took hold stands (see Registers), so a ``DICT_CMD`` write whose RAM write was made leaves the new entry
    * - an APB access while the APB side is in reset
-     - not accepted (``apb_pready`` stays low)
+     - not accepted. ``apb_pready`` is low from the second APB edge after ``apb_rst_n`` falls until the reset has ended, and an access still held then is refused with ``apb_pslverr`` after the release
    * - an access while the handshake reset is active on the APB side
      - completes with ``apb_pslverr``. Either reset starts the handshake reset on both sides within 3 cycles of their clocks, and it ends on the APB side 7 APB cycles after the later release, so an access in the first cycle after either reset ends is refused this way
    * - an access after the handshake reset has ended
@@ -361,7 +361,7 @@ Where requests meet
    * - the core reset alone
      - pipeline, window queue, stored template ID and the registers listed above are cleared. Dictionary and descriptor RAMs keep their contents. The APB side refuses core accesses until the reset ends
    * - the APB reset alone
-     - the core keeps decoding. ``irq_error`` is low while the APB side is in reset. A pending access is done on the core side at most once, and its answer is dropped. A ``DESC_CMD`` or ``DICT_CMD`` that still waits for its RAM port is not done at all, so the first access after the handshake reset does not wait behind it
+     - the core keeps decoding. ``irq_error`` is low from the third APB edge after ``apb_rst_n`` falls until the reset has ended. A pending access is done on the core side at most once, and its answer is dropped. A ``DESC_CMD`` or ``DICT_CMD`` that still waits for its RAM port is not done at all, so the first access after the handshake reset does not wait behind it
    * - reset length
      - each reset input must stay asserted for at least 4 APB cycles (40 ns), so that both sides see it
 

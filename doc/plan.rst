@@ -160,16 +160,16 @@ Clocks, resets and modes
 
 The modes are ``func`` (``scan_en`` low) and ``shift`` (``scan_en`` high, both clocks at 10 ns from the tester). Setup uncertainty is 30 ps and hold uncertainty 8 ps in both.
 
-``core_rst_n`` and ``apb_rst_n`` are asynchronous active-low inputs. Each goes through a two-stage synchronizer in each domain, and every register that needs a reset takes the synchronized reset synchronously, because ASAP7's scan flops have no reset pin. Datapath registers have no reset. A synchronous reset only acts on a register whose clock runs, so the enable of every clock gate in front of registers with a reset is ORed with the core reset. Gates in front of registers without a reset keep their plain enable, which saves a hold multiplexer per bit. A reset during a ``rec_ready`` stall therefore still clears the stalled stages, and no group from before the reset leaves after it.
+``core_rst_n`` and ``apb_rst_n`` are asynchronous active-low inputs. Each goes through a two-stage synchronizer in each domain, and every register that needs a reset takes the synchronized reset synchronously, because ASAP7's scan flops have no reset pin. Such a register clears on the edge after the reset takes hold, so ``s_axis_tready``, ``rec_valid`` and ``apb_pready`` are also ANDed with the inverted synchronized reset of their domain, which takes them low on the second edge after the raw reset falls. Datapath registers have no reset. A synchronous reset only acts on a register whose clock runs, so the enable of every clock gate in front of registers with a reset is ORed with the core reset. Gates in front of registers without a reset keep their plain enable, which saves a hold multiplexer per bit. A reset during a ``rec_ready`` stall therefore still clears the stalled stages, and no group from before the reset leaves after it.
 
 The APB slave is in ``clk_apb`` and the registers are in ``clk_core``. They are joined by a request and acknowledge toggle handshake, with the address, direction and write data held stable in ``clk_apb`` registers while a request is open (a qualified crossing). The handshake has its own reset. In each domain both raw resets are synchronized, ORed and stretched, and the result clears both toggles, their synchronizers and any pending access. A toggle that followed the other side's toggle during a reset would replay an access on every change, so the handshake is reset whole from either side. The APB side completes an access with ``apb_pslverr`` while its handshake reset is active, which ends 7 APB cycles after the later reset's release.
 
-Error status bits are sticky in ``clk_core``. Their masked OR is registered, crosses to ``clk_apb`` through a synchronizer and drives ``irq_error`` from a register that is low while the APB side is in reset.
+Error status bits are sticky in ``clk_core``. Their masked OR is registered, crosses to ``clk_apb`` through a synchronizer and drives ``irq_error`` from a register that the APB reset clears one APB edge after it takes hold.
 
 What a reset of one domain alone does:
 
-- ``core_rst_n`` clears the pipeline, the window queue, the stored template ID, the error status and mask and the template table's valid bits. ``s_axis_tready`` and ``rec_valid`` are low during it. The dictionary and descriptor RAMs keep their contents. After it the ingress drops windows up to the next ``tlast``. APB accesses to the core complete with ``apb_pslverr`` until the handshake reset has ended.
-- ``apb_rst_n`` resets the APB slave and the handshake. The core keeps decoding and ``irq_error`` is low. A pending access is done on the core side at most once.
+- ``core_rst_n`` clears the pipeline, the window queue, the stored template ID, the error status and mask and the template table's valid bits. ``s_axis_tready`` and ``rec_valid`` are low from the second core edge after ``core_rst_n`` falls until the reset ends. The dictionary and descriptor RAMs keep their contents. After it the ingress drops windows up to the next ``tlast``. APB accesses to the core complete with ``apb_pslverr`` until the handshake reset has ended.
+- ``apb_rst_n`` resets the APB slave and the handshake. The core keeps decoding. ``apb_pready`` is low from the second APB edge after ``apb_rst_n`` falls and ``irq_error`` from the third, until the reset ends. A pending access is done on the core side at most once.
 
 Test
 ----
