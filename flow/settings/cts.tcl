@@ -28,7 +28,10 @@ set ready_clock_buffer BUFx2_ASAP7_75t_R
 set ready_clock_buffers 6
 set ready_clock_tolerance 3
 # sizes the last delay buffer may take, to trim the register's arrival
-set ready_clock_trim_buffers {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L HB1xp67_ASAP7_75t_R}
+set ready_clock_trim_buffers {
+  BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
+  BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL HB1xp67_ASAP7_75t_R
+}
 
 # Macro clock pins join the tree this much ahead of the mean arrival at the registers that
 # drive their inputs, through a buffer of their own.
