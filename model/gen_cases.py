@@ -197,7 +197,51 @@ def gen_workload(rng):
         result = p1.send(message)
         assert not result.status
     assert all(word >> 24 == 8 for word in p1.wmap[1:])
+    workload_streams(case, rng, template)
     return case
+
+
+def workload_streams(case, rng, template):
+    """Back-to-back 64-field streams with random bytes past the end of each last window."""
+    ops = ((NONE, DELTA, COPY, INCREMENT), (DELTA, NONE, NONE, COPY), (INCREMENT, DELTA, NONE, DELTA))
+    others = []
+    for number, pattern in enumerate(ops):
+        descriptors = [Descriptor(UINT64 if s % 3 else UINT32, pattern[s % 4], False, s % 16, 4 + number * 4 + s // 16)
+                       for s in range(64)]
+        others.append(Template(1 + number, 2 + number, 8 * (1 + number), descriptors))
+    p2 = case.phase()
+    load(p2, others, lambda d: (rng.randint(0, 1 << 20), False))
+
+    def send(phase, chosen, lengths, send_id):
+        values = [value_of_length(rng, d, n) for d, n in zip(chosen.descriptors, lengths)]
+        message = encode_message(chosen.descriptors, values, template_id=chosen.template_id if send_id else None)
+        result = phase.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+
+    # one template, two-byte fields, the ID in the first message only
+    p3 = case.phase()
+    for number in range(100):
+        send(p3, template, [2] * 64, number == 0)
+
+    # four templates in turn, every message with its ID, fields of 1 to 3 bytes
+    p4 = case.phase()
+    turn = [template] + others
+    for number in range(100):
+        send(p4, turn[number % 4], [rng.randint(1, 3) for _ in range(64)], True)
+
+    # fields of 5 to 7 bytes, 13 windows of at most eight field ends each
+    p5 = case.phase()
+    sent = 0
+    while sent < 40:
+        lengths = [rng.randint(5, 7) for _ in range(64)]
+        values = [value_of_length(rng, d, n) for d, n in zip(template.descriptors, lengths)]
+        message = encode_message(template.descriptors, values, template_id=template.template_id if sent == 0 else None)
+        stops = [sum(b >> 7 for b in message[i:i + WINDOW_BYTES]) for i in range(0, len(message), WINDOW_BYTES)]
+        if len(stops) != 13 or max(stops) > 8:
+            continue
+        result = p5.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+        sent += 1
 
 
 # fields

@@ -408,9 +408,17 @@ module ffd_tb;
     mask_previous = rec_mask;
   end
 
-  function automatic int stop_count(logic [255:0] data);
+  // stop bits of the bytes of a window that belong to its message
+  function automatic int kept_stop_count(logic [255:0] data, logic [31:0] keep, logic last);
     int count = 0;
-    for (int i = 0; i < 32; i++) count += int'(data[8 * i + 7]);
+    for (int i = 0; i < 32 && (!last || keep[i]); i++) count += int'(data[8 * i + 7]);
+    return count;
+  endfunction
+
+  // On the port a byte of a last window counts whenever its tkeep bit is set.
+  function automatic int port_stop_count(logic [255:0] data, logic [31:0] keep, logic last);
+    int count = 0;
+    for (int i = 0; i < 32; i++) count += int'(data[8 * i + 7] && (keep[i] || !last));
     return count;
   endfunction
 
@@ -419,11 +427,11 @@ module ffd_tb;
   endfunction
 
   // s_axis_tready against the admission rule
-  // The register behind tready counts the stop bits of every byte of the window
-  // on the port, whatever tkeep says, and keeps the stop bits accepted beyond
-  // LANES a cycle. That excess trails by the input register. tready may only be
-  // high when the excess, less this cycle's LANES, plus the port window's count
-  // stays within three groups. The queue and the issue rate can hold tready low
+  // The register behind tready keeps the stop bits accepted beyond LANES a
+  // cycle, counting the bytes that belong to each message. That excess trails
+  // by the input register. tready may only be high when the excess, less this
+  // cycle's LANES, plus the port window's count stays within three groups. On
+  // the port a byte of a last window counts when its tkeep bit is set. The queue and the issue rate can hold tready low
   // as well, so the check is one-sided, except on the first two windows of a
   // message of a paced phase. The block is empty then, the queue holds at most
   // the first window and the fields waiting are at most the first window's 24,
@@ -432,6 +440,7 @@ module ffd_tb;
     int excess_next;
     int room;
     int port_stops;
+    int kept_stops;
     bit accepted;
     bit allowed;
     bit quiet;
@@ -448,7 +457,8 @@ module ffd_tb;
         fail($sformatf("s_axis_tready %b after probe window %0d, %s", s_axis_tready, probe_window, admit_text));
 
       accepted = s_axis_tvalid && s_axis_tready;
-      port_stops = accepted ? stop_count(s_axis_tdata) : 0;
+      port_stops = accepted ? port_stop_count(s_axis_tdata, s_axis_tkeep, s_axis_tlast) : 0;
+      kept_stops = accepted ? kept_stop_count(s_axis_tdata, s_axis_tkeep, s_axis_tlast) : 0;
       excess_next = excess + input_stops > LANES ? excess + input_stops - LANES : 0;
       room = EXCESS_LIMIT - excess_next;
       allowed = excess_next <= EXCESS_LIMIT && port_stops <= room;
@@ -466,7 +476,7 @@ module ffd_tb;
 
       admit_next = allowed;
       excess = excess_next;
-      input_stops = port_stops;
+      input_stops = kept_stops;
     end
   end
 
@@ -1070,6 +1080,28 @@ module ffd_tb;
       fail($sformatf("window latency of %0d cycles, limit %0d", largest, LATENCY_LIMIT));
   endtask
 
+  // Streams of the workload run from phase 3 on: integer messages back to back
+  // must keep fields_per_kcycle at the goal, and windows of at most eight field
+  // ends, fewer than the sequencer can take, must enter at one a cycle.
+  localparam int STREAM_GOAL = 7000;
+
+  task automatic stream_figures();
+    longint span;
+    longint rate;
+    longint entry;
+    if (n_rec == 0 || n_win == 0) case_error("the stream phase has no traffic");
+    span = record_cycle[n_rec - 1] - window_cycle[0];
+    rate = (longint'(n_rec) * 1000) / span;
+    entry = window_cycle[n_win - 1] - window_cycle[0] + 1;
+    $display("phase %0d: %0d fields per 1,000 cycles, %0d windows in %0d cycles (%0d.%03d a cycle)", phase, rate,
+             n_win, entry, n_win / entry, (longint'(n_win) * 1000 / entry) % 1000);
+    if (phase == 5) begin
+      if (entry > n_win) fail($sformatf("%0d windows took %0d cycles to enter", n_win, entry));
+    end else if (rate < STREAM_GOAL) begin
+      fail($sformatf("%0d fields per 1,000 cycles, goal %0d", rate, STREAM_GOAL));
+    end
+  endtask
+
   // main sequence
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1116,6 +1148,7 @@ module ffd_tb;
       else run_phase();
 
       if (test_name == "workload" && number == 1) workload_figures();
+      if (test_name == "workload" && number >= 3) stream_figures();
       if (test_name == "fields" && n_win > 0) fields_latency();
     end
     if (test_name == "workload" && n_phases < 2) case_error("the workload has no phase 1");

@@ -62,21 +62,24 @@ module ffd_front_input (
     end
   end
 
-  // stop bits of the whole window, for the admission; bytes past tkeep count too
+  // stop bits of the kept bytes, for the admission
   always_comb begin
     count = '0;
     for (int i = 0; i < 32; i++) begin
-      count = count + {5'd0, data[8 * i + 7]};
+      count = count + {5'd0, stop[i]};
     end
   end
 
   // stop bits of the window on the port, for the admission in this cycle
   assign port_accept = accept;
 
+  // On a last window a byte counts when its own tkeep bit is set. That leaves
+  // the kept run out of the tready cone, and a set bit above the first clear
+  // one only makes the count larger.
   always_comb begin
     port_count = '0;
     for (int i = 0; i < 32; i++) begin
-      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7]};
+      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7] & (s_axis_tkeep[i] | ~s_axis_tlast)};
     end
   end
 

@@ -263,9 +263,16 @@ module ffd_front_issue
     end
   end
 
-  // fields of the head window already issued, for the admission
+  // fields of the head window already issued, for the admission. It holds
+  // while no group issues, because slot 0 is stale without a valid row.
   always_ff @(posedge control_clk) begin
-    next_field <= message_done ? 7'd0 : after;
+    if (rst) begin
+      next_field <= 7'd0;
+    end else if (message_done) begin
+      next_field <= 7'd0;
+    end else if (issued[0]) begin
+      next_field <= after;
+    end
   end
 
   // group register
