@@ -318,7 +318,60 @@ def gen_fields(rng):
     for first in (24, 23, 22, 20, 16, 12, 9, 8):
         probe([first, 32 - first])
         probe([first, 33 - first])
+    fields_strings(case, rng)
     return case
+
+
+def fields_strings(case, rng):
+    """Windows of eight 4-byte fields of which one or two are strings, which take two groups."""
+    def field(s, text):
+        if text:
+            return Descriptor(ASCII, NONE, False, (s // 4) % 2, 9)
+        return Descriptor(UINT64, NONE, False, s % 16, 3)
+
+    # every fourth field a string, and no eight fields in a row on one bank or pair
+    even = Template(6, 16, 12, [field(s, s % 4 == 0) for s in range(32)])
+    # one or two strings a window, in turn
+    mixed = Template(7, 17, 16, [field(s, s % 16 in (0, 4, 8)) for s in range(32)])
+    p3 = case.phase()
+    writer = ConfigWriter(p3)
+    writer.load_template(even)
+    writer.load_template(mixed)
+
+    def send(phase, template, send_id):
+        values = [random_string(rng, 4) if d.is_string else value_of_length(rng, d, 4)
+                  for d in template.descriptors]
+        message = encode_message(template.descriptors, values,
+                                 template_id=template.template_id if send_id else None)
+        result = phase.send(message)
+        assert not result.status and not result.dropped
+
+    p4 = case.phase()
+    for number in range(20):
+        send(p4, even, number == 0)
+    p5 = case.phase()
+    for number in range(20):
+        send(p5, mixed, number == 0)
+    fields_constants(case, rng)
+
+
+def fields_constants(case, rng):
+    """A one-window message of 64 constants, eight groups from two stop bits, with a short one right behind."""
+    constants = Template(8, 18, 20, [Descriptor(UINT64, CONSTANT, False, s % 16, 12) for s in range(64)])
+    short = Template(9, 19, 28, [Descriptor(UINT64, NONE, False, s, 0) for s in range(6)])
+    p6 = case.phase()
+    load(p6, [constants, short], lambda d: (rng.getrandbits(64), False))
+
+    # each pair from idle, in a phase of its own
+    for _ in range(5):
+        phase = case.phase()
+        first = encode_message(constants.descriptors, [ABSENT] * 64, template_id=constants.template_id)
+        second = encode_message(short.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                template_id=short.template_id)
+        assert len(first) == 2 and len(second) == 8
+        for message in (first, second):
+            result = phase.send(message)
+            assert not result.status and not result.dropped
 
 
 # header

@@ -83,6 +83,7 @@ module ffd_front_issue
   logic [3:0]       taken;
   logic [3:0]       fields_taken;
   logic [3:0]       offset_sum;
+  logic             crowded;
   logic             message_done;
   logic [6:0]       after;
   logic [7:0]       need_a;
@@ -200,6 +201,14 @@ module ffd_front_issue
 
   assign offset_sum = {1'b0, offset} + taken;
 
+  // a group that a string ends early is as full as the lanes allow
+  always_comb begin
+    crowded = ~issued[0] & crowd[0];
+    for (int i = 1; i < LANES; i++) begin
+      crowded = crowded | (issued[i - 1] & ~issued[i] & crowd[i]);
+    end
+  end
+
   // windows leave once every field with bytes in them has issued
   assign need_a = {1'b0, a_window.limit} + {7'd0, a_window.carry_out & b_valid & b_window.keep_prev};
   assign need_b = {1'b0, b_window.limit} + {7'd0, b_window.carry_out & c_valid & c_window.keep_prev};
@@ -257,7 +266,10 @@ module ffd_front_issue
       offset <= message_done ? 3'd0 : offset_sum[2:0];
       discarding <= discarding_next;
       grp_valid <= issued[0];
-      if (taken == 4'(LANES)) begin
+      // Any group that beats the rate raises it. Otherwise a rate left low by
+      // a template of strings or absent fields would starve the sequencer of
+      // the full groups that measure it.
+      if ((fields_taken != 4'd0) & ((taken == 4'(LANES)) | crowded | (fields_taken > rate))) begin
         rate <= fields_taken;
       end
     end

@@ -4,11 +4,13 @@
 // written once per window and read at its two oldest entries. tready is
 // registered, so it only rises when the ring still has room for every
 // window that can arrive before it falls again, and while the fields not yet
-// issued stay below a limit of FIELD_CYCLES groups at the rate of the last
-// full group. The second rule keeps the ingress from running ahead of the
-// sequencer, which bounds the latency of a short window behind a long one.
-// A third rule counts the stop bits of the window on the port itself, so the
-// window right behind a long one is held off in the same cycle.
+// issued stay below a limit scaled by the rate of the last full group. The
+// second rule keeps the ingress from running ahead of the sequencer, which
+// bounds the latency of a short window behind a long one. A third rule
+// counts the stop bits of the window on the port itself, so the window right
+// behind a long one is held off in the same cycle. A group is full when it
+// takes LANES descriptors or a string ends it, and both rate rules drain at
+// that group's fields.
 module ffd_front_queue
   import ffd_front_pkg::*;
 #(
@@ -78,6 +80,7 @@ module ffd_front_queue
   logic [8:0]    excess_sum;
   logic [7:0]    excess_next;
   logic [7:0]    port_room;
+  logic [7:0]    rate_triple;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -178,20 +181,24 @@ module ffd_front_queue
   assign consumed = (a_valid & ~window_q[read_index].drop & ~discarding) ? next_field - window_q[read_index].base : 7'd0;
   assign backlog = {1'b0, fields} - {2'b00, consumed} + (write ? {3'b000, write_count} : 9'd0)
                  + (in_valid ? {3'b000, in_count} : 9'd0);
-  // while the sequencer waits for a message's first row no field leaves, so
-  // the limit is lower then
-  assign limit = idle ? 8'(rate * 4'(IDLE_CYCLES)) : 8'(rate * 4'(FIELD_CYCLES)) + 8'(FIELD_MARGIN);
+  // While the sequencer waits for a message's first row no field leaves, so
+  // the limit is lower then. The margin shrinks with the rate, because a
+  // group cut by a string leaves the same fields waiting for longer.
+  assign limit = idle ? 8'(rate * 4'(IDLE_CYCLES))
+                      : 8'(rate * 4'(FIELD_CYCLES)) + 8'((8'(rate) * 8'(FIELD_MARGIN)) / 8'(LANES));
 
   assign windows_next = (CW + 3)'(used) - (CW + 3)'(pop) + (CW + 3)'(write) + (CW + 3)'(in_valid)
                       + (CW + 3)'(ready) + (CW + 3)'(1);
+
+  assign rate_triple = {4'd0, rate} + {3'd0, rate, 1'b0};
 
   // Stop bits accepted beyond one group a cycle, as if every window reached
   // the sequencer at once. The register trails by the window in the input
   // register, so the port's own count only meets a compare on its way to
   // tready: the window behind waits for two groups at most.
   assign excess_sum = {1'b0, excess} + (in_valid ? {3'b000, in_count} : 9'd0);
-  assign excess_next = (excess_sum > 9'(LANES)) ? 8'(excess_sum - 9'(LANES)) : 8'd0;
-  assign port_room = 8'(3 * LANES) - excess_next;
+  assign excess_next = (excess_sum > {5'd0, rate}) ? 8'(excess_sum - {5'd0, rate}) : 8'd0;
+  assign port_room = rate_triple - excess_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,7 +206,7 @@ module ffd_front_queue
       excess <= '0;
     end else begin
       ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit})
-             & (excess_next <= 8'(3 * LANES)) & (~port_accept | ({2'b00, port_count} <= port_room));
+             & (excess_next <= rate_triple) & (~port_accept | ({2'b00, port_count} <= port_room));
       excess <= excess_next;
     end
   end
