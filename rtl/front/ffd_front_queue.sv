@@ -78,9 +78,11 @@ module ffd_front_queue
   logic [CW+2:0] windows_next;
   logic [7:0]    excess;
   logic [8:0]    excess_sum;
-  logic [7:0]    excess_next;
-  logic [7:0]    port_room;
+  logic [8:0]    excess_next;
   logic [7:0]    rate_triple;
+  logic [7:0]    rate_quad;
+  logic [8:0]    port_stops;
+  logic          port_fits;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -190,24 +192,30 @@ module ffd_front_queue
   assign windows_next = (CW + 3)'(used) - (CW + 3)'(pop) + (CW + 3)'(write) + (CW + 3)'(in_valid)
                       + (CW + 3)'(ready) + (CW + 3)'(1);
 
-  assign rate_triple = {4'd0, rate} + {3'd0, rate, 1'b0};
-
   // Stop bits accepted beyond one group a cycle, as if every window reached
   // the sequencer at once. The register trails by the window in the input
   // register, so the port's own count only meets a compare on its way to
-  // tready: the window behind waits for two groups at most.
+  // tready: the window behind waits for two groups at most. The rule is that
+  // the excess after this cycle's group, plus the port's window, stays within
+  // three groups. It is written without the excess after the group, because
+  // the clamp at zero would put a subtract and a compare in series ahead of
+  // tready.
+  assign rate_triple = {4'd0, rate, 1'b0} + {5'd0, rate};
+  assign rate_quad = {3'd0, rate, 2'b00};
   assign excess_sum = {1'b0, excess} + (in_valid ? {3'b000, in_count} : 9'd0);
-  assign excess_next = (excess_sum > {5'd0, rate}) ? 8'(excess_sum - {5'd0, rate}) : 8'd0;
-  assign port_room = rate_triple - excess_next;
+  assign port_stops = port_accept ? {3'b000, port_count} : 9'd0;
+  assign port_fits = (excess_sum <= {5'd0, rate}) ? (port_stops <= {1'b0, rate_triple})
+                                                  : ({1'b0, port_stops} + {1'b0, excess_sum} <= {2'b00, rate_quad});
+
+  assign excess_next = (excess_sum > {5'd0, rate}) ? excess_sum - {5'd0, rate} : 9'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
       excess <= '0;
     end else begin
-      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit})
-             & (excess_next <= rate_triple) & (~port_accept | ({2'b00, port_count} <= port_room));
-      excess <= excess_next;
+      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit}) & port_fits;
+      excess <= excess_next[8] ? 8'hFF : excess_next[7:0];
     end
   end
 
