@@ -373,6 +373,17 @@ def fields_constants(case, rng):
             result = phase.send(message)
             assert not result.status and not result.dropped
 
+    # the constants with eight short messages right behind them
+    phase = case.phase()
+    for number in range(9):
+        if number == 0:
+            message = encode_message(constants.descriptors, [ABSENT] * 64, template_id=constants.template_id)
+        else:
+            message = encode_message(short.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                     template_id=short.template_id)
+        result = phase.send(message)
+        assert not result.status and not result.dropped
+
 
 # header
 

@@ -1073,22 +1073,32 @@ module ffd_tb;
 
   // Listed misses of the fields run, each held at its measured figure. In p4
   // the first windows of the string template are taken at the rate of the
-  // integer groups before it, and in p7 to p11 the short window is taken the
-  // cycle after a message of 64 constants, before that header is decoded.
-  function automatic int latency_allowed();
+  // integer groups before it. In p7 to p12 a window taken within
+  // HEADER_CYCLES of the message of 64 constants is taken before that
+  // message's descriptor count reaches the admission.
+  localparam int HEADER_CYCLES = 4;
+
+  function automatic int latency_allowed(int window);
     if (test_name == "fields" && phase == 4) return 14;
-    if (test_name == "fields" && phase >= 7 && phase <= 11) return 17;
+    if (test_name == "fields" && phase >= 7 && phase <= 12 && window_cycle[window] - window_cycle[0] <= HEADER_CYCLES)
+      return 17;
     return LATENCY_LIMIT;
   endfunction
 
   task automatic fields_latency();
     int largest;
     int measured;
+    int latency;
     window_latency(largest, measured);
     $display("phase %0d: largest latency %0d cycles over %0d windows of 1 to 8 fields", phase, largest, measured);
-    if (largest > latency_allowed())
-      fail($sformatf("window latency of %0d cycles, limit %0d", largest, latency_allowed()));
-    else if (largest > LATENCY_LIMIT)
+    for (int w = 0; w < n_win; w++) begin
+      if (wmap_words[w][31:24] >= 1 && wmap_words[w][31:24] <= 8 && wmap_words[w][23:0] != 24'hFFFFFF) begin
+        latency = int'(record_cycle[wmap_words[w][23:0]] - window_cycle[w]);
+        if (latency > latency_allowed(w))
+          fail($sformatf("window %0d: latency of %0d cycles, limit %0d", w, latency, latency_allowed(w)));
+      end
+    end
+    if (largest > LATENCY_LIMIT)
       $display("phase %0d: listed miss, latency %0d cycles against the limit of %0d", phase, largest, LATENCY_LIMIT);
   endtask
 

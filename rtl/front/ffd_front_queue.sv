@@ -10,7 +10,8 @@
 // counts the stop bits of the window on the port itself, so the window right
 // behind a long one is held off in the same cycle. A group is full when it
 // takes LANES descriptors or a string ends it, and both rate rules drain at
-// that group's fields.
+// that group's fields. Descriptors that take no bytes are charged once their
+// message's last window is in.
 module ffd_front_queue
   import ffd_front_pkg::*;
 #(
@@ -83,6 +84,11 @@ module ffd_front_queue
   logic [7:0]    rate_quad;
   logic [8:0]    port_stops;
   logic          port_fits;
+  logic [5:0]    message_last_desc;
+  logic [6:0]    message_fields;
+  logic [7:0]    message_sum;
+  logic          message_closed;
+  logic [6:0]    unseen;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -207,7 +213,32 @@ module ffd_front_queue
   assign port_fits = (excess_sum <= {5'd0, rate}) ? (port_stops <= {1'b0, rate_triple})
                                                   : ({1'b0, port_stops} + {1'b0, excess_sum} <= {2'b00, rate_quad});
 
-  assign excess_next = (excess_sum > {5'd0, rate}) ? excess_sum - {5'd0, rate} : 9'd0;
+  // Descriptors that take no bytes (constants, absent fields) issue in groups
+  // like the rest. Once a message's last window is in, the descriptors beyond
+  // its stop bits are charged to the excess, a cycle late to keep the
+  // template match off this path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_last_desc <= '0;
+      message_fields <= '0;
+      message_closed <= 1'b0;
+    end else begin
+      message_closed <= write & write_window.last & ~write_window.drop;
+      if (write & write_window.first) begin
+        message_last_desc <= write_header.last_desc;
+        message_fields <= {1'b0, write_count};
+      end else if (write) begin
+        message_fields <= message_sum[7] ? 7'h7F : message_sum[6:0];
+      end
+    end
+  end
+
+  assign message_sum = {1'b0, message_fields} + {2'b00, write_count};
+  assign unseen = (message_closed & ({1'b0, message_last_desc} >= message_fields))
+                ? {1'b0, message_last_desc} - message_fields + 7'd1 : 7'd0;
+
+  assign excess_next = (excess_sum > {5'd0, rate}) ? excess_sum - {5'd0, rate} + {2'b00, unseen}
+                                                   : {2'b00, unseen};
 
   always_ff @(posedge clk) begin
     if (rst) begin
