@@ -75,7 +75,7 @@ Windows wait in a queue between LOC and SEQ. A field belongs to the window that 
 
 ``s_axis_tready`` for a cycle is registered in the cycle before, so the queue must hold the windows that can arrive before a full queue takes ``tready`` down (R3). The ingress admits windows no faster than their fields issue, so a window of up to eight fields never waits behind more than one group of older fields (R10). Because ``tready`` is registered, the count of a window's fields must be known in the cycle the window is accepted, or the window behind a long one is admitted blind. The admission therefore counts the stop bits of the window on the port itself (a 32-input population count ahead of the ``tready`` register), keeps the number of stop bits accepted beyond one group's fields a cycle, and takes ``tready`` down while that excess is above two groups. After a window of 32 one-byte fields ``tready`` falls for two cycles, and the windows of eight fields behind it measure 11 cycles. Two slower rules back it up: the queue's room for the windows in flight, and the fields not yet issued against a limit of seven groups.
 
-A group's fields are the rate of the last full group, which is ``LANES`` for integer fields. A string takes two lanes and a group takes one string at most, so a group that a string ends counts as full too, and both the excess and the limit then shrink with the rate. Any group that beats the rate raises it at once. The rate is measured at SEQ, about four cycles after a window is taken, so the first windows of a string template behind integer groups are still taken at the integer rate. In the testbench's ``fields`` run, windows of eight 4-byte fields with two strings measure up to 14 cycles in the first messages and 12 once the rate has settled, and windows with one or two strings measure 12. Descriptors that take no bytes (constants and absent fields) issue in groups like the rest, so once a message's last window is in the queue, its descriptors beyond its stop bits are charged to the excess too. The template match is too late for the ``tready`` register, so the charge starts in the cycle after the queue write, and windows taken in the first four cycles after the message's last window are admitted on their stop bits alone. A window taken right behind a message of constants therefore waits behind all of its groups. In the ``fields`` run a short window right behind a one-window message of 64 constants measures 17 cycles, and so do the three behind it, while the windows after them are held back and measure 10. Only the bytes of a message count, because the bytes past the end of a last window are free and would otherwise hold ``tready`` low at every message end. In the input register that is the kept run. On the port a byte of a last window counts when its own ``tkeep`` bit is set, which keeps the run's prefix out of the ``tready`` cone and can only count too many.
+A group's fields are the rate of the last full group, which is ``LANES`` for integer fields. A string takes two lanes and a group takes one string at most, so a group that a string ends counts as full too, and both the excess and the limit then shrink with the rate. Any group that beats the rate raises it at once. The rate is measured at SEQ, about four cycles after a window is taken, so the first windows of a string template behind integer groups are still taken at the integer rate. In the testbench's ``fields`` run, windows of eight 4-byte fields with two strings measure up to 14 cycles in the first messages and 12 once the rate has settled, and windows with one or two strings measure 12. Descriptors that take no bytes (constants and absent fields) issue in groups like the rest, so once a message's last window is in the queue, its descriptors beyond its stop bits are charged to the excess too. The template match is too late for the ``tready`` register, so the charge starts in the cycle after the queue write, and windows taken in the first four cycles after the message's last window are admitted on their stop bits alone. A window taken right behind a message of constants therefore waits behind all of its groups. In the ``fields`` run a short window right behind a one-window message of 64 constants measures 17 cycles, and so do the three behind it, while the windows after them are held back and measure 10. The excess counts only the bytes of a message (the kept run of a last window), because the bytes past a message's end are free and would otherwise hold ``tready`` low at every message end. The port's own count still takes every byte, because ``tkeep`` would add a gate to the ``tready`` register's worst path, and a count that is too high only holds the next window for a cycle.
 
 Throughput
 ^^^^^^^^^^

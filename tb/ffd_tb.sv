@@ -415,10 +415,9 @@ module ffd_tb;
     return count;
   endfunction
 
-  // On the port a byte of a last window counts whenever its tkeep bit is set.
-  function automatic int port_stop_count(logic [255:0] data, logic [31:0] keep, logic last);
+  function automatic int stop_count(logic [255:0] data);
     int count = 0;
-    for (int i = 0; i < 32; i++) count += int'(data[8 * i + 7] && (keep[i] || !last));
+    for (int i = 0; i < 32; i++) count += int'(data[8 * i + 7]);
     return count;
   endfunction
 
@@ -427,15 +426,17 @@ module ffd_tb;
   endfunction
 
   // s_axis_tready against the admission rule
-  // The register behind tready keeps the stop bits accepted beyond LANES a
-  // cycle, counting the bytes that belong to each message. That excess trails
+  // The register behind tready counts the stop bits of every byte of the window
+  // on the port, whatever tkeep says, and keeps the stop bits accepted beyond
+  // LANES a cycle, counting only the bytes of each message. That excess trails
   // by the input register. tready may only be high when the excess, less this
-  // cycle's LANES, plus the port window's count stays within three groups. On
-  // the port a byte of a last window counts when its tkeep bit is set. The queue and the issue rate can hold tready low
-  // as well, so the check is one-sided, except on the first two windows of a
-  // message of a paced phase. The block is empty then, the queue holds at most
-  // the first window and the fields waiting are at most the first window's 24,
-  // so the stop bits alone decide.
+  // cycle's LANES, plus the port window's count stays within three groups. The
+  // queue, the issue rate, strings and descriptors without bytes can hold
+  // tready low as well, so the check is one-sided, except on the first two
+  // windows of a message of a paced phase. The block is empty then, the queue
+  // holds at most the first window, the fields waiting are at most the first
+  // window's 24, and the paced phase's fields are integers that are all sent, so
+  // the stop bits alone decide.
   always @(posedge clk_core) begin
     int excess_next;
     int room;
@@ -457,7 +458,7 @@ module ffd_tb;
         fail($sformatf("s_axis_tready %b after probe window %0d, %s", s_axis_tready, probe_window, admit_text));
 
       accepted = s_axis_tvalid && s_axis_tready;
-      port_stops = accepted ? port_stop_count(s_axis_tdata, s_axis_tkeep, s_axis_tlast) : 0;
+      port_stops = accepted ? stop_count(s_axis_tdata) : 0;
       kept_stops = accepted ? kept_stop_count(s_axis_tdata, s_axis_tkeep, s_axis_tlast) : 0;
       excess_next = excess + input_stops > LANES ? excess + input_stops - LANES : 0;
       room = EXCESS_LIMIT - excess_next;

@@ -70,16 +70,15 @@ module ffd_front_input (
     end
   end
 
-  // stop bits of the window on the port, for the admission in this cycle
+  // Stop bits of the window on the port, for the admission in this cycle.
+  // Every byte counts, because tkeep would add a gate to the tready register's
+  // worst path, and bytes past a message's end can only make the count larger.
   assign port_accept = accept;
 
-  // On a last window a byte counts when its own tkeep bit is set. That leaves
-  // the kept run out of the tready cone, and a set bit above the first clear
-  // one only makes the count larger.
   always_comb begin
     port_count = '0;
     for (int i = 0; i < 32; i++) begin
-      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7] & (s_axis_tkeep[i] | ~s_axis_tlast)};
+      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7]};
     end
   end
 

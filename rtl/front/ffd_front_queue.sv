@@ -10,8 +10,7 @@
 // counts the stop bits of the window on the port itself, so the window right
 // behind a long one is held off in the same cycle. A group is full when it
 // takes LANES descriptors or a string ends it, and both rate rules drain at
-// that group's fields. Descriptors that take no bytes are charged once their
-// message's last window is in.
+// that group's fields.
 module ffd_front_queue
   import ffd_front_pkg::*;
 #(
@@ -77,15 +76,14 @@ module ffd_front_queue
   logic [8:0]    backlog;
   logic [7:0]    limit;
   logic [CW+2:0] windows_next;
-  logic [7:0]    excess;
-  logic [8:0]    excess_sum;
-  logic [8:0]    excess_next;
+  logic [8:0]    excess;
+  logic [9:0]    excess_sum;
+  logic [9:0]    excess_next;
+  logic [9:0]    excess_left;
   logic [7:0]    rate_triple;
-  logic [7:0]    rate_quad;
-  logic [8:0]    port_stops;
-  logic          port_fits;
+  logic [9:0]    port_room;
   logic [5:0]    message_last_desc;
-  logic [6:0]    message_fields;
+  logic [7:0]    message_fields;
   logic [7:0]    message_sum;
   logic          message_closed;
   logic [6:0]    unseen;
@@ -201,17 +199,11 @@ module ffd_front_queue
   // Stop bits accepted beyond one group a cycle, as if every window reached
   // the sequencer at once. The register trails by the window in the input
   // register, so the port's own count only meets a compare on its way to
-  // tready: the window behind waits for two groups at most. The rule is that
-  // the excess after this cycle's group, plus the port's window, stays within
-  // three groups. It is written without the excess after the group, because
-  // the clamp at zero would put a subtract and a compare in series ahead of
-  // tready.
+  // tready: the window behind waits for two groups at most.
   assign rate_triple = {4'd0, rate, 1'b0} + {5'd0, rate};
-  assign rate_quad = {3'd0, rate, 2'b00};
-  assign excess_sum = {1'b0, excess} + (in_valid ? {3'b000, in_count} : 9'd0);
-  assign port_stops = port_accept ? {3'b000, port_count} : 9'd0;
-  assign port_fits = (excess_sum <= {5'd0, rate}) ? (port_stops <= {1'b0, rate_triple})
-                                                  : ({1'b0, port_stops} + {1'b0, excess_sum} <= {2'b00, rate_quad});
+  assign excess_sum = {1'b0, excess} + (in_valid ? {4'd0, in_count} : 10'd0);
+  assign excess_left = (excess_sum > {6'd0, rate}) ? excess_sum - {6'd0, rate} : 10'd0;
+  assign port_room = {2'b00, rate_triple} - excess_left;
 
   // Descriptors that take no bytes (constants, absent fields) issue in groups
   // like the rest. Once a message's last window is in, the descriptors beyond
@@ -226,27 +218,28 @@ module ffd_front_queue
       message_closed <= write & write_window.last & ~write_window.drop;
       if (write & write_window.first) begin
         message_last_desc <= write_header.last_desc;
-        message_fields <= {1'b0, write_count};
+        message_fields <= {2'b00, write_count};
       end else if (write) begin
-        message_fields <= message_sum[7] ? 7'h7F : message_sum[6:0];
+        message_fields <= message_sum | {message_fields[7], 7'd0};
       end
     end
   end
 
-  assign message_sum = {1'b0, message_fields} + {2'b00, write_count};
-  assign unseen = (message_closed & ({1'b0, message_last_desc} >= message_fields))
-                ? {1'b0, message_last_desc} - message_fields + 7'd1 : 7'd0;
+  // bit 7 sticks, as a message of 128 fields or more leaves nothing unseen
+  assign message_sum = message_fields + {2'b00, write_count};
+  assign unseen = (message_closed & ({2'b00, message_last_desc} >= message_fields))
+                ? 7'({2'b00, message_last_desc} - message_fields) + 7'd1 : 7'd0;
 
-  assign excess_next = (excess_sum > {5'd0, rate}) ? excess_sum - {5'd0, rate} + {2'b00, unseen}
-                                                   : {2'b00, unseen};
+  assign excess_next = excess_left + {3'b000, unseen};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
       excess <= '0;
     end else begin
-      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit}) & port_fits;
-      excess <= excess_next[8] ? 8'hFF : excess_next[7:0];
+      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit})
+             & (excess_left <= {2'b00, rate_triple}) & (~port_accept | ({4'd0, port_count} <= port_room));
+      excess <= excess_next[8:0];
     end
   end
 
