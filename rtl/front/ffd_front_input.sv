@@ -20,7 +20,7 @@ module ffd_front_input (
 
   logic        accept;
   logic        window_clk;
-  logic [31:0] keep;
+  logic [31:0] port_run;
   logic [31:0] keep_run;
 
   assign accept = s_axis_tvalid & ready;
@@ -40,18 +40,19 @@ module ffd_front_input (
     end
   end
 
-  always_ff @(posedge window_clk) begin
-    data <= s_axis_tdata;
-    keep <= s_axis_tkeep;
-    last <= s_axis_tlast;
+  // Kept bytes run from byte 0 to the lowest clear tkeep bit. The run is
+  // found ahead of the register, which keeps it off the admission's count.
+  always_comb begin
+    port_run = s_axis_tkeep;
+    for (int step = 1; step < 32; step = step * 2) begin
+      port_run = port_run & ((port_run << step) | ((32'd1 << step) - 32'd1));
+    end
   end
 
-  // kept bytes run from byte 0 to the lowest clear tkeep bit
-  always_comb begin
-    keep_run = keep;
-    for (int step = 1; step < 32; step = step * 2) begin
-      keep_run = keep_run & ((keep_run << step) | ((32'd1 << step) - 32'd1));
-    end
+  always_ff @(posedge window_clk) begin
+    data <= s_axis_tdata;
+    keep_run <= port_run;
+    last <= s_axis_tlast;
   end
 
   assign kept = last ? keep_run : '1;

@@ -79,7 +79,11 @@ module ffd_front_queue
   logic [8:0]    excess;
   logic [9:0]    excess_sum;
   logic [9:0]    excess_next;
+  logic [9:0]    in_stops;
   logic [9:0]    excess_left;
+  logic [9:0]    excess_base;
+  logic [9:0]    excess_gap;
+  logic          excess_over;
   logic [7:0]    rate_triple;
   logic [9:0]    port_room;
   logic [5:0]    message_last_desc;
@@ -201,7 +205,8 @@ module ffd_front_queue
   // register, so the port's own count only meets a compare on its way to
   // tready: the window behind waits for two groups at most.
   assign rate_triple = {4'd0, rate, 1'b0} + {5'd0, rate};
-  assign excess_sum = {1'b0, excess} + (in_valid ? {4'd0, in_count} : 10'd0);
+  assign in_stops = in_valid ? {4'd0, in_count} : 10'd0;
+  assign excess_sum = {1'b0, excess} + in_stops;
   assign excess_left = (excess_sum > {6'd0, rate}) ? excess_sum - {6'd0, rate} : 10'd0;
   assign port_room = {2'b00, rate_triple} - excess_left;
 
@@ -230,7 +235,13 @@ module ffd_front_queue
   assign unseen = (message_closed & ({2'b00, message_last_desc} >= message_fields))
                 ? 7'({2'b00, message_last_desc} - message_fields) + 7'd1 : 7'd0;
 
-  assign excess_next = excess_left + {3'b000, unseen};
+  // Next excess: what is left after the group, plus the unseen descriptors.
+  // The rate and the unseen descriptors are applied to the register while the
+  // input count is still being summed, so the count meets a single add.
+  assign excess_base = {1'b0, excess} + {3'b000, unseen} - {6'd0, rate};
+  assign excess_gap = {6'd0, rate} - {1'b0, excess};
+  assign excess_over = excess_gap[9] | (in_stops > excess_gap);
+  assign excess_next = excess_over ? excess_base + in_stops : {3'b000, unseen};
 
   always_ff @(posedge clk) begin
     if (rst) begin
