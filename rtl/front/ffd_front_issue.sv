@@ -203,7 +203,7 @@ module ffd_front_issue
 
   // a group that a string ends early is as full as the lanes allow
   always_comb begin
-    crowded = ~issued[0] & crowd[0];
+    crowded = 1'b0;
     for (int i = 1; i < LANES; i++) begin
       crowded = crowded | (issued[i - 1] & ~issued[i] & crowd[i]);
     end

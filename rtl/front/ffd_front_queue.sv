@@ -10,7 +10,8 @@
 // counts the stop bits of the window on the port itself, so the window right
 // behind a long one is held off in the same cycle. A group is full when it
 // takes LANES descriptors or a string ends it, and both rate rules drain at
-// that group's fields.
+// that group's fields. Descriptors that take no bytes are charged once their
+// message's last window is in.
 module ffd_front_queue
   import ffd_front_pkg::*;
 #(
