@@ -359,8 +359,12 @@ def fields_constants(case, rng):
     """A one-window message of 64 constants, eight groups from two stop bits, with a short one right behind."""
     constants = Template(8, 18, 20, [Descriptor(UINT64, CONSTANT, False, s % 16, 12) for s in range(64)])
     short = Template(9, 19, 28, [Descriptor(UINT64, NONE, False, s, 0) for s in range(6)])
+    # six fields and four constants, two descriptors more than the stop bits with map and ID
+    padded = Template(10, 20, 30, [Descriptor(UINT64, NONE, False, s, 0) for s in range(6)]
+                      + [Descriptor(UINT64, CONSTANT, False, 8 + s, 12) for s in range(4)])
+    wide = Template(11, 21, 32, [Descriptor(UINT64, NONE, False, s, 0) for s in range(16)])
     p6 = case.phase()
-    load(p6, [constants, short], lambda d: (rng.getrandbits(64), False))
+    load(p6, [constants, short, padded, wide], lambda d: (rng.getrandbits(64), False))
 
     # each pair from idle, in a phase of its own
     for _ in range(5):
@@ -381,6 +385,25 @@ def fields_constants(case, rng):
         else:
             message = encode_message(short.descriptors, [rng.randint(0, 126) for _ in range(6)],
                                      template_id=short.template_id)
+        result = phase.send(message)
+        assert not result.status and not result.dropped
+
+    # Full groups of integers first, for a rate of LANES fields. Then the
+    # constants, two padded messages and six short ones, where the short windows
+    # taken after the header of the constants meet the limit exactly.
+    phase = case.phase()
+    result = phase.send(encode_message(wide.descriptors, [rng.randint(0, 126) for _ in range(16)],
+                                       template_id=wide.template_id))
+    assert not result.status and not result.dropped
+    phase = case.phase()
+    messages = [encode_message(constants.descriptors, [ABSENT] * 64, template_id=constants.template_id)]
+    for _ in range(2):
+        values = [rng.randint(0, 126) for _ in range(6)] + [ABSENT] * 4
+        messages.append(encode_message(padded.descriptors, values, template_id=padded.template_id))
+    for _ in range(6):
+        messages.append(encode_message(short.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                       template_id=short.template_id))
+    for message in messages:
         result = phase.send(message)
         assert not result.status and not result.dropped
 
