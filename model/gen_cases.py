@@ -197,7 +197,51 @@ def gen_workload(rng):
         result = p1.send(message)
         assert not result.status
     assert all(word >> 24 == 8 for word in p1.wmap[1:])
+    workload_streams(case, rng, template)
     return case
+
+
+def workload_streams(case, rng, template):
+    """Back-to-back 64-field streams with random bytes past the end of each last window."""
+    ops = ((NONE, DELTA, COPY, INCREMENT), (DELTA, NONE, NONE, COPY), (INCREMENT, DELTA, NONE, DELTA))
+    others = []
+    for number, pattern in enumerate(ops):
+        descriptors = [Descriptor(UINT64 if s % 3 else UINT32, pattern[s % 4], False, s % 16, 4 + number * 4 + s // 16)
+                       for s in range(64)]
+        others.append(Template(1 + number, 2 + number, 8 * (1 + number), descriptors))
+    p2 = case.phase()
+    load(p2, others, lambda d: (rng.randint(0, 1 << 20), False))
+
+    def send(phase, chosen, lengths, send_id):
+        values = [value_of_length(rng, d, n) for d, n in zip(chosen.descriptors, lengths)]
+        message = encode_message(chosen.descriptors, values, template_id=chosen.template_id if send_id else None)
+        result = phase.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+
+    # one template, two-byte fields, the ID in the first message only
+    p3 = case.phase()
+    for number in range(100):
+        send(p3, template, [2] * 64, number == 0)
+
+    # four templates in turn, every message with its ID, fields of 1 to 3 bytes
+    p4 = case.phase()
+    turn = [template] + others
+    for number in range(100):
+        send(p4, turn[number % 4], [rng.randint(1, 3) for _ in range(64)], True)
+
+    # fields of 5 to 7 bytes, 13 windows of at most eight field ends each
+    p5 = case.phase()
+    sent = 0
+    while sent < 40:
+        lengths = [rng.randint(5, 7) for _ in range(64)]
+        values = [value_of_length(rng, d, n) for d, n in zip(template.descriptors, lengths)]
+        message = encode_message(template.descriptors, values, template_id=template.template_id if sent == 0 else None)
+        stops = [sum(b >> 7 for b in message[i:i + WINDOW_BYTES]) for i in range(0, len(message), WINDOW_BYTES)]
+        if len(stops) != 13 or max(stops) > 8:
+            continue
+        result = p5.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+        sent += 1
 
 
 # fields
@@ -274,7 +318,94 @@ def gen_fields(rng):
     for first in (24, 23, 22, 20, 16, 12, 9, 8):
         probe([first, 32 - first])
         probe([first, 33 - first])
+    fields_strings(case, rng)
     return case
+
+
+def fields_strings(case, rng):
+    """Windows of eight 4-byte fields of which one or two are strings, which take two groups."""
+    def field(s, text):
+        if text:
+            return Descriptor(ASCII, NONE, False, (s // 4) % 2, 9)
+        return Descriptor(UINT64, NONE, False, s % 16, 3)
+
+    # every fourth field a string, and no eight fields in a row on one bank or pair
+    even = Template(6, 16, 12, [field(s, s % 4 == 0) for s in range(32)])
+    # one or two strings a window, in turn
+    mixed = Template(7, 17, 16, [field(s, s % 16 in (0, 4, 8)) for s in range(32)])
+    p3 = case.phase()
+    writer = ConfigWriter(p3)
+    writer.load_template(even)
+    writer.load_template(mixed)
+
+    def send(phase, template, send_id):
+        values = [random_string(rng, 4) if d.is_string else value_of_length(rng, d, 4)
+                  for d in template.descriptors]
+        message = encode_message(template.descriptors, values,
+                                 template_id=template.template_id if send_id else None)
+        result = phase.send(message)
+        assert not result.status and not result.dropped
+
+    p4 = case.phase()
+    for number in range(20):
+        send(p4, even, number == 0)
+    p5 = case.phase()
+    for number in range(20):
+        send(p5, mixed, number == 0)
+    fields_constants(case, rng)
+
+
+def fields_constants(case, rng):
+    """A one-window message of 64 constants, eight groups from two stop bits, with a short one right behind."""
+    constants = Template(8, 18, 20, [Descriptor(UINT64, CONSTANT, False, s % 16, 12) for s in range(64)])
+    short = Template(9, 19, 28, [Descriptor(UINT64, NONE, False, s, 0) for s in range(6)])
+    # six fields and four constants, two descriptors more than the stop bits with map and ID
+    padded = Template(10, 20, 30, [Descriptor(UINT64, NONE, False, s, 0) for s in range(6)]
+                      + [Descriptor(UINT64, CONSTANT, False, 8 + s, 12) for s in range(4)])
+    wide = Template(11, 21, 32, [Descriptor(UINT64, NONE, False, s, 0) for s in range(16)])
+    p6 = case.phase()
+    load(p6, [constants, short, padded, wide], lambda d: (rng.getrandbits(64), False))
+
+    # each pair from idle, in a phase of its own
+    for _ in range(5):
+        phase = case.phase()
+        first = encode_message(constants.descriptors, [ABSENT] * 64, template_id=constants.template_id)
+        second = encode_message(short.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                template_id=short.template_id)
+        assert len(first) == 2 and len(second) == 8
+        for message in (first, second):
+            result = phase.send(message)
+            assert not result.status and not result.dropped
+
+    # the constants with eight short messages right behind them
+    phase = case.phase()
+    for number in range(9):
+        if number == 0:
+            message = encode_message(constants.descriptors, [ABSENT] * 64, template_id=constants.template_id)
+        else:
+            message = encode_message(short.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                     template_id=short.template_id)
+        result = phase.send(message)
+        assert not result.status and not result.dropped
+
+    # Full groups of integers first, for a rate of LANES fields. Then the
+    # constants, two padded messages and six short ones, where the short windows
+    # taken after the header of the constants meet the limit exactly.
+    phase = case.phase()
+    result = phase.send(encode_message(wide.descriptors, [rng.randint(0, 126) for _ in range(16)],
+                                       template_id=wide.template_id))
+    assert not result.status and not result.dropped
+    phase = case.phase()
+    messages = [encode_message(constants.descriptors, [ABSENT] * 64, template_id=constants.template_id)]
+    for _ in range(2):
+        values = [rng.randint(0, 126) for _ in range(6)] + [ABSENT] * 4
+        messages.append(encode_message(padded.descriptors, values, template_id=padded.template_id))
+    for _ in range(6):
+        messages.append(encode_message(short.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                       template_id=short.template_id))
+    for message in messages:
+        result = phase.send(message)
+        assert not result.status and not result.dropped
 
 
 # header

@@ -4,11 +4,14 @@
 // written once per window and read at its two oldest entries. tready is
 // registered, so it only rises when the ring still has room for every
 // window that can arrive before it falls again, and while the fields not yet
-// issued stay below a limit of FIELD_CYCLES groups at the rate of the last
-// full group. The second rule keeps the ingress from running ahead of the
-// sequencer, which bounds the latency of a short window behind a long one.
-// A third rule counts the stop bits of the window on the port itself, so the
-// window right behind a long one is held off in the same cycle.
+// issued stay below a limit scaled by the rate of the last full group. The
+// second rule keeps the ingress from running ahead of the sequencer, which
+// bounds the latency of a short window behind a long one. A third rule
+// counts the stop bits of the window on the port itself, so the window right
+// behind a long one is held off in the same cycle. A group is full when it
+// takes LANES descriptors or a string ends it, and both rate rules drain at
+// that group's fields. Descriptors that take no bytes are charged once their
+// message's last window is in.
 module ffd_front_queue
   import ffd_front_pkg::*;
 #(
@@ -74,10 +77,21 @@ module ffd_front_queue
   logic [8:0]    backlog;
   logic [7:0]    limit;
   logic [CW+2:0] windows_next;
-  logic [7:0]    excess;
-  logic [8:0]    excess_sum;
-  logic [7:0]    excess_next;
-  logic [7:0]    port_room;
+  logic [8:0]    excess;
+  logic [9:0]    excess_sum;
+  logic [9:0]    excess_next;
+  logic [9:0]    in_stops;
+  logic [9:0]    excess_left;
+  logic [9:0]    excess_base;
+  logic [9:0]    excess_gap;
+  logic          excess_over;
+  logic [7:0]    rate_triple;
+  logic [9:0]    port_room;
+  logic [5:0]    message_last_desc;
+  logic [7:0]    message_fields;
+  logic [7:0]    message_sum;
+  logic          message_closed;
+  logic [6:0]    unseen;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -178,9 +192,11 @@ module ffd_front_queue
   assign consumed = (a_valid & ~window_q[read_index].drop & ~discarding) ? next_field - window_q[read_index].base : 7'd0;
   assign backlog = {1'b0, fields} - {2'b00, consumed} + (write ? {3'b000, write_count} : 9'd0)
                  + (in_valid ? {3'b000, in_count} : 9'd0);
-  // while the sequencer waits for a message's first row no field leaves, so
-  // the limit is lower then
-  assign limit = idle ? 8'(rate * 4'(IDLE_CYCLES)) : 8'(rate * 4'(FIELD_CYCLES)) + 8'(FIELD_MARGIN);
+  // While the sequencer waits for a message's first row no field leaves, so
+  // the limit is lower then. The margin shrinks with the rate, because a
+  // group cut by a string leaves the same fields waiting for longer.
+  assign limit = idle ? 8'(rate * 4'(IDLE_CYCLES))
+                      : 8'(rate * 4'(FIELD_CYCLES)) + 8'((8'(rate) * 8'(FIELD_MARGIN)) / 8'(LANES));
 
   assign windows_next = (CW + 3)'(used) - (CW + 3)'(pop) + (CW + 3)'(write) + (CW + 3)'(in_valid)
                       + (CW + 3)'(ready) + (CW + 3)'(1);
@@ -189,9 +205,44 @@ module ffd_front_queue
   // the sequencer at once. The register trails by the window in the input
   // register, so the port's own count only meets a compare on its way to
   // tready: the window behind waits for two groups at most.
-  assign excess_sum = {1'b0, excess} + (in_valid ? {3'b000, in_count} : 9'd0);
-  assign excess_next = (excess_sum > 9'(LANES)) ? 8'(excess_sum - 9'(LANES)) : 8'd0;
-  assign port_room = 8'(3 * LANES) - excess_next;
+  assign rate_triple = {4'd0, rate, 1'b0} + {5'd0, rate};
+  assign in_stops = in_valid ? {4'd0, in_count} : 10'd0;
+  assign excess_sum = {1'b0, excess} + in_stops;
+  assign excess_left = (excess_sum > {6'd0, rate}) ? excess_sum - {6'd0, rate} : 10'd0;
+  assign port_room = {2'b00, rate_triple} - excess_left;
+
+  // Descriptors that take no bytes (constants, absent fields) issue in groups
+  // like the rest. Once a message's last window is in, the descriptors beyond
+  // its stop bits are charged to the excess, a cycle late to keep the
+  // template match off this path.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      message_last_desc <= '0;
+      message_fields <= '0;
+      message_closed <= 1'b0;
+    end else begin
+      message_closed <= write & write_window.last & ~write_window.drop;
+      if (write & write_window.first) begin
+        message_last_desc <= write_header.last_desc;
+        message_fields <= {2'b00, write_count};
+      end else if (write) begin
+        message_fields <= message_sum | {message_fields[7], 7'd0};
+      end
+    end
+  end
+
+  // bit 7 sticks, as a message of 128 fields or more leaves nothing unseen
+  assign message_sum = message_fields + {2'b00, write_count};
+  assign unseen = (message_closed & ({2'b00, message_last_desc} >= message_fields))
+                ? 7'({2'b00, message_last_desc} - message_fields) + 7'd1 : 7'd0;
+
+  // Next excess: what is left after the group, plus the unseen descriptors.
+  // The rate and the unseen descriptors are applied to the register while the
+  // input count is still being summed, so the count meets a single add.
+  assign excess_base = {1'b0, excess} + {3'b000, unseen} - {6'd0, rate};
+  assign excess_gap = {6'd0, rate} - {1'b0, excess};
+  assign excess_over = excess_gap[9] | (in_stops > excess_gap);
+  assign excess_next = excess_over ? excess_base + in_stops : {3'b000, unseen};
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -199,8 +250,8 @@ module ffd_front_queue
       excess <= '0;
     end else begin
       ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit})
-             & (excess_next <= 8'(3 * LANES)) & (~port_accept | ({2'b00, port_count} <= port_room));
-      excess <= excess_next;
+             & (excess_left <= {2'b00, rate_triple}) & (~port_accept | ({4'd0, port_count} <= port_room));
+      excess <= excess_next[8:0];
     end
   end
 
