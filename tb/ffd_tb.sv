@@ -1244,16 +1244,20 @@ module ffd_tb;
     $display("FIGURE latency_cycles %0d", largest);
   endtask
 
-  // Listed misses of the fields run, each held at its measured figure. In p4
-  // the first windows of the string template are taken at the rate of the
-  // integer groups before it. In p7 to p12 and p14 a window taken within
-  // HEADER_CYCLES of the message of 64 constants is taken before that
-  // message's descriptor count reaches the admission.
+  // Listed misses of the fields run, each held at its measured figure so that
+  // the bench still catches a change for the worse. In p4 the first windows of
+  // the string template are taken at the rate of the integer groups before it.
+  // In p7 to p12 and p14 a window taken within HEADER_CYCLES of the message of
+  // 64 constants is taken before that message's descriptor count reaches the
+  // admission. +latency_strict judges them against the limit itself, and fails
+  // (make latency).
   localparam int HEADER_CYCLES = 4;
+  bit latency_strict = 1'b0;
 
   function automatic int latency_allowed(int window);
     bit blind;
     blind = window_cycle[window] - window_cycle[0] <= HEADER_CYCLES;
+    if (latency_strict) return LATENCY_LIMIT;
     if (test_name == "fields" && phase == 4) return 14;
     if (test_name == "fields" && phase >= 7 && phase <= 12 && blind) return 17;
     if (test_name == "fields" && phase == 14 && blind) return 19;
@@ -1304,6 +1308,7 @@ module ffd_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name)) fail("no +test= plusarg");
     void'($value$plusargs("seed=%d", seed));
+    latency_strict = $test$plusargs("latency_strict");
     void'($urandom(seed));
     case (test_name)
       "workload", "fields", "header", "operators", "strings", "banks", "errors", "core_reset", "apb_reset",
