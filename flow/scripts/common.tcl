@@ -175,6 +175,51 @@ proc check_scan_enable_tree {fanout {slew_limit ""}} {
   }
 }
 
+# Buffers of the scan_en tree whose net has a pin over the slew limit take the next larger
+# size. Repairs and legalization behind the tree can stretch a leaf net past the limit.
+proc upsize_scan_enable_tree {limit sizes} {
+  set port [get_ports scan_en]
+  set upsized 0
+  for {set round 0} {$round < [llength $sizes]} {incr round} {
+    unset_case_analysis $port
+    set over {}
+    set pending [list [[[ord::get_db_block] findBTerm scan_en] getNet]]
+    while {[llength $pending]} {
+      set net [lindex $pending 0]
+      set pending [lrange $pending 1 end]
+      set worst 0.0
+      foreach pin [get_pins -of_objects [get_nets [$net getName]]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $worst} { set worst $slew }
+      }
+      set driver NULL
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend pending $out }
+      }
+      if {$worst > $limit && $driver ne "NULL"} { lappend over $driver }
+    }
+    set_case_analysis 0 $port
+    set changed 0
+    foreach inst $over {
+      set index [lsearch -exact $sizes [[$inst getMaster] getName]]
+      if {$index < 0 || $index == [llength $sizes] - 1} continue
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+      $inst setDoNotTouch $held
+      incr changed
+    }
+    if {!$changed} break
+    incr upsized $changed
+    estimate_parasitics -global_routing
+  }
+  utl::report "scan_en tree: $upsized buffers upsized for slew"
+}
+
 # Areas in um2: standard cells (taps included), macros and the core.
 proc areas {} {
   set block [ord::get_db_block]

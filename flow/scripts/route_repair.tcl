@@ -29,6 +29,7 @@ set_dont_use $hold_delay_cells
 set hold_cells [expr {[llength [$block getInsts]] - $cells_before}]
 utl::report "hold repair added $hold_cells cells"
 
+upsize_scan_enable_tree $scan_enable_slew_limit $scan_enable_sizes
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -20,6 +20,8 @@ set scan_enable_reach 40
 # Worst slew on the tree (ps) as estimated before routing, well inside the library's 320 ps
 # because the routed wires read slower than the estimate.
 set scan_enable_slew_limit 160
+# sizes a tree buffer may take when a repair behind the tree stretches its net past that
+set scan_enable_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
 # In shift mode each scan_in reaches its first flop with no logic between, and missed hold
 # by up to 18 ps at FF in the last run. A delay cell (about 38 ps at FF) sits in front of
