@@ -431,8 +431,26 @@ estimate_parasitics -placement
 
 # The tready register's delay is set once the macros have joined the tree, because the
 # joins load it and move the mean register arrival by several ps.
-# Buffers go in front of the clock pin one at a time. The last is taken back if it passes
-# the aim by more than the arrival before it fell short.
+# Buffers go in front of the clock pin one at a time, each taking the size that brings the
+# register nearest its aim, since one buffer is several times the tolerance. The last is
+# taken back if it leaves the register farther from the aim than it was.
+proc trim_ready_buffer {inst} {
+  set best_master [[$inst getMaster] getName]
+  set best_miss ""
+  foreach master $::ready_clock_trim_buffers {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set miss [expr {[mid_arrival $::ready_clock] - $::ready_aim}]
+    if {$best_miss eq "" || abs($miss) < abs($best_miss)} {
+      set best_master $master
+      set best_miss $miss
+    }
+  }
+  $inst swapMaster [[ord::get_db] findMaster $best_master]
+  estimate_parasitics -placement
+  return $best_miss
+}
+
 set ready_clock [get_pins -quiet $ready_clock_register/CLK]
 if {[llength $ready_clock] != 1} {
   utl::error FLW 73 "the clock pin of $ready_clock_register is not found"
@@ -451,9 +469,8 @@ while {$ready_miss < -$ready_clock_tolerance} {
   set feed [$ready_iterm getNet]
   insert_buffer -buffer_cell $ready_clock_buffer -load_pins $ready_clock -location $ready_location \
     -buffer_name ready_clock_delay -net_name ready_clock_net_net
-  estimate_parasitics -placement
-  set miss [expr {[mid_arrival $ready_clock] - $ready_aim}]
-  if {$miss > -$ready_miss} {
+  set miss [trim_ready_buffer [net_driver [$ready_iterm getNet]]]
+  if {abs($miss) >= abs($ready_miss)} {
     set net [$ready_iterm getNet]
     odb::dbInst_destroy [net_driver $net]
     odb::dbNet_destroy $net
@@ -465,28 +482,82 @@ while {$ready_miss < -$ready_clock_tolerance} {
   set ready_miss $miss
 }
 
-# The last buffer takes the size that brings the register nearest its aim, since one buffer
-# is several times the tolerance.
-if {$ready_buffers > 0} {
-  set last [net_driver [$ready_iterm getNet]]
-  set best_master [[$last getMaster] getName]
-  set best_miss [expr {abs([mid_arrival $ready_clock] - $ready_aim)}]
-  foreach master $ready_clock_trim_buffers {
-    $last swapMaster [[ord::get_db] findMaster $master]
-    estimate_parasitics -placement
-    set miss [expr {abs([mid_arrival $ready_clock] - $ready_aim)}]
-    if {$miss < $best_miss} {
-      set best_master $master
-      set best_miss $miss
+# One buffer's step can still leave the register outside the tolerance, so the head of the
+# chain (the register itself when it has no buffer) may also move to another tree net near
+# it, and a chain without a buffer may take one. The choice nearest the aim stands.
+proc ready_chain_head {} {
+  set iterm $::ready_iterm
+  while 1 {
+    set driver [net_driver [$iterm getNet]]
+    if {$driver eq "" || ![string match ready_clock_delay* [$driver getName]]} { return $iterm }
+    set iterm [$driver findITerm A]
+  }
+}
+
+proc ready_miss_now {} {
+  estimate_parasitics -placement
+  return [expr {[mid_arrival $::ready_clock] - $::ready_aim}]
+}
+
+set head [ready_chain_head]
+set home [$head getNet]
+lassign [location $ready_iterm] ready_x ready_y
+set feeds [list $home]
+foreach net $tree_nets {
+  if {$net eq $home} continue
+  foreach tap [$net getITerms] {
+    if {![$tap isInputSignal]} continue
+    lassign [location $tap] tap_x tap_y
+    if {abs($tap_x - $ready_x) + abs($tap_y - $ready_y) <= $ready_clock_reach} {
+      lappend feeds $net
+      break
     }
   }
-  $last swapMaster [[ord::get_db] findMaster $best_master]
-  detailed_placement
-  estimate_parasitics -placement
 }
+set last [expr {$ready_buffers ? [net_driver [$ready_iterm getNet]] : ""}]
+set best [list $ready_miss $home [expr {$ready_buffers ? [[$last getMaster] getName] : ""}] 0]
+foreach net $feeds {
+  $head disconnect
+  $head connect $net
+  if {$ready_buffers} {
+    foreach master $ready_clock_trim_buffers {
+      $last swapMaster [[ord::get_db] findMaster $master]
+      set miss [ready_miss_now]
+      if {abs($miss) < abs([lindex $best 0])} { set best [list $miss $net $master 0] }
+    }
+  } else {
+    set miss [ready_miss_now]
+    if {abs($miss) < abs([lindex $best 0])} { set best [list $miss $net "" 0] }
+    insert_buffer -buffer_cell $ready_clock_buffer -load_pins $ready_clock -location $ready_location \
+      -buffer_name ready_clock_delay -net_name ready_clock_net_net
+    set added [net_driver [$ready_iterm getNet]]
+    foreach master $ready_clock_trim_buffers {
+      $added swapMaster [[ord::get_db] findMaster $master]
+      set miss [ready_miss_now]
+      if {abs($miss) < abs([lindex $best 0])} { set best [list $miss $net $master 1] }
+    }
+    set out [$ready_iterm getNet]
+    odb::dbInst_destroy $added
+    odb::dbNet_destroy $out
+    $ready_iterm connect $net
+  }
+}
+lassign $best ready_miss feed master added
+$head disconnect
+$head connect $feed
+if {$added} {
+  insert_buffer -buffer_cell $master -load_pins $ready_clock -location $ready_location \
+    -buffer_name ready_clock_delay -net_name ready_clock_net_net
+  incr ready_buffers
+} elseif {$ready_buffers} {
+  $last swapMaster [[ord::get_db] findMaster $master]
+}
+utl::report [format "tready chain fed from %s, %d of %d nearby tree nets tried" [$feed getName] \
+  [llength $feeds] [llength $tree_nets]]
+detailed_placement
+estimate_parasitics -placement
 utl::report [format "tready register clocked at %.1f ps through %d buffers, aim %.1f ps" \
   [mid_arrival $ready_clock] $ready_buffers $ready_aim]
-
 
 set worst_miss 0.0
 dict for {macro pins} $macro_pins {

@@ -63,6 +63,12 @@ for {set pass 0} {$pass < 5} {incr pass} {
 # whole sites across, an even number of rows up
 set width [expr {round($width / $site_width) * $site_width}]
 set height [expr {2 * round($height / $row_height / 2) * $row_height}]
+if {[info exists frozen_core]} {
+  lassign $frozen_core width height
+  set utilization [expr {($cell_area + $taps * $tap_area) / ($width * $height - $macro_area)}]
+  utl::report [format "frozen core, utilization about %.1f%% (sizing target %.0f%%)" \
+    [expr {100 * $utilization}] [expr {100 * $core_utilization}]]
+}
 set die [list 0 0 [expr {$width + 2 * $core_margin}] [expr {$height + 2 * $core_margin}]]
 set core [list $core_margin $core_margin [expr {$width + $core_margin}] [expr {$height + $core_margin}]]
 initialize_floorplan -die_area $die -core_area $core -site $site

@@ -27,6 +27,8 @@ set ready_clock_delay 20
 set ready_clock_buffer BUFx2_ASAP7_75t_R
 set ready_clock_buffers 6
 set ready_clock_tolerance 3
+# tree nets with a pin this close (um) may feed the register's chain
+set ready_clock_reach 50
 # sizes the last delay buffer may take, to trim the register's arrival
 set ready_clock_trim_buffers {
   BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
