@@ -39,8 +39,9 @@ set ready_clock_trim_buffers {
 # drive their inputs, through a buffer of their own.
 set macro_clock_lead 40
 set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
-# sizes the leaf buffers may take at the end, to trim each macro's arrival
-set macro_leaf_sizes {BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+# sizes the leaf buffers may take at the end, to trim each macro's arrival, the slower ones for
+# a macro that its taps leave early
+set macro_leaf_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set macro_feed_buffer BUFx16f_ASAP7_75t_SL
 # first guess of a buffer's delay, and the wire's delay per micron, until seen
 set macro_stage_delay 35
