@@ -652,7 +652,36 @@ def gen_backpressure(rng):
         else:
             values = [random_value(rng, d, 0.7) for d in strings.descriptors]
         p1.send(encode_message(template.descriptors, values, template_id=template.template_id if send_id else None))
+
+    stalled_reads(case, rng)
     return case
+
+
+# Copies with every presence bit clear, sent while the sink is stalled, so that
+# the stalled groups hold bank reads when the testbench reads entry 100 of every
+# integer bank and entry 60 of both string pairs. p2 loads everything and sends
+# integer copies, p3 string copies between integer ones. The testbench holds the
+# same values (STALLED_INT with the bank, and sixteen A or B characters).
+STALLED_INT = 0xD1C7_0064_0000_0000
+
+
+def stalled_reads(case, rng):
+    copies = Template(3, 73, 16, [Descriptor(UINT64, COPY, False, s % 16, 20 + (s // 16) % 2) for s in range(64)])
+    string_copies = Template(4, 74, 24, [Descriptor(ASCII, COPY, False, (s // 4) % 2, 20 + (s // 8) % 2)
+                                         if s % 4 == 0 else Descriptor(UINT64, COPY, False, s % 16, 22)
+                                         for s in range(24)])
+    p2 = case.phase()
+    writer = load(p2, [copies, string_copies],
+                  lambda d: (random_string(rng, 8) if d.is_string else rng.getrandbits(64), False))
+    for bank in range(16):
+        writer.int_entry(bank, 100, STALLED_INT | bank)
+    for pair in range(2):
+        writer.string_entry(pair, 60, bytes([0x41 + pair] * 16))
+    p3 = case.phase()
+    for phase, template in ((p2, copies), (p3, string_copies)):
+        for _ in range(12):
+            phase.send(encode_message(template.descriptors, [ABSENT] * len(template.descriptors),
+                                      template_id=template.template_id))
 
 
 # core reset

@@ -1021,6 +1021,103 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // DICT_CMD reads while rec_ready is low
+  // Backpressure phases 2 and 3 send copies with every presence bit clear into
+  // a stalled sink, so the stalled groups hold bank reads. Each integer bank and
+  // both string pairs are then read at an entry no field uses, and each read
+  // must be answered within COMMAND_LIMIT APB cycles. The records checked after
+  // the sink resumes show that the stalled groups kept their own entries.
+  localparam logic [63:0] STALLED_INT = 64'hD1C7_0064_0000_0000;
+  localparam int COMMAND_LIMIT = 12;
+
+  task automatic stalled_read(input bit string_pair, input int bank);
+    logic [31:0] read_data;
+    logic error;
+    bit done = 1'b0;
+    logic [31:0] select = {15'd0, string_pair, 3'd0, 5'(bank), string_pair ? 8'd60 : 8'd100};
+    string label = $sformatf("stalled DICT_CMD read of bank %0d", bank);
+
+    if (string_pair) label = $sformatf("stalled DICT_CMD read of string pair %0d", bank);
+    apb_check(1'b1, ADDR_DICT_SEL, select, 1'b0, label);
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_DICT_CMD, 32'h2);
+    fork
+      begin
+        apb_complete(read_data, error);
+        done = 1'b1;
+        apb_idle();
+        if (error) fail($sformatf("%s: pslverr", label));
+      end
+      begin
+        for (int wait_cycles = 0; wait_cycles < COMMAND_LIMIT && !done; wait_cycles++) @(posedge clk_apb);
+        if (!done) begin
+          fail($sformatf("%s: not answered within %0d APB cycles while rec_ready was low", label, COMMAND_LIMIT));
+          @(negedge clk_core);
+          ready_mode = READY_ALWAYS;
+        end
+      end
+    join
+
+    if (string_pair) begin
+      for (int word = 0; word < 4; word++)
+        apb_check(1'b0, ADDR_DICT_DATA0 + 12'(4 * word), {4{8'h41 + 8'(bank)}}, 1'b0, label);
+    end else begin
+      apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)), 1'b0, label);
+      apb_check(1'b0, ADDR_DICT_DATA1, STALLED_INT[63:32], 1'b0, label);
+    end
+    apb_check(1'b0, ADDR_DICT_FLAGS, '0, 1'b0, label);
+  endtask
+
+  // A read of bank 0 or 8 leaves the APB side, and rec_ready rises for two
+  // cycles 5 + k core cycles later, so that the stall ends around the read.
+  task automatic read_at_stall_end(input int delay);
+    logic [31:0] read_data;
+    logic error;
+    int bank = delay % 2 == 0 ? 0 : LANES;
+    string label = $sformatf("DICT_CMD read of bank %0d, rec_ready high %0d cycles later", bank, 5 + delay);
+
+    apb_check(1'b1, ADDR_DICT_SEL, {19'd0, 5'(bank), 8'd100}, 1'b0, label);
+    repeat (20) @(posedge clk_core);
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_DICT_CMD, 32'h2);
+    fork
+      apb_complete(read_data, error);
+      begin
+        repeat (5 + delay) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+        repeat (2) @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+    join
+    apb_idle();
+    if (error) fail($sformatf("%s: pslverr", label));
+    apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)), 1'b0, label);
+  endtask
+
+  task automatic stalled_reads();
+    start_phase();
+    run_apb_ops();
+    @(negedge clk_core);
+    ready_mode = READY_LOW;
+    window_index = 0;
+    window_stop = n_win;
+    window_enable = 1'b1;
+    repeat (300) @(posedge clk_core);
+    if (rec_valid !== 1'b1) fail("stalled reads: the sink holds no transfer");
+    for (int pair = 0; pair < 2; pair++) stalled_read(1'b1, pair);
+    for (int bank = 0; bank < 2 * LANES; bank++) stalled_read(1'b0, bank);
+    if (ready_mode == READY_LOW) $display("phase %0d: 18 DICT_CMD reads answered while rec_ready was low", phase);
+    for (int delay = 0; delay < 16; delay++) read_at_stall_end(delay);
+    @(negedge clk_core);
+    ready_mode = READY_RANDOM;
+    while (window_index < window_stop) @(posedge clk_core);
+    window_enable = 1'b0;
+    wait_records();
+    drain();
+    end_phase();
+  endtask
+
   // figures
   task automatic window_latency(output int largest, output int measured);
     int fields;
@@ -1113,6 +1210,7 @@ module ffd_tb;
       if (test_name == "core_reset" && number == 1) core_reset_traffic();
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
+      else if (test_name == "backpressure" && number >= 2) stalled_reads();
       else run_phase();
 
       if (test_name == "workload" && number == 1) workload_figures();

@@ -12,11 +12,11 @@
 -- the RAM read and write enables, the bank data and the history.
 --
 -- Size: two lanes, two banks. Key K (bank 0, entry 0) is tracked with data. Key J
--- (bank 0, entry 1) is in the same bank, so K and J never go out in one group and a read
--- of J during a stall would overwrite the bank data of K. Key O (bank 1) lets K sit
--- in either lane. Lanes, banks and entries are each symmetric in the design, so this
--- choice of K covers every key. Field kinds: K increment (read and write), K read
--- only (copy or default with the presence bit clear), J increment, O increment.
+-- (bank 0, entry 1) is in the same bank, so K and J never go out in one group. Key O
+-- (bank 1) lets K sit in either lane. Lanes, banks and entries are each symmetric in
+-- the design, so this choice of K covers every key. Field kinds: K increment (read and
+-- write), K read only (copy or default with the presence bit clear), J increment, O
+-- increment.
 --
 -- Data: a K value is stored as its version relative to the value that a sequential
 -- decoder holds for K, so 0 is current and every K increment shifts all stored
@@ -28,8 +28,9 @@
 --
 -- Left out: lanes 3 to 8 and banks 2 to 15, strings (their pairs behave as banks),
 -- values of keys other than K, the window queue and the descriptor side of SEQ
--- (new fields arrive in any order, any cycle), message boundaries, APB dictionary
--- writes, the core reset, and record contents other than their order.
+-- (new fields arrive in any order, any cycle), message boundaries, the register port
+-- (DICT_CMD reads and writes), the core reset, and record contents other than their
+-- order.
 
 const
   LANES: 2;

@@ -40,6 +40,7 @@ module ffd_back #(
   logic [LANES-1:0][6:0] read_entry;
   logic [LANES-1:0] pck_read;
   logic [LANES-1:0][4:0] pck_bank;
+  logic [LANES-1:0][6:0] pck_entry;
   logic [LANES-1:0][63:0] bank_data;
   logic [LANES-1:0] bank_empty;
 
@@ -92,6 +93,7 @@ module ffd_back #(
       .read_entry         (read_entry[l]),
       .pck_read           (pck_read[l]),
       .pck_bank           (pck_bank[l]),
+      .pck_entry          (pck_entry[l]),
       .bank_data          (bank_data[l]),
       .bank_empty         (bank_empty[l]),
       .lower_string_null  (lower_string_null[l]),
@@ -141,6 +143,7 @@ module ffd_back #(
     .read_entry    (read_entry),
     .pck_read      (pck_read),
     .pck_bank      (pck_bank),
+    .pck_entry     (pck_entry),
     .lane_data     (bank_data),
     .lane_empty    (bank_empty),
     .write_request (wbk_writes),

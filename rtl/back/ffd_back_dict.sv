@@ -4,8 +4,9 @@
 // flag, and string entries in two pairs of banks, where the empty flag is bit 7
 // of character 0 in the pair's low bank. Group reads and write-backs have the
 // ports first. A register write waits for a cycle without a write-back to its
-// banks, and a register read for a cycle in which no group reads them and no
-// stalled group waits on their output.
+// banks, and a register read for a cycle in which no group reads them. In a
+// stall no group reads, so the read goes at once, and the stalled group keeps
+// its base through a holding register.
 module ffd_back_dict #(
   parameter int LANES = 8
 ) (
@@ -18,6 +19,7 @@ module ffd_back_dict #(
   input  logic [LANES-1:0][6:0]   read_entry,
   input  logic [LANES-1:0]        pck_read,
   input  logic [LANES-1:0][4:0]   pck_bank,
+  input  logic [LANES-1:0][6:0]   pck_entry,
   output logic [LANES-1:0][63:0]  lane_data,
   output logic [LANES-1:0]        lane_empty,
   input  logic [LANES-1:0]        write_request,
@@ -45,7 +47,6 @@ module ffd_back_dict #(
   logic [BANKS-1:0][LANES-1:0] write_select;
   logic [BANKS-1:0] group_read;
   logic [BANKS-1:0][6:0] group_address;
-  logic [BANKS-1:0] stalled_read;
   logic [BANKS-1:0] wbk_write;
   logic [BANKS-1:0][6:0] wbk_address;
   logic [BANKS-1:0][63:0] wbk_data;
@@ -59,6 +60,19 @@ module ffd_back_dict #(
   logic register_active;
   logic register_write_go;
   logic register_read_go;
+  logic [6:0] register_address;
+  logic [LANES-1:0] pck_target;
+
+  // stalled group's bank output across a register access
+  logic [LANES-1:0] hold_next;
+  logic [LANES-1:0] held_lanes;
+  logic [63:0] held_low;
+  logic [63:0] held_high;
+  logic held_empty;
+  logic restore;
+  logic [BANKS-1:0] restore_bank;
+  logic [6:0] restore_entry;
+  logic hold_gclk;
 
   // bank ports
   logic [BANKS-1:0] ren;
@@ -92,11 +106,9 @@ module ffd_back_dict #(
     for (int b = 0; b < BANKS; b++) begin
       group_read[b] = 1'b0;
       group_address[b] = '0;
-      stalled_read[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         group_read[b] |= read_select[b][l];
         group_address[b] |= {7{read_select[b][l]}} & read_entry[l];
-        stalled_read[b] |= ~adv & pck_read[l] & (pck_bank[l] == 5'(b));
       end
     end
   end
@@ -133,15 +145,69 @@ module ffd_back_dict #(
     register_data[INT_BANKS+3] = dict_wdata[127:64];
   end
 
-  assign register_active = dict_req & ~register_done & ~rst;
+  assign register_active = dict_req & ~register_done & ~rst & ~|held_lanes;
   assign register_write_go = register_active & dict_write & ~|(register_target & wbk_write);
-  assign register_read_go = register_active & ~dict_write & ~|(register_target & ((group_read & {BANKS{adv}}) | stalled_read));
+  assign register_read_go = register_active & ~dict_write & ~|(register_target & group_read & {BANKS{adv}});
+
+  // lanes at PCK on the register's banks
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pck_target[l] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        pck_target[l] |= register_target[b] & (pck_bank[l] == 5'(b));
+      end
+    end
+  end
+
+  // stalled lanes whose bank output the register read replaces
+  // The read overwrites the macro output that the stalled group at PCK still
+  // needs. The lane takes the holding register for one cycle, because adv may
+  // rise in that cycle. If the stall goes on, its entry is read again then.
+  assign hold_next = {LANES{~adv & register_read_go}} & pck_read & pck_target;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_lanes <= '0;
+    end else begin
+      held_lanes <= hold_next;
+    end
+  end
+
+  ffd_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (|hold_next | rst),
+    .scan_en (scan_en),
+    .gclk    (hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    held_low <= read_low;
+    held_high <= read_high;
+    held_empty <= read_empty;
+  end
+
+  assign restore = |held_lanes & ~adv;
+
+  always_comb begin
+    restore_entry = '0;
+    for (int l = 0; l < LANES; l++) begin
+      restore_entry |= {7{held_lanes[l]}} & pck_entry[l];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      restore_bank[b] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        restore_bank[b] |= restore & held_lanes[l] & (pck_bank[l] == 5'(b));
+      end
+    end
+  end
+
+  assign register_address = |held_lanes ? restore_entry : dict_entry;
 
   // bank ports, group first
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      ren[b] = (adv & group_read[b]) | (register_read_go & register_target[b]);
-      raddr[b] = (adv & group_read[b]) ? group_address[b] : dict_entry;
+      ren[b] = (adv & group_read[b]) | (register_read_go & register_target[b]) | restore_bank[b];
+      raddr[b] = (adv & group_read[b]) ? group_address[b] : register_address;
       wen[b] = wbk_write[b] | (register_write_go & register_target[b]);
       waddr[b] = wbk_write[b] ? wbk_address[b] : dict_entry;
       wdata[b] = wbk_write[b] ? wbk_data[b] : register_data[b];
@@ -212,12 +278,12 @@ module ffd_back_dict #(
   // bank data to the lanes
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_data[l] = '0;
-      lane_empty[l] = 1'b0;
+      lane_data[l] = {64{held_lanes[l]}} & ((pck_bank[l][0] & (pck_bank[l] >= 5'(INT_BANKS))) ? held_high : held_low);
+      lane_empty[l] = held_lanes[l] & held_empty;
       for (int b = 0; b < BANKS; b++) begin
-        if (pck_bank[l] == 5'(b)) begin
-          lane_data[l] = bank_data[b];
-          lane_empty[l] = bank_empty[b];
+        if (pck_bank[l] == 5'(b) && !held_lanes[l]) begin
+          lane_data[l] |= bank_data[b];
+          lane_empty[l] |= bank_empty[b];
         end
       end
     end

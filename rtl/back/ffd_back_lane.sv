@@ -14,6 +14,7 @@ module ffd_back_lane #(
   output logic [6:0]              read_entry,
   output logic                    pck_read,
   output logic [4:0]              pck_bank,
+  output logic [6:0]              pck_entry,
   input  logic [63:0]             bank_data,
   input  logic                    bank_empty,
   input  logic                    lower_string_null,
@@ -72,6 +73,7 @@ module ffd_back_lane #(
   logic opr_last;
 
   assign pck_bank = pck_key[11:7];
+  assign pck_entry = pck_key[6:0];
 
   ffd_back_extract #(
     .LANES (LANES)
