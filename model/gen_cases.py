@@ -617,7 +617,33 @@ def gen_banks(rng):
         send(template, False, 2)
     for number in range(8):
         send((distance_t, conflict, chain)[number % 3], True, 1 + number % 2)
+
+    dict_write_race(case)
     return case
+
+
+# A DICT_CMD write of key (2, 7) against messages with deltas on that key, in
+# slots 0 and 16 and in slots 0, 8 and 16. The testbench replays the windows for
+# each delay and judges those slots itself; the records here are those of
+# messages that meet no write. A filler message without keys goes ahead of each
+# when the sink stalls, so that the delta groups stall in the pipeline.
+RACE_BANK = 2
+RACE_ENTRY = 7
+RACE_BASE = 1000
+
+
+def dict_write_race(case):
+    filler = Template(3, 63, 13, [Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
+    races = [Template(index, 60 + index, first_row, [
+        Descriptor(UINT64, DELTA, False, RACE_BANK, RACE_ENTRY) if s in slots
+        else Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
+        for index, first_row, slots in ((4, 16, (0, 16)), (5, 19, (0, 8, 16)))]
+    p2 = case.phase()
+    load(p2, [filler] + races, lambda d: (RACE_BASE, False))
+    for race in races:
+        p2.send(encode_message(filler.descriptors, [s + 1 for s in range(24)], template_id=filler.template_id))
+        p2.send(encode_message(race.descriptors, [1 if d.op == DELTA else s + 1 for s, d in enumerate(race.descriptors)],
+                               template_id=race.template_id))
 
 
 # backpressure

@@ -187,6 +187,12 @@ module ffd_tb;
 
   bit failed = 1'b0;
 
+  // records kept aside for a task that judges them itself
+  localparam int CAPTURE_RECORDS = 96;
+  bit capture_records = 1'b0;
+  int captured_count = 0;
+  logic [95:0] captured [CAPTURE_RECORDS];
+
   // reporting
   function automatic string record_text(logic [95:0] record);
     string flags = "";
@@ -482,6 +488,11 @@ module ffd_tb;
     end
     while (count < LANES && rec_mask[count]) count++;
     if (count == 0) empty_transfers++;
+    if (capture_records) begin
+      for (int lane = 0; lane < count && captured_count < CAPTURE_RECORDS; lane++)
+        captured[captured_count++] = rec_data[96*lane +: 96];
+      return;
+    end
     if (scan_relaxed) begin
       check_scanned_transfer(count);
       return;
@@ -1118,6 +1129,172 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // DICT_CMD write against groups in flight
+  // Banks phase 2 holds a filler message ahead of a message with deltas of +1
+  // on key 2/7 in slots 0 and 16, and again ahead of one with such deltas in
+  // slots 0, 8 and 16. Its records are those of messages that meet no write,
+  // apart from the key's slots. For each try the key is set to 1000, and a
+  // write of RACE_VALUE + k leaves the APB side 40 core cycles after the start.
+  // The deltas and the entry left must show the write after 0, 1, 2 or 3 of
+  // the key's fields, and no other order. The modes of a try:
+  //   0  the first delta message alone, offered k cycles after the start
+  //   1  the sink held off, the filler and first delta message offered k cycles after the start
+  //   2  as 1, and one transfer leaves 10 cycles before the write
+  //   3  the sink held off, the filler and second delta message offered at the
+  //      start, and rec_ready rises k cycles after the write
+  //   4  as 3, but rec_ready is high for 1 to 8 cycles before the write instead
+  //   5  the sink held off, the filler and second delta message offered k cycles after the start
+  // In modes 1, 2, 4 and 5 the write must complete while rec_ready is low.
+  localparam logic [31:0] RACE_KEY = 32'h0000_0207;
+  localparam logic [63:0] RACE_BASE = 64'd1000;
+  localparam logic [63:0] RACE_VALUE = 64'h00AB_C000;
+  localparam int RACE_MODES = 6;
+  localparam int RACE_TRIES = 64;
+  localparam int RACE_FIELDS = 24;
+
+  task automatic race_try(input int mode, input int offset, inout int outcomes [4]);
+    logic [63:0] staged = RACE_VALUE + 64'(offset);
+    logic [63:0] entry;
+    logic [63:0] values [3];
+    logic [63:0] expected_value;
+    logic [95:0] expected;
+    logic [31:0] read_data;
+    logic error;
+    bit write_done = 1'b0;
+    bit held = mode == 1 || mode == 2 || mode == 4 || mode == 5;
+    bit second = mode >= 3;
+    int message_delay = mode == 3 || mode == 4 ? 0 : offset;
+    int first_window = (second ? 2 : 0) + (mode == 0 ? 1 : 0);
+    int first_record = RACE_FIELDS * first_window;
+    int count = RACE_FIELDS * (second ? 4 : 2) - first_record;
+    int base = count - RACE_FIELDS;
+    int keys = second ? 3 : 2;
+    int key_slot [3] = second ? '{0, 8, 16} : '{0, 16, 0};
+    int after = -1;
+    string label = $sformatf("mode %0d, first window at cycle %0d, DICT_CMD write at cycle 40", mode, offset);
+    string found = "";
+
+    if (mode == 3) label = $sformatf("mode 3, DICT_CMD write at cycle 40, rec_ready high at cycle %0d", 40 + offset);
+    if (mode == 4) label = $sformatf("mode 4, DICT_CMD write after rec_ready was high for %0d cycles", 1 + offset / 8);
+    apb_check(1'b1, ADDR_DICT_DATA0, 32'(RACE_BASE), 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_DATA1, '0, 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_CMD, 32'h1, 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_DATA0, staged[31:0], 1'b0, label);
+
+    @(negedge clk_core);
+    if (mode > 0) ready_mode = READY_LOW;
+    capture_records = 1'b1;
+    captured_count = 0;
+
+    @(negedge clk_apb);
+    fork
+      begin
+        repeat (4) @(negedge clk_apb);
+        apb_setup(1'b1, ADDR_DICT_CMD, 32'h1);
+        apb_complete(read_data, error);
+        write_done = 1'b1;
+        apb_idle();
+        if (error) fail($sformatf("%s: pslverr", label));
+      end
+      begin
+        repeat (message_delay) @(posedge clk_core);
+        window_index = first_window;
+        window_stop = second ? 4 : 2;
+        window_enable = 1'b1;
+        while (window_index < window_stop) @(posedge clk_core);
+        window_enable = 1'b0;
+      end
+      if (held) begin
+        repeat (4) @(posedge clk_apb);
+        for (int wait_cycles = 0; wait_cycles < COMMAND_LIMIT && !write_done; wait_cycles++) @(posedge clk_apb);
+        if (!write_done) fail($sformatf("%s: not answered while rec_ready was low", label));
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+      end
+      if (mode == 2) begin
+        repeat (30) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+        @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+      if (mode == 3) begin
+        repeat (40 + offset) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+      end
+      if (mode == 4) begin
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+        repeat (1 + offset / 8) @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+    join
+
+    while (captured_count < count) @(posedge clk_core);
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    capture_records = 1'b0;
+    if (captured_count != count) fail($sformatf("%s: %0d records, expected %0d", label, captured_count, count));
+
+    apb_check(1'b1, ADDR_DICT_CMD, 32'h2, 1'b0, label);
+    apb_transfer(1'b0, ADDR_DICT_DATA0, '0, read_data, error);
+    entry[31:0] = read_data;
+    apb_transfer(1'b0, ADDR_DICT_DATA1, '0, read_data, error);
+    entry[63:32] = read_data;
+    apb_idle();
+
+    // every record but the key's slots as in the case
+    for (int i = 0; i < count; i++) begin
+      expected = record_words[first_record + i];
+      for (int key = 0; key < keys; key++) begin
+        if (i == base + key_slot[key]) begin
+          values[key] = captured[i][63:0];
+          expected[63:0] = captured[i][63:0];
+        end
+      end
+      if (captured[i] !== expected)
+        fail($sformatf("%s: record %0d is %s, expected %s", label, i, record_text(captured[i]), record_text(expected)));
+    end
+
+    // the key's fields as if the write came after j of them
+    for (int j = keys; j >= 0 && after < 0; j--) begin
+      bit match = 1'b1;
+      for (int key = 0; key < keys; key++) begin
+        expected_value = key < j ? RACE_BASE + 64'(key + 1) : staged + 64'(key - j + 1);
+        if (values[key] != expected_value) match = 1'b0;
+      end
+      expected_value = j == keys ? staged : values[keys - 1];
+      if (match && entry == expected_value) after = j;
+    end
+    if (after >= 0) begin
+      outcomes[after]++;
+    end else begin
+      for (int key = 0; key < keys; key++) found = {found, $sformatf(" slot %0d %0h,", key_slot[key], values[key])};
+      fail($sformatf("%s of %0h:%s entry %0h", label, staged, found, entry));
+    end
+  endtask
+
+  task automatic dict_write_race();
+    int outcomes [4];
+
+    start_phase();
+    run_apb_ops();
+    if (n_win != 4 || n_rec != 4 * RACE_FIELDS) case_error("the race phase needs two fillers and two delta messages");
+    apb_check(1'b1, ADDR_DICT_SEL, RACE_KEY, 1'b0, "race key");
+    apb_check(1'b1, ADDR_DICT_FLAGS, '0, 1'b0, "race key");
+    for (int mode = 0; mode < RACE_MODES; mode++) begin
+      outcomes = '{0, 0, 0, 0};
+      for (int offset = 0; offset < RACE_TRIES; offset++) race_try(mode, offset, outcomes);
+      $display("phase %0d, mode %0d: DICT_CMD write after 0, 1, 2 and 3 of the key's fields %0d, %0d, %0d, %0d times",
+               phase, mode, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    end
+    record_index = n_rec;
+    drain();
+    end_phase();
+  endtask
+
   // figures
   task automatic window_latency(output int largest, output int measured);
     int fields;
@@ -1210,6 +1387,7 @@ module ffd_tb;
       if (test_name == "core_reset" && number == 1) core_reset_traffic();
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
+      else if (test_name == "banks" && number == 2) dict_write_race();
       else if (test_name == "backpressure" && number >= 2) stalled_reads();
       else run_phase();
 

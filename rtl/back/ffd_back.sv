@@ -41,6 +41,9 @@ module ffd_back #(
   logic [LANES-1:0] pck_read;
   logic [LANES-1:0][4:0] pck_bank;
   logic [LANES-1:0][6:0] pck_entry;
+  logic [LANES-1:0] overwrite_pck;
+  logic [LANES-1:0] overwrite_opr;
+  logic [LANES-1:0] overwrite_wbk;
   logic [LANES-1:0][63:0] bank_data;
   logic [LANES-1:0] bank_empty;
 
@@ -85,6 +88,9 @@ module ffd_back #(
       .rst                (rst),
       .scan_en            (scan_en),
       .adv                (adv),
+      .overwrite_pck      (overwrite_pck[l]),
+      .overwrite_opr      (overwrite_opr[l]),
+      .overwrite_wbk      (overwrite_wbk[l]),
       .grp_valid          (grp_valid),
       .grp_bytes          (grp_bytes),
       .issue              (grp_lane[l]),
@@ -144,6 +150,8 @@ module ffd_back #(
     .pck_read      (pck_read),
     .pck_bank      (pck_bank),
     .pck_entry     (pck_entry),
+    .opr_keys      (opr_keys),
+    .opr_writes    (opr_writes),
     .lane_data     (bank_data),
     .lane_empty    (bank_empty),
     .write_request (wbk_writes),
@@ -160,7 +168,10 @@ module ffd_back #(
     .dict_wempty   (dict_wempty),
     .dict_ack      (dict_ack),
     .dict_rdata    (dict_rdata),
-    .dict_rempty   (dict_rempty)
+    .dict_rempty   (dict_rempty),
+    .overwrite_pck (overwrite_pck),
+    .overwrite_opr (overwrite_opr),
+    .overwrite_wbk (overwrite_wbk)
   );
 
   // template through the stages

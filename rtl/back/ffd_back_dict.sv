@@ -3,10 +3,11 @@
 // Integer entries live in 2 x LANES banks with a flop per entry for the empty
 // flag, and string entries in two pairs of banks, where the empty flag is bit 7
 // of character 0 in the pair's low bank. Group reads and write-backs have the
-// ports first. A register write waits for a cycle without a write-back to its
-// banks, and a register read for a cycle in which no group reads them. In a
-// stall no group reads, so the read goes at once, and the stalled group keeps
-// its base through a holding register.
+// ports first. A register access takes a cycle in which no group reads its
+// banks, and a write also one without a write-back to them. A register write
+// comes after the groups that have read its key, whose write-backs of the key
+// are then dropped. In a stall no group uses the ports, so the access goes at
+// once, and the stalled group keeps its base through a holding register.
 module ffd_back_dict #(
   parameter int LANES = 8
 ) (
@@ -20,6 +21,8 @@ module ffd_back_dict #(
   input  logic [LANES-1:0]        pck_read,
   input  logic [LANES-1:0][4:0]   pck_bank,
   input  logic [LANES-1:0][6:0]   pck_entry,
+  input  logic [LANES-1:0][11:0]  opr_keys,
+  input  logic [LANES-1:0]        opr_writes,
   output logic [LANES-1:0][63:0]  lane_data,
   output logic [LANES-1:0]        lane_empty,
   input  logic [LANES-1:0]        write_request,
@@ -36,7 +39,10 @@ module ffd_back_dict #(
   input  logic                    dict_wempty,
   output logic                    dict_ack,
   output logic [127:0]            dict_rdata,
-  output logic                    dict_rempty
+  output logic                    dict_rempty,
+  output logic [LANES-1:0]        overwrite_pck,
+  output logic [LANES-1:0]        overwrite_opr,
+  output logic [LANES-1:0]        overwrite_wbk
 );
 
   localparam int INT_BANKS = 2 * LANES;
@@ -62,6 +68,11 @@ module ffd_back_dict #(
   logic register_read_go;
   logic [6:0] register_address;
   logic [LANES-1:0] pck_target;
+  logic [LANES-1:0] opr_target;
+  logic [LANES-1:0] wbk_target;
+  logic [LANES-1:0] pck_key_match;
+  logic [LANES-1:0] opr_key_match;
+  logic [LANES-1:0] wbk_key_match;
 
   // stalled group's bank output across a register access
   logic [LANES-1:0] hold_next;
@@ -146,24 +157,41 @@ module ffd_back_dict #(
   end
 
   assign register_active = dict_req & ~register_done & ~rst & ~|held_lanes;
-  assign register_write_go = register_active & dict_write & ~|(register_target & wbk_write);
+  assign register_write_go = register_active & dict_write & ~|(register_target & (wbk_write | (group_read & {BANKS{adv}})));
   assign register_read_go = register_active & ~dict_write & ~|(register_target & group_read & {BANKS{adv}});
 
-  // lanes at PCK on the register's banks
+  // lanes in flight on the register key
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       pck_target[l] = 1'b0;
+      opr_target[l] = 1'b0;
+      wbk_target[l] = 1'b0;
       for (int b = 0; b < BANKS; b++) begin
         pck_target[l] |= register_target[b] & (pck_bank[l] == 5'(b));
+        opr_target[l] |= register_target[b] & (opr_keys[l][11:7] == 5'(b));
+        wbk_target[l] |= register_target[b] & (write_bank[l] == 5'(b));
       end
+      pck_key_match[l] = pck_read[l] & pck_target[l] & (pck_entry[l] == dict_entry);
+      opr_key_match[l] = opr_writes[l] & opr_target[l] & (opr_keys[l][6:0] == dict_entry);
+      wbk_key_match[l] = write_request[l] & wbk_target[l] & (write_entry[l] == dict_entry);
     end
   end
 
-  // stalled lanes whose bank output the register read replaces
-  // The read overwrites the macro output that the stalled group at PCK still
-  // needs. The lane takes the holding register for one cycle, because adv may
-  // rise in that cycle. If the stall goes on, its entry is read again then.
-  assign hold_next = {LANES{~adv & register_read_go}} & pck_read & pck_target;
+  // groups that read the key before the register write lands
+  // Their write-backs of the key are dropped, so the new entry stands and no
+  // later group forwards an older value. In a stall the group at PCK takes the
+  // new entry as its base instead and keeps its write-back.
+  assign overwrite_pck = {LANES{register_write_go}} & pck_key_match;
+  assign overwrite_opr = {LANES{register_write_go}} & opr_key_match;
+  assign overwrite_wbk = {LANES{register_write_go}} & wbk_key_match;
+
+  // stalled lanes whose bank output the access replaces
+  // A read overwrites the macro output that the stalled group at PCK still
+  // needs, and a write to its key gives it a new base. Either way the lane takes
+  // the holding register for one cycle, because adv may rise in that cycle. If
+  // the stall goes on, its entry is read again in that cycle.
+  assign hold_next = {LANES{~adv}} & pck_read & pck_target
+                     & ({LANES{register_read_go}} | ({LANES{register_write_go}} & pck_key_match));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -181,9 +209,15 @@ module ffd_back_dict #(
   );
 
   always_ff @(posedge hold_gclk) begin
-    held_low <= read_low;
-    held_high <= read_high;
-    held_empty <= read_empty;
+    if (dict_write) begin
+      held_low <= {dict_wdata[63:8], dict_wdata[7] & ~dict_string, dict_wdata[6:0]};
+      held_high <= dict_wdata[127:64];
+      held_empty <= dict_wempty;
+    end else begin
+      held_low <= read_low;
+      held_high <= read_high;
+      held_empty <= read_empty;
+    end
   end
 
   assign restore = |held_lanes & ~adv;

@@ -14,6 +14,8 @@ module ffd_back_operator #(
   input  logic                    rst,
   input  logic                    scan_en,
   input  logic                    adv,
+  input  logic                    overwrite_opr,
+  input  logic                    overwrite_wbk,
   input  logic                    opr_valid,
   input  logic                    opr_null,
   input  logic                    opr_error,
@@ -70,10 +72,19 @@ module ffd_back_operator #(
   always_ff @(posedge wbk_gclk) begin
     if (rst) begin
       wbk_valid <= 1'b0;
-      wbk_writes <= 1'b0;
     end else begin
       wbk_valid <= opr_valid;
-      wbk_writes <= opr_writes;
+    end
+  end
+
+  // write flag, which a register write to the key clears
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wbk_writes <= 1'b0;
+    end else if (adv) begin
+      wbk_writes <= opr_writes & ~overwrite_opr;
+    end else if (overwrite_wbk) begin
+      wbk_writes <= 1'b0;
     end
   end
 

@@ -15,6 +15,8 @@ module ffd_back_pack #(
   input  logic                    rst,
   input  logic                    scan_en,
   input  logic                    adv,
+  input  logic                    overwrite_pck,
+  input  logic                    overwrite_opr,
   input  logic                    pck_valid,
   input  logic [69:0]             pck_groups,
   input  logic [2:0]              pck_ftype,
@@ -90,6 +92,11 @@ module ffd_back_pack #(
   logic take_increment;
   logic take_delta;
   logic constant_null;
+  logic pck_fresh;
+  logic opr_write_flag;
+  logic opr_dropped;
+  logic [LANES-1:0] wbk_hit;
+  logic [LANES-1:0] retired_hit;
   logic [LANES-1:0] bypass_select;
   logic bypass_hit;
   logic bypass_empty;
@@ -186,22 +193,26 @@ module ffd_back_pack #(
   assign constant_null = pck_nullable & ~pck_present;
 
   // forwarding from the write-back and retired registers
+  // A register write to the key during a stall leaves the bank word as the base.
+  assign wbk_hit = pck_wbk_hit & {LANES{~pck_fresh}};
+  assign retired_hit = pck_retired_hit & {LANES{~pck_fresh}};
+
   always_comb begin
     wbk_value = '0;
     retired_value = '0;
     for (int m = 0; m < LANES; m++) begin
-      wbk_value = wbk_value | ({64{pck_wbk_hit[m]}} & wbk_values[m]);
-      retired_value = retired_value | ({64{pck_retired_hit[m]}} & retired_values[m]);
+      wbk_value = wbk_value | ({64{wbk_hit[m]}} & wbk_values[m]);
+      retired_value = retired_value | ({64{retired_hit[m]}} & retired_values[m]);
     end
   end
 
   always_comb begin
-    if (|pck_wbk_hit) begin
+    if (|wbk_hit) begin
       base = wbk_value;
-      read_empty = |(pck_wbk_hit & wbk_nulls);
-    end else if (|pck_retired_hit) begin
+      read_empty = |(wbk_hit & wbk_nulls);
+    end else if (|retired_hit) begin
       base = retired_value;
-      read_empty = |(pck_retired_hit & retired_nulls);
+      read_empty = |(retired_hit & retired_nulls);
     end else begin
       base = bank_data;
       read_empty = bank_empty;
@@ -260,7 +271,7 @@ module ffd_back_pack #(
       opr_null <= 1'b0;
       opr_error <= 1'b0;
       opr_empty_previous <= 1'b0;
-      opr_writes <= 1'b0;
+      opr_write_flag <= 1'b0;
       opr_bypass <= '0;
       opr_select_base <= 1'b0;
     end else begin
@@ -268,11 +279,29 @@ module ffd_back_pack #(
       opr_null <= result_null;
       opr_error <= (pck_valid & pck_error) | empty_previous;
       opr_empty_previous <= empty_previous;
-      opr_writes <= writes;
+      opr_write_flag <= writes;
       opr_bypass <= bypass_select & {LANES{base_used}};
       opr_select_base <= base_used & ~bypass_hit;
     end
   end
+
+  // write-back given up to a register write
+  // In a stall the group at OPR drops its write and the group at PCK takes the
+  // new entry. Otherwise the group at PCK drops its write as it moves on.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pck_fresh <= 1'b0;
+      opr_dropped <= 1'b0;
+    end else if (adv) begin
+      pck_fresh <= 1'b0;
+      opr_dropped <= overwrite_pck;
+    end else begin
+      pck_fresh <= pck_fresh | overwrite_pck;
+      opr_dropped <= opr_dropped | overwrite_opr;
+    end
+  end
+
+  assign opr_writes = opr_write_flag & ~opr_dropped;
 
   always_ff @(posedge gclk) begin
     opr_base <= base;
