@@ -626,10 +626,14 @@ def gen_banks(rng):
 # slots 0 and 16 and in slots 0, 8 and 16. The testbench replays the windows for
 # each delay and judges those slots itself; the records here are those of
 # messages that meet no write. A filler message without keys goes ahead of each
-# when the sink stalls, so that the delta groups stall in the pipeline.
+# when the sink stalls, so that the delta groups stall in the pipeline. A third
+# message has deltas of 0 on entry 9 of every bank, so that the testbench can
+# aim the write at any bank and lane.
 RACE_BANK = 2
 RACE_ENTRY = 7
 RACE_BASE = 1000
+WIDE_ENTRY = 9
+WIDE_BASE = 5000
 
 
 def dict_write_race(case):
@@ -638,12 +642,14 @@ def dict_write_race(case):
         Descriptor(UINT64, DELTA, False, RACE_BANK, RACE_ENTRY) if s in slots
         else Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
         for index, first_row, slots in ((4, 16, (0, 16)), (5, 19, (0, 8, 16)))]
+    wide = Template(6, 66, 22, [Descriptor(UINT64, DELTA, False, s % 16, WIDE_ENTRY) for s in range(24)])
     p2 = case.phase()
-    load(p2, [filler] + races, lambda d: (RACE_BASE, False))
-    for race in races:
+    load(p2, [filler] + races + [wide],
+         lambda d: (WIDE_BASE + d.bank if d.entry == WIDE_ENTRY else RACE_BASE, False))
+    for race in races + [wide]:
         p2.send(encode_message(filler.descriptors, [s + 1 for s in range(24)], template_id=filler.template_id))
-        p2.send(encode_message(race.descriptors, [1 if d.op == DELTA else s + 1 for s, d in enumerate(race.descriptors)],
-                               template_id=race.template_id))
+        values = [0 if race is wide else 1 if d.op == DELTA else s + 1 for s, d in enumerate(race.descriptors)]
+        p2.send(encode_message(race.descriptors, values, template_id=race.template_id))
 
 
 # backpressure
@@ -686,23 +692,28 @@ def gen_backpressure(rng):
 # Copies with every presence bit clear, sent while the sink is stalled, so that
 # the stalled groups hold bank reads when the testbench reads entry 100 of every
 # integer bank and entry 60 of both string pairs. p2 loads everything and sends
-# integer copies, p3 string copies between integer ones. The testbench holds the
-# same values (STALLED_INT with the bank, and sixteen A or B characters).
+# integer copies, p3 string copies between integer ones. Lane j of group g of
+# the integer copies reads bank j + 9g (mod 16), so each lane meets eight banks,
+# and every third key is empty, which gives null records. The testbench holds
+# the values read (STALLED_INT with the bank, sixteen A or B characters, and the
+# empty flag on odd banks and pair 1).
 STALLED_INT = 0xD1C7_0064_0000_0000
 
 
 def stalled_reads(case, rng):
-    copies = Template(3, 73, 16, [Descriptor(UINT64, COPY, False, s % 16, 20 + (s // 16) % 2) for s in range(64)])
-    string_copies = Template(4, 74, 24, [Descriptor(ASCII, COPY, False, (s // 4) % 2, 20 + (s // 8) % 2)
-                                         if s % 4 == 0 else Descriptor(UINT64, COPY, False, s % 16, 22)
+    copies = Template(3, 73, 16, [Descriptor(UINT64, COPY, True, (s % 8 + 9 * (s // 8)) % 16, 20 + (s // 16) % 2)
+                                  for s in range(64)])
+    string_copies = Template(4, 74, 24, [Descriptor(ASCII, COPY, True, (s // 4) % 2, 20 + (s // 8) % 2)
+                                         if s % 4 == 0 else Descriptor(UINT64, COPY, True, s % 16, 22)
                                          for s in range(24)])
     p2 = case.phase()
     writer = load(p2, [copies, string_copies],
-                  lambda d: (random_string(rng, 8) if d.is_string else rng.getrandbits(64), False))
+                  lambda d: (random_string(rng, 8) if d.is_string else rng.getrandbits(64),
+                             (d.bank + d.entry) % 3 == 0))
     for bank in range(16):
-        writer.int_entry(bank, 100, STALLED_INT | bank)
+        writer.int_entry(bank, 100, STALLED_INT | bank, bank % 2 == 1)
     for pair in range(2):
-        writer.string_entry(pair, 60, bytes([0x41 + pair] * 16))
+        writer.string_entry(pair, 60, bytes([0x41 + pair] * 16), pair == 1)
     p3 = case.phase()
     for phase, template in ((p2, copies), (p3, string_copies)):
         for _ in range(12):

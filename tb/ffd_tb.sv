@@ -188,7 +188,7 @@ module ffd_tb;
   bit failed = 1'b0;
 
   // records kept aside for a task that judges them itself
-  localparam int CAPTURE_RECORDS = 96;
+  localparam int CAPTURE_RECORDS = 48;
   bit capture_records = 1'b0;
   int captured_count = 0;
   logic [95:0] captured [CAPTURE_RECORDS];
@@ -1037,7 +1037,8 @@ module ffd_tb;
   // a stalled sink, so the stalled groups hold bank reads. Each integer bank and
   // both string pairs are then read at an entry no field uses, and each read
   // must be answered within COMMAND_LIMIT APB cycles. The records checked after
-  // the sink resumes show that the stalled groups kept their own entries.
+  // the sink resumes show that the stalled groups kept their own entries. The
+  // spare entries of odd banks and of pair 1 are empty.
   localparam logic [63:0] STALLED_INT = 64'hD1C7_0064_0000_0000;
   localparam int COMMAND_LIMIT = 12;
 
@@ -1076,25 +1077,28 @@ module ffd_tb;
       apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)), 1'b0, label);
       apb_check(1'b0, ADDR_DICT_DATA1, STALLED_INT[63:32], 1'b0, label);
     end
-    apb_check(1'b0, ADDR_DICT_FLAGS, '0, 1'b0, label);
+    apb_check(1'b0, ADDR_DICT_FLAGS, 32'(bank % 2), 1'b0, label);
   endtask
 
-  // A read of bank 0 or 8 leaves the APB side, and rec_ready rises for two
-  // cycles 5 + k core cycles later, so that the stall ends around the read.
-  task automatic read_at_stall_end(input int delay);
+  // One bank is read in a stall, and then a read of bank 0 or 8 leaves the APB
+  // side and rec_ready rises for two cycles 5 + k core cycles later, so that
+  // the stall ends around the read. Each try stalls other groups.
+  task automatic read_at_stall_end(input int try_number);
     logic [31:0] read_data;
     logic error;
-    int bank = delay % 2 == 0 ? 0 : LANES;
-    string label = $sformatf("DICT_CMD read of bank %0d, rec_ready high %0d cycles later", bank, 5 + delay);
+    int bank = try_number < 16 ? 0 : LANES;
+    int delay = 5 + try_number % 16;
+    string label = $sformatf("DICT_CMD read of bank %0d, rec_ready high %0d cycles later", bank, delay);
 
-    apb_check(1'b1, ADDR_DICT_SEL, {19'd0, 5'(bank), 8'd100}, 1'b0, label);
     repeat (20) @(posedge clk_core);
+    stalled_read(1'b0, (3 * try_number) % 16);
+    apb_check(1'b1, ADDR_DICT_SEL, {19'd0, 5'(bank), 8'd100}, 1'b0, label);
     @(negedge clk_apb);
     apb_setup(1'b1, ADDR_DICT_CMD, 32'h2);
     fork
       apb_complete(read_data, error);
       begin
-        repeat (5 + delay) @(posedge clk_core);
+        repeat (delay) @(posedge clk_core);
         @(negedge clk_core);
         ready_mode = READY_ALWAYS;
         repeat (2) @(negedge clk_core);
@@ -1104,6 +1108,7 @@ module ffd_tb;
     apb_idle();
     if (error) fail($sformatf("%s: pslverr", label));
     apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)), 1'b0, label);
+    apb_check(1'b0, ADDR_DICT_FLAGS, '0, 1'b0, label);
   endtask
 
   task automatic stalled_reads();
@@ -1119,7 +1124,7 @@ module ffd_tb;
     for (int pair = 0; pair < 2; pair++) stalled_read(1'b1, pair);
     for (int bank = 0; bank < 2 * LANES; bank++) stalled_read(1'b0, bank);
     if (ready_mode == READY_LOW) $display("phase %0d: 18 DICT_CMD reads answered while rec_ready was low", phase);
-    for (int delay = 0; delay < 16; delay++) read_at_stall_end(delay);
+    for (int try_number = 0; try_number < 32; try_number++) read_at_stall_end(try_number);
     @(negedge clk_core);
     ready_mode = READY_RANDOM;
     while (window_index < window_stop) @(posedge clk_core);
@@ -1130,13 +1135,14 @@ module ffd_tb;
   endtask
 
   // DICT_CMD write against groups in flight
-  // Banks phase 2 holds a filler message ahead of a message with deltas of +1
-  // on key 2/7 in slots 0 and 16, and again ahead of one with such deltas in
-  // slots 0, 8 and 16. Its records are those of messages that meet no write,
-  // apart from the key's slots. For each try the key is set to 1000, and a
-  // write of RACE_VALUE + k leaves the APB side 40 core cycles after the start.
-  // The deltas and the entry left must show the write after 0, 1, 2 or 3 of
-  // the key's fields, and no other order. The modes of a try:
+  // Banks phase 2 holds three filler messages, each ahead of a delta message:
+  // deltas of +1 on key 2/7 in slots 0 and 16, the same in slots 0, 8 and 16,
+  // and deltas of 0 on entry 9 of the bank slot mod 16. Its records are those of
+  // messages that meet no write, apart from the key's slots. For each try the
+  // key is set to its base, and a write of RACE_VALUE + k leaves the APB side 40
+  // core cycles after the start. The key's fields and the entry left must show
+  // the write after some of the key's fields and ahead of the rest, and no
+  // other order. The modes of a try:
   //   0  the first delta message alone, offered k cycles after the start
   //   1  the sink held off, the filler and first delta message offered k cycles after the start
   //   2  as 1, and one transfer leaves 10 cycles before the write
@@ -1144,11 +1150,15 @@ module ffd_tb;
   //      start, and rec_ready rises k cycles after the write
   //   4  as 3, but rec_ready is high for 1 to 8 cycles before the write instead
   //   5  the sink held off, the filler and second delta message offered k cycles after the start
-  // In modes 1, 2, 4 and 5 the write must complete while rec_ready is low.
-  localparam logic [31:0] RACE_KEY = 32'h0000_0207;
+  //   6  the third delta message alone, offered k cycles after the start, key on bank k mod 16
+  //   7  as 6 with the sink held off and its filler ahead
+  //   8  as 7 but offered at the start, and rec_ready high for 1 to 4 cycles before the write
+  //   9  as 8 with rec_ready high for 5 to 8 cycles
+  // In modes 1, 2, 4, 5, 7, 8 and 9 the write must complete while rec_ready is low.
   localparam logic [63:0] RACE_BASE = 64'd1000;
+  localparam logic [63:0] WIDE_BASE = 64'd5000;
   localparam logic [63:0] RACE_VALUE = 64'h00AB_C000;
-  localparam int RACE_MODES = 6;
+  localparam int RACE_MODES = 10;
   localparam int RACE_TRIES = 64;
   localparam int RACE_FIELDS = 24;
 
@@ -1161,28 +1171,35 @@ module ffd_tb;
     logic [31:0] read_data;
     logic error;
     bit write_done = 1'b0;
-    bit held = mode == 1 || mode == 2 || mode == 4 || mode == 5;
-    bit second = mode >= 3;
-    int message_delay = mode == 3 || mode == 4 ? 0 : offset;
-    int first_window = (second ? 2 : 0) + (mode == 0 ? 1 : 0);
+    bit held = mode inside {1, 2, 4, 5, 7, 8, 9};
+    bit wide = mode >= 6;
+    int message = wide ? 2 : mode >= 3 ? 1 : 0;
+    int message_delay = mode inside {3, 4, 8, 9} ? 0 : offset;
+    int pulse = mode == 4 ? 1 + offset / 8 : (mode == 8 ? 1 : 5) + offset / 16;
+    int first_window = 2 * message + (mode inside {0, 6} ? 1 : 0);
     int first_record = RACE_FIELDS * first_window;
-    int count = RACE_FIELDS * (second ? 4 : 2) - first_record;
+    int count = RACE_FIELDS * (2 * message + 2) - first_record;
     int base = count - RACE_FIELDS;
-    int keys = second ? 3 : 2;
-    int key_slot [3] = second ? '{0, 8, 16} : '{0, 16, 0};
+    int bank = wide ? offset % 16 : 2;
+    logic [63:0] key_base = wide ? WIDE_BASE + 64'(bank) : RACE_BASE;
+    logic [63:0] delta = wide ? 64'd0 : 64'd1;
+    int keys = wide ? (bank < LANES ? 2 : 1) : message == 1 ? 3 : 2;
+    int key_slot [3] = wide ? '{bank, bank + 16, 0} : message == 1 ? '{0, 8, 16} : '{0, 16, 0};
     int after = -1;
-    string label = $sformatf("mode %0d, first window at cycle %0d, DICT_CMD write at cycle 40", mode, offset);
+    string label = $sformatf("mode %0d, bank %0d, first window at cycle %0d, DICT_CMD write at cycle 40", mode, bank,
+                             offset);
     string found = "";
 
     if (mode == 3) label = $sformatf("mode 3, DICT_CMD write at cycle 40, rec_ready high at cycle %0d", 40 + offset);
-    if (mode == 4) label = $sformatf("mode 4, DICT_CMD write after rec_ready was high for %0d cycles", 1 + offset / 8);
-    apb_check(1'b1, ADDR_DICT_DATA0, 32'(RACE_BASE), 1'b0, label);
-    apb_check(1'b1, ADDR_DICT_DATA1, '0, 1'b0, label);
+    if (mode inside {4, 8, 9})
+      label = $sformatf("mode %0d, bank %0d, DICT_CMD write after rec_ready was high for %0d cycles", mode, bank, pulse);
+    apb_check(1'b1, ADDR_DICT_SEL, {19'd0, 5'(bank), wide ? 8'd9 : 8'd7}, 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_DATA0, key_base[31:0], 1'b0, label);
     apb_check(1'b1, ADDR_DICT_CMD, 32'h1, 1'b0, label);
     apb_check(1'b1, ADDR_DICT_DATA0, staged[31:0], 1'b0, label);
 
     @(negedge clk_core);
-    if (mode > 0) ready_mode = READY_LOW;
+    if (!(mode inside {0, 6})) ready_mode = READY_LOW;
     capture_records = 1'b1;
     captured_count = 0;
 
@@ -1199,7 +1216,7 @@ module ffd_tb;
       begin
         repeat (message_delay) @(posedge clk_core);
         window_index = first_window;
-        window_stop = second ? 4 : 2;
+        window_stop = 2 * message + 2;
         window_enable = 1'b1;
         while (window_index < window_stop) @(posedge clk_core);
         window_enable = 1'b0;
@@ -1224,11 +1241,11 @@ module ffd_tb;
         @(negedge clk_core);
         ready_mode = READY_ALWAYS;
       end
-      if (mode == 4) begin
+      if (mode inside {4, 8, 9}) begin
         repeat (20) @(posedge clk_core);
         @(negedge clk_core);
         ready_mode = READY_ALWAYS;
-        repeat (1 + offset / 8) @(negedge clk_core);
+        repeat (pulse) @(negedge clk_core);
         ready_mode = READY_LOW;
       end
     join
@@ -1244,6 +1261,13 @@ module ffd_tb;
     apb_transfer(1'b0, ADDR_DICT_DATA1, '0, read_data, error);
     entry[63:32] = read_data;
     apb_idle();
+
+    // the third message reads every bank, so its key goes back to its base
+    if (wide) begin
+      apb_check(1'b1, ADDR_DICT_DATA0, key_base[31:0], 1'b0, label);
+      apb_check(1'b1, ADDR_DICT_DATA1, '0, 1'b0, label);
+      apb_check(1'b1, ADDR_DICT_CMD, 32'h1, 1'b0, label);
+    end
 
     // every record but the key's slots as in the case
     for (int i = 0; i < count; i++) begin
@@ -1262,10 +1286,10 @@ module ffd_tb;
     for (int j = keys; j >= 0 && after < 0; j--) begin
       bit match = 1'b1;
       for (int key = 0; key < keys; key++) begin
-        expected_value = key < j ? RACE_BASE + 64'(key + 1) : staged + 64'(key - j + 1);
+        expected_value = key < j ? key_base + 64'(key + 1) * delta : staged + 64'(key - j + 1) * delta;
         if (values[key] != expected_value) match = 1'b0;
       end
-      expected_value = j == keys ? staged : values[keys - 1];
+      expected_value = j == keys ? staged : staged + 64'(keys - j) * delta;
       if (match && entry == expected_value) after = j;
     end
     if (after >= 0) begin
@@ -1281,12 +1305,13 @@ module ffd_tb;
 
     start_phase();
     run_apb_ops();
-    if (n_win != 4 || n_rec != 4 * RACE_FIELDS) case_error("the race phase needs two fillers and two delta messages");
-    apb_check(1'b1, ADDR_DICT_SEL, RACE_KEY, 1'b0, "race key");
+    if (n_win != 6 || n_rec != 6 * RACE_FIELDS) case_error("the race phase needs three fillers and three delta messages");
+    apb_check(1'b1, ADDR_DICT_DATA1, '0, 1'b0, "race key");
     apb_check(1'b1, ADDR_DICT_FLAGS, '0, 1'b0, "race key");
     for (int mode = 0; mode < RACE_MODES; mode++) begin
       outcomes = '{0, 0, 0, 0};
-      for (int offset = 0; offset < RACE_TRIES; offset++) race_try(mode, offset, outcomes);
+      for (int offset = 0; offset < (mode inside {6, 7} ? RACE_TRIES / 2 : RACE_TRIES); offset++)
+        race_try(mode, offset, outcomes);
       $display("phase %0d, mode %0d: DICT_CMD write after 0, 1, 2 and 3 of the key's fields %0d, %0d, %0d, %0d times",
                phase, mode, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
     end
