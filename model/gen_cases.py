@@ -618,6 +618,7 @@ def gen_banks(rng):
     for number in range(8):
         send((distance_t, conflict, chain)[number % 3], True, 1 + number % 2)
 
+    stalled_reads(case, rng)
     dict_write_race(case)
     return case
 
@@ -637,19 +638,26 @@ WIDE_BASE = 5000
 
 
 def dict_write_race(case):
-    filler = Template(3, 63, 13, [Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
-    races = [Template(index, 60 + index, first_row, [
+    filler = Template(5, 63, 24, [Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
+    races = [Template(index, 58 + index, first_row, [
         Descriptor(UINT64, DELTA, False, RACE_BANK, RACE_ENTRY) if s in slots
         else Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
-        for index, first_row, slots in ((4, 16, (0, 16)), (5, 19, (0, 8, 16)))]
-    wide = Template(6, 66, 22, [Descriptor(UINT64, DELTA, False, s % 16, WIDE_ENTRY) for s in range(24)])
-    p2 = case.phase()
-    load(p2, [filler] + races + [wide],
+        for index, first_row, slots in ((6, 27, (0, 16)), (7, 30, (0, 8, 16)))]
+    wide = Template(8, 66, 33, [Descriptor(UINT64, DELTA, False, s % 16, WIDE_ENTRY) for s in range(24)])
+    phase = case.phase()
+
+    # The testbench's accesses in the phases before leave the dictionary
+    # registers unknown to the model, so they are set first.
+    phase.write(REG_DICT_SEL, 0, expect_ok=True)
+    for number in range(4):
+        phase.write(REG_DICT_DATA + 4 * number, 0, expect_ok=True)
+    phase.write(REG_DICT_FLAGS, 0, expect_ok=True)
+    load(phase, [filler] + races + [wide],
          lambda d: (WIDE_BASE + d.bank if d.entry == WIDE_ENTRY else RACE_BASE, False))
     for race in races + [wide]:
-        p2.send(encode_message(filler.descriptors, [s + 1 for s in range(24)], template_id=filler.template_id))
+        phase.send(encode_message(filler.descriptors, [s + 1 for s in range(24)], template_id=filler.template_id))
         values = [0 if race is wide else 1 if d.op == DELTA else s + 1 for s, d in enumerate(race.descriptors)]
-        p2.send(encode_message(race.descriptors, values, template_id=race.template_id))
+        phase.send(encode_message(race.descriptors, values, template_id=race.template_id))
 
 
 # backpressure
@@ -684,15 +692,14 @@ def gen_backpressure(rng):
         else:
             values = [random_value(rng, d, 0.7) for d in strings.descriptors]
         p1.send(encode_message(template.descriptors, values, template_id=template.template_id if send_id else None))
-
-    stalled_reads(case, rng)
     return case
 
 
 # Copies with every presence bit clear, sent while the sink is stalled, so that
 # the stalled groups hold bank reads when the testbench reads entry 100 of every
-# integer bank and entry 60 of both string pairs. p2 loads everything and sends
-# integer copies, p3 string copies between integer ones. Lane j of group g of
+# integer bank and entry 60 of both string pairs. The first phase loads
+# everything and sends integer copies, the second string copies between integer
+# ones. Lane j of group g of
 # the integer copies reads bank j + 9g (mod 16), so each lane meets eight banks,
 # and every third key is empty, which gives null records. The testbench holds
 # the values read (STALLED_INT with the bank, sixteen A or B characters, and the
@@ -701,21 +708,21 @@ STALLED_INT = 0xD1C7_0064_0000_0000
 
 
 def stalled_reads(case, rng):
-    copies = Template(3, 73, 16, [Descriptor(UINT64, COPY, True, (s % 8 + 9 * (s // 8)) % 16, 20 + (s // 16) % 2)
+    copies = Template(3, 73, 13, [Descriptor(UINT64, COPY, True, (s % 8 + 9 * (s // 8)) % 16, 20 + (s // 16) % 2)
                                   for s in range(64)])
-    string_copies = Template(4, 74, 24, [Descriptor(ASCII, COPY, True, (s // 4) % 2, 20 + (s // 8) % 2)
+    string_copies = Template(4, 74, 21, [Descriptor(ASCII, COPY, True, (s // 4) % 2, 20 + (s // 8) % 2)
                                          if s % 4 == 0 else Descriptor(UINT64, COPY, True, s % 16, 22)
                                          for s in range(24)])
-    p2 = case.phase()
-    writer = load(p2, [copies, string_copies],
+    first = case.phase()
+    writer = load(first, [copies, string_copies],
                   lambda d: (random_string(rng, 8) if d.is_string else rng.getrandbits(64),
                              (d.bank + d.entry) % 3 == 0))
     for bank in range(16):
         writer.int_entry(bank, 100, STALLED_INT | bank, bank % 2 == 1)
     for pair in range(2):
         writer.string_entry(pair, 60, bytes([0x41 + pair] * 16), pair == 1)
-    p3 = case.phase()
-    for phase, template in ((p2, copies), (p3, string_copies)):
+    second = case.phase()
+    for phase, template in ((first, copies), (second, string_copies)):
         for _ in range(12):
             phase.send(encode_message(template.descriptors, [ABSENT] * len(template.descriptors),
                                       template_id=template.template_id))

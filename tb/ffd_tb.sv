@@ -1033,7 +1033,7 @@ module ffd_tb;
   endtask
 
   // DICT_CMD reads while rec_ready is low
-  // Backpressure phases 2 and 3 send copies with every presence bit clear into
+  // Banks phases 2 and 3 send copies with every presence bit clear into
   // a stalled sink, so the stalled groups hold bank reads. Each integer bank and
   // both string pairs are then read at an entry no field uses, and each read
   // must be answered within COMMAND_LIMIT APB cycles. The records checked after
@@ -1126,7 +1126,7 @@ module ffd_tb;
     if (ready_mode == READY_LOW) $display("phase %0d: 18 DICT_CMD reads answered while rec_ready was low", phase);
     for (int try_number = 0; try_number < 32; try_number++) read_at_stall_end(try_number);
     @(negedge clk_core);
-    ready_mode = READY_RANDOM;
+    ready_mode = random_ready ? READY_RANDOM : READY_ALWAYS;
     while (window_index < window_stop) @(posedge clk_core);
     window_enable = 1'b0;
     wait_records();
@@ -1135,7 +1135,7 @@ module ffd_tb;
   endtask
 
   // DICT_CMD write against groups in flight
-  // Banks phase 2 holds three filler messages, each ahead of a delta message:
+  // Banks phase 4 holds three filler messages, each ahead of a delta message:
   // deltas of +1 on key 2/7 in slots 0 and 16, the same in slots 0, 8 and 16,
   // and deltas of 0 on entry 9 of the bank slot mod 16. Its records are those of
   // messages that meet no write, apart from the key's slots. For each try the
@@ -1412,8 +1412,8 @@ module ffd_tb;
       if (test_name == "core_reset" && number == 1) core_reset_traffic();
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
-      else if (test_name == "banks" && number == 2) dict_write_race();
-      else if (test_name == "backpressure" && number >= 2) stalled_reads();
+      else if (test_name == "banks" && (number == 2 || number == 3)) stalled_reads();
+      else if (test_name == "banks" && number == 4) dict_write_race();
       else run_phase();
 
       if (test_name == "workload" && number == 1) workload_figures();
