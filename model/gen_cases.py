@@ -697,35 +697,39 @@ def gen_backpressure(rng):
 
 # Copies with every presence bit clear, sent while the sink is stalled, so that
 # the stalled groups hold bank reads when the testbench reads entry 100 of every
-# integer bank and entry 60 of both string pairs. The first phase loads
-# everything and sends integer copies, the second string copies between integer
-# ones. Lane j of group g of
-# the integer copies reads bank j + 9g (mod 16), so each lane meets eight banks,
-# and every third key is empty, which gives null records. The testbench holds
-# the values read (STALLED_INT with the bank, sixteen A or B characters, and the
-# empty flag on odd banks and pair 1).
+# integer bank and entry 60 of both string pairs, then entries 101 and 61, which
+# are empty. The first phase loads everything and sends integer copies, the
+# second string copies between integer ones. Lane j of group g of the integer
+# copies reads bank j + 9g or j + 9g + 8 (mod 16), in turn by message, so each
+# lane meets every bank, and every third key is empty, which gives null
+# records. The testbench holds the values read (STALLED_INT with the entry and
+# bank, and sixteen characters A or B, a to b for the empty entries).
 STALLED_INT = 0xD1C7_0064_0000_0000
 
 
 def stalled_reads(case, rng):
-    copies = Template(3, 73, 13, [Descriptor(UINT64, COPY, True, (s % 8 + 9 * (s // 8)) % 16, 20 + (s // 16) % 2)
-                                  for s in range(64)])
+    copies = [Template(index, template_id, first_row, [
+        Descriptor(UINT64, COPY, True, (s % 8 + 9 * (s // 8) + shift) % 16, entry + (s // 16) % 2) for s in range(64)])
+        for index, template_id, first_row, shift, entry in ((3, 73, 13, 0, 20), (9, 75, 36, 8, 24))]
     string_copies = Template(4, 74, 21, [Descriptor(ASCII, COPY, True, (s // 4) % 2, 20 + (s // 8) % 2)
                                          if s % 4 == 0 else Descriptor(UINT64, COPY, True, s % 16, 22)
                                          for s in range(24)])
     first = case.phase()
-    writer = load(first, [copies, string_copies],
+    writer = load(first, copies + [string_copies],
                   lambda d: (random_string(rng, 8) if d.is_string else rng.getrandbits(64),
                              (d.bank + d.entry) % 3 == 0))
-    for bank in range(16):
-        writer.int_entry(bank, 100, STALLED_INT | bank, bank % 2 == 1)
-    for pair in range(2):
-        writer.string_entry(pair, 60, bytes([0x41 + pair] * 16), pair == 1)
+    for empty in (False, True):
+        for bank in range(16):
+            writer.int_entry(bank, 100 + empty, STALLED_INT | (empty << 8) | bank, empty)
+        for pair in range(2):
+            writer.string_entry(pair, 60 + empty, bytes([0x41 + 0x20 * empty + pair] * 16), empty)
     second = case.phase()
-    for phase, template in ((first, copies), (second, string_copies)):
-        for _ in range(12):
-            phase.send(encode_message(template.descriptors, [ABSENT] * len(template.descriptors),
-                                      template_id=template.template_id))
+    for number in range(12):
+        template = copies[number % 2]
+        first.send(encode_message(template.descriptors, [ABSENT] * 64, template_id=template.template_id))
+    for _ in range(12):
+        second.send(encode_message(string_copies.descriptors, [ABSENT] * len(string_copies.descriptors),
+                                   template_id=string_copies.template_id))
 
 
 # core reset

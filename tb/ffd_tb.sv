@@ -1037,8 +1037,9 @@ module ffd_tb;
   // a stalled sink, so the stalled groups hold bank reads. Each integer bank and
   // both string pairs are then read at an entry no field uses, and each read
   // must be answered within COMMAND_LIMIT APB cycles. The records checked after
-  // the sink resumes show that the stalled groups kept their own entries. The
-  // spare entries of odd banks and of pair 1 are empty.
+  // the sink resumes show that the stalled groups kept their own entries.
+  // Phase 2 reads entries 100 and 60, phase 3 entries 101 and 61, which are
+  // empty.
   localparam logic [63:0] STALLED_INT = 64'hD1C7_0064_0000_0000;
   localparam int COMMAND_LIMIT = 12;
 
@@ -1046,7 +1047,8 @@ module ffd_tb;
     logic [31:0] read_data;
     logic error;
     bit done = 1'b0;
-    logic [31:0] select = {15'd0, string_pair, 3'd0, 5'(bank), string_pair ? 8'd60 : 8'd100};
+    bit empty = phase == 3;
+    logic [31:0] select = {15'd0, string_pair, 3'd0, 5'(bank), (string_pair ? 8'd60 : 8'd100) + 8'(empty)};
     string label = $sformatf("stalled DICT_CMD read of bank %0d", bank);
 
     if (string_pair) label = $sformatf("stalled DICT_CMD read of string pair %0d", bank);
@@ -1072,12 +1074,12 @@ module ffd_tb;
 
     if (string_pair) begin
       for (int word = 0; word < 4; word++)
-        apb_check(1'b0, ADDR_DICT_DATA0 + 12'(4 * word), {4{8'h41 + 8'(bank)}}, 1'b0, label);
+        apb_check(1'b0, ADDR_DICT_DATA0 + 12'(4 * word), {4{8'h41 + (empty ? 8'h20 : 8'h00) + 8'(bank)}}, 1'b0, label);
     end else begin
-      apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)), 1'b0, label);
+      apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)) | {23'd0, empty, 8'd0}, 1'b0, label);
       apb_check(1'b0, ADDR_DICT_DATA1, STALLED_INT[63:32], 1'b0, label);
     end
-    apb_check(1'b0, ADDR_DICT_FLAGS, 32'(bank % 2), 1'b0, label);
+    apb_check(1'b0, ADDR_DICT_FLAGS, 32'(empty), 1'b0, label);
   endtask
 
   // One bank is read in a stall, and then a read of bank 0 or 8 leaves the APB
