@@ -748,7 +748,47 @@ def gen_banks(rng):
         send(template, False, 2)
     for number in range(8):
         send((distance_t, conflict, chain)[number % 3], True, 1 + number % 2)
+
+    stalled_reads(case, rng)
+    dict_write_race(case)
     return case
+
+
+# A DICT_CMD write of key (2, 7) against messages with deltas on that key, in
+# slots 0 and 16 and in slots 0, 8 and 16. The testbench replays the windows for
+# each delay and judges those slots itself; the records here are those of
+# messages that meet no write. A filler message without keys goes ahead of each
+# when the sink stalls, so that the delta groups stall in the pipeline. A third
+# message has deltas of 0 on entry 9 of every bank, so that the testbench can
+# aim the write at any bank and lane.
+RACE_BANK = 2
+RACE_ENTRY = 7
+RACE_BASE = 1000
+WIDE_ENTRY = 9
+WIDE_BASE = 5000
+
+
+def dict_write_race(case):
+    filler = Template(5, 63, 24, [Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
+    races = [Template(index, 58 + index, first_row, [
+        Descriptor(UINT64, DELTA, False, RACE_BANK, RACE_ENTRY) if s in slots
+        else Descriptor(UINT64, NONE, False, 3 + s % 8, 0) for s in range(24)])
+        for index, first_row, slots in ((6, 27, (0, 16)), (7, 30, (0, 8, 16)))]
+    wide = Template(8, 66, 33, [Descriptor(UINT64, DELTA, False, s % 16, WIDE_ENTRY) for s in range(24)])
+    phase = case.phase()
+
+    # The testbench's accesses in the phases before leave the dictionary
+    # registers unknown to the model, so they are set first.
+    phase.write(REG_DICT_SEL, 0, expect_ok=True)
+    for number in range(4):
+        phase.write(REG_DICT_DATA + 4 * number, 0, expect_ok=True)
+    phase.write(REG_DICT_FLAGS, 0, expect_ok=True)
+    load(phase, [filler] + races + [wide],
+         lambda d: (WIDE_BASE + d.bank if d.entry == WIDE_ENTRY else RACE_BASE, False))
+    for race in races + [wide]:
+        phase.send(encode_message(filler.descriptors, [s + 1 for s in range(24)], template_id=filler.template_id))
+        values = [0 if race is wide else 1 if d.op == DELTA else s + 1 for s, d in enumerate(race.descriptors)]
+        phase.send(encode_message(race.descriptors, values, template_id=race.template_id))
 
 
 # backpressure
@@ -784,6 +824,43 @@ def gen_backpressure(rng):
             values = [random_value(rng, d, 0.7) for d in strings.descriptors]
         p1.send(encode_message(template.descriptors, values, template_id=template.template_id if send_id else None))
     return case
+
+
+# Copies with every presence bit clear, sent while the sink is stalled, so that
+# the stalled groups hold bank reads when the testbench reads entry 100 of every
+# integer bank and entry 60 of both string pairs, then entries 101 and 61, which
+# are empty. The first phase loads everything and sends integer copies, the
+# second string copies between integer ones. Lane j of group g of the integer
+# copies reads bank j + 9g or j + 9g + 8 (mod 16), in turn by message, so each
+# lane meets every bank, and every third key is empty, which gives null
+# records. The testbench holds the values read (STALLED_INT with the entry and
+# bank, and sixteen characters A or B, a to b for the empty entries).
+STALLED_INT = 0xD1C7_0064_0000_0000
+
+
+def stalled_reads(case, rng):
+    copies = [Template(index, template_id, first_row, [
+        Descriptor(UINT64, COPY, True, (s % 8 + 9 * (s // 8) + shift) % 16, entry + (s // 16) % 2) for s in range(64)])
+        for index, template_id, first_row, shift, entry in ((3, 73, 13, 0, 20), (9, 75, 36, 8, 24))]
+    string_copies = Template(4, 74, 21, [Descriptor(ASCII, COPY, True, (s // 4) % 2, 20 + (s // 8) % 2)
+                                         if s % 4 == 0 else Descriptor(UINT64, COPY, True, s % 16, 22)
+                                         for s in range(24)])
+    first = case.phase()
+    writer = load(first, copies + [string_copies],
+                  lambda d: (random_string(rng, 8) if d.is_string else rng.getrandbits(64),
+                             (d.bank + d.entry) % 3 == 0))
+    for empty in (False, True):
+        for bank in range(16):
+            writer.int_entry(bank, 100 + empty, STALLED_INT | (empty << 8) | bank, empty)
+        for pair in range(2):
+            writer.string_entry(pair, 60 + empty, bytes([0x41 + 0x20 * empty + pair] * 16), empty)
+    second = case.phase()
+    for number in range(12):
+        template = copies[number % 2]
+        first.send(encode_message(template.descriptors, [ABSENT] * 64, template_id=template.template_id))
+    for _ in range(12):
+        second.send(encode_message(string_copies.descriptors, [ABSENT] * len(string_copies.descriptors),
+                                   template_id=string_copies.template_id))
 
 
 # core reset

@@ -190,6 +190,12 @@ module ffd_tb;
 
   bit failed = 1'b0;
 
+  // records kept aside for a task that judges them itself
+  localparam int CAPTURE_RECORDS = 48;
+  bit capture_records = 1'b0;
+  int captured_count = 0;
+  logic [95:0] captured [CAPTURE_RECORDS];
+
   // reporting
   function automatic string record_text(logic [95:0] record);
     string flags = "";
@@ -496,6 +502,11 @@ module ffd_tb;
     end
     while (count < LANES && rec_mask[count]) count++;
     if (count == 0) empty_transfers++;
+    if (capture_records) begin
+      for (int lane = 0; lane < count && captured_count < CAPTURE_RECORDS; lane++)
+        captured[captured_count++] = rec_data[96*lane +: 96];
+      return;
+    end
     if (scan_relaxed) begin
       check_scanned_transfer(count);
       return;
@@ -1204,6 +1215,296 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // DICT_CMD reads while rec_ready is low
+  // Banks phases 2 and 3 send copies with every presence bit clear into
+  // a stalled sink, so the stalled groups hold bank reads. Each integer bank and
+  // both string pairs are then read at an entry no field uses, and each read
+  // must be answered within COMMAND_LIMIT APB cycles. The records checked after
+  // the sink resumes show that the stalled groups kept their own entries.
+  // Phase 2 reads entries 100 and 60, phase 3 entries 101 and 61, which are
+  // empty.
+  localparam logic [63:0] STALLED_INT = 64'hD1C7_0064_0000_0000;
+  localparam int COMMAND_LIMIT = 12;
+
+  task automatic stalled_read(input bit string_pair, input int bank);
+    logic [31:0] read_data;
+    logic error;
+    bit done = 1'b0;
+    bit empty = phase == 3;
+    logic [31:0] select = {15'd0, string_pair, 3'd0, 5'(bank), (string_pair ? 8'd60 : 8'd100) + 8'(empty)};
+    string label = $sformatf("stalled DICT_CMD read of bank %0d", bank);
+
+    if (string_pair) label = $sformatf("stalled DICT_CMD read of string pair %0d", bank);
+    apb_check(1'b1, ADDR_DICT_SEL, select, 1'b0, label);
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_DICT_CMD, 32'h2);
+    fork
+      begin
+        apb_complete(read_data, error);
+        done = 1'b1;
+        apb_idle();
+        if (error) fail($sformatf("%s: pslverr", label));
+      end
+      begin
+        for (int wait_cycles = 0; wait_cycles < COMMAND_LIMIT && !done; wait_cycles++) @(posedge clk_apb);
+        if (!done) begin
+          fail($sformatf("%s: not answered within %0d APB cycles while rec_ready was low", label, COMMAND_LIMIT));
+          @(negedge clk_core);
+          ready_mode = READY_ALWAYS;
+        end
+      end
+    join
+
+    if (string_pair) begin
+      for (int word = 0; word < 4; word++)
+        apb_check(1'b0, ADDR_DICT_DATA0 + 12'(4 * word), {4{8'h41 + (empty ? 8'h20 : 8'h00) + 8'(bank)}}, 1'b0, label);
+    end else begin
+      apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)) | {23'd0, empty, 8'd0}, 1'b0, label);
+      apb_check(1'b0, ADDR_DICT_DATA1, STALLED_INT[63:32], 1'b0, label);
+    end
+    apb_check(1'b0, ADDR_DICT_FLAGS, 32'(empty), 1'b0, label);
+  endtask
+
+  // One bank is read in a stall, and then a read of bank 0 or 8 leaves the APB
+  // side and rec_ready rises for two cycles 5 + k core cycles later, so that
+  // the stall ends around the read. Each try stalls other groups.
+  task automatic read_at_stall_end(input int try_number);
+    logic [31:0] read_data;
+    logic error;
+    int bank = try_number < 16 ? 0 : LANES;
+    int delay = 5 + try_number % 16;
+    string label = $sformatf("DICT_CMD read of bank %0d, rec_ready high %0d cycles later", bank, delay);
+
+    repeat (20) @(posedge clk_core);
+    stalled_read(1'b0, (3 * try_number) % 16);
+    apb_check(1'b1, ADDR_DICT_SEL, {19'd0, 5'(bank), 8'd100}, 1'b0, label);
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_DICT_CMD, 32'h2);
+    fork
+      apb_complete(read_data, error);
+      begin
+        repeat (delay) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+        repeat (2) @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+    join
+    apb_idle();
+    if (error) fail($sformatf("%s: pslverr", label));
+    apb_check(1'b0, ADDR_DICT_DATA0, 32'(STALLED_INT | 64'(bank)), 1'b0, label);
+    apb_check(1'b0, ADDR_DICT_FLAGS, '0, 1'b0, label);
+  endtask
+
+  task automatic stalled_reads();
+    start_phase();
+    run_apb_ops();
+    @(negedge clk_core);
+    ready_mode = READY_LOW;
+    window_index = 0;
+    window_stop = n_win;
+    window_enable = 1'b1;
+    repeat (300) @(posedge clk_core);
+    if (rec_valid !== 1'b1) fail("stalled reads: the sink holds no transfer");
+    for (int pair = 0; pair < 2; pair++) stalled_read(1'b1, pair);
+    for (int bank = 0; bank < 2 * LANES; bank++) stalled_read(1'b0, bank);
+    if (ready_mode == READY_LOW) $display("phase %0d: 18 DICT_CMD reads answered while rec_ready was low", phase);
+    for (int try_number = 0; try_number < 32; try_number++) read_at_stall_end(try_number);
+    @(negedge clk_core);
+    ready_mode = random_ready ? READY_RANDOM : READY_ALWAYS;
+    while (window_index < window_stop) @(posedge clk_core);
+    window_enable = 1'b0;
+    wait_records();
+    drain();
+    end_phase();
+  endtask
+
+  // DICT_CMD write against groups in flight
+  // Banks phase 4 holds three filler messages, each ahead of a delta message:
+  // deltas of +1 on key 2/7 in slots 0 and 16, the same in slots 0, 8 and 16,
+  // and deltas of 0 on entry 9 of the bank slot mod 16. Its records are those of
+  // messages that meet no write, apart from the key's slots. For each try the
+  // key is set to its base, and a write of RACE_VALUE + k leaves the APB side 40
+  // core cycles after the start. The key's fields and the entry left must show
+  // the write after some of the key's fields and ahead of the rest, and no
+  // other order. The modes of a try:
+  //   0  the first delta message alone, offered k cycles after the start
+  //   1  the sink held off, the filler and first delta message offered k cycles after the start
+  //   2  as 1, and one transfer leaves 10 cycles before the write
+  //   3  the sink held off, the filler and second delta message offered at the
+  //      start, and rec_ready rises k cycles after the write
+  //   4  as 3, but rec_ready is high for 1 to 8 cycles before the write instead
+  //   5  the sink held off, the filler and second delta message offered k cycles after the start
+  //   6  the third delta message alone, offered k cycles after the start, key on bank k mod 16
+  //   7  as 6 with the sink held off and its filler ahead
+  //   8  as 7 but offered at the start, and rec_ready high for 1 to 4 cycles before the write
+  //   9  as 8 with rec_ready high for 5 to 8 cycles
+  // In modes 1, 2, 4, 5, 7, 8 and 9 the write must complete while rec_ready is low.
+  localparam logic [63:0] RACE_BASE = 64'd1000;
+  localparam logic [63:0] WIDE_BASE = 64'd5000;
+  localparam logic [63:0] RACE_VALUE = 64'h00AB_C000;
+  localparam int RACE_MODES = 10;
+  localparam int RACE_TRIES = 64;
+  localparam int RACE_FIELDS = 24;
+
+  task automatic race_try(input int mode, input int offset, inout int outcomes [4]);
+    logic [63:0] staged = RACE_VALUE + 64'(offset);
+    logic [63:0] entry;
+    logic [63:0] values [3];
+    logic [63:0] expected_value;
+    logic [95:0] expected;
+    logic [31:0] read_data;
+    logic error;
+    bit write_done = 1'b0;
+    bit held = mode inside {1, 2, 4, 5, 7, 8, 9};
+    bit wide = mode >= 6;
+    int message = wide ? 2 : mode >= 3 ? 1 : 0;
+    int message_delay = mode inside {3, 4, 8, 9} ? 0 : offset;
+    int pulse = mode == 4 ? 1 + offset / 8 : (mode == 8 ? 1 : 5) + offset / 16;
+    int first_window = 2 * message + (mode inside {0, 6} ? 1 : 0);
+    int first_record = RACE_FIELDS * first_window;
+    int count = RACE_FIELDS * (2 * message + 2) - first_record;
+    int base = count - RACE_FIELDS;
+    int bank = wide ? offset % 16 : 2;
+    logic [63:0] key_base = wide ? WIDE_BASE + 64'(bank) : RACE_BASE;
+    logic [63:0] delta = wide ? 64'd0 : 64'd1;
+    int keys = wide ? (bank < LANES ? 2 : 1) : message == 1 ? 3 : 2;
+    int key_slot [3] = wide ? '{bank, bank + 16, 0} : message == 1 ? '{0, 8, 16} : '{0, 16, 0};
+    int after = -1;
+    string label = $sformatf("mode %0d, bank %0d, first window at cycle %0d, DICT_CMD write at cycle 40", mode, bank,
+                             offset);
+    string found = "";
+
+    if (mode == 3) label = $sformatf("mode 3, DICT_CMD write at cycle 40, rec_ready high at cycle %0d", 40 + offset);
+    if (mode inside {4, 8, 9})
+      label = $sformatf("mode %0d, bank %0d, DICT_CMD write after rec_ready was high for %0d cycles", mode, bank, pulse);
+    apb_check(1'b1, ADDR_DICT_SEL, {19'd0, 5'(bank), wide ? 8'd9 : 8'd7}, 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_DATA0, key_base[31:0], 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_CMD, 32'h1, 1'b0, label);
+    apb_check(1'b1, ADDR_DICT_DATA0, staged[31:0], 1'b0, label);
+
+    @(negedge clk_core);
+    if (!(mode inside {0, 6})) ready_mode = READY_LOW;
+    capture_records = 1'b1;
+    captured_count = 0;
+
+    @(negedge clk_apb);
+    fork
+      begin
+        repeat (4) @(negedge clk_apb);
+        apb_setup(1'b1, ADDR_DICT_CMD, 32'h1);
+        apb_complete(read_data, error);
+        write_done = 1'b1;
+        apb_idle();
+        if (error) fail($sformatf("%s: pslverr", label));
+      end
+      begin
+        repeat (message_delay) @(posedge clk_core);
+        window_index = first_window;
+        window_stop = 2 * message + 2;
+        window_enable = 1'b1;
+        while (window_index < window_stop) @(posedge clk_core);
+        window_enable = 1'b0;
+      end
+      if (held) begin
+        repeat (4) @(posedge clk_apb);
+        for (int wait_cycles = 0; wait_cycles < COMMAND_LIMIT && !write_done; wait_cycles++) @(posedge clk_apb);
+        if (!write_done) fail($sformatf("%s: not answered while rec_ready was low", label));
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+      end
+      if (mode == 2) begin
+        repeat (30) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+        @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+      if (mode == 3) begin
+        repeat (40 + offset) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+      end
+      if (mode inside {4, 8, 9}) begin
+        repeat (20) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+        repeat (pulse) @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+    join
+
+    while (captured_count < count) @(posedge clk_core);
+    repeat (DRAIN_CYCLES) @(posedge clk_core);
+    capture_records = 1'b0;
+    if (captured_count != count) fail($sformatf("%s: %0d records, expected %0d", label, captured_count, count));
+
+    apb_check(1'b1, ADDR_DICT_CMD, 32'h2, 1'b0, label);
+    apb_transfer(1'b0, ADDR_DICT_DATA0, '0, read_data, error);
+    entry[31:0] = read_data;
+    apb_transfer(1'b0, ADDR_DICT_DATA1, '0, read_data, error);
+    entry[63:32] = read_data;
+    apb_idle();
+
+    // the third message reads every bank, so its key goes back to its base
+    if (wide) begin
+      apb_check(1'b1, ADDR_DICT_DATA0, key_base[31:0], 1'b0, label);
+      apb_check(1'b1, ADDR_DICT_DATA1, '0, 1'b0, label);
+      apb_check(1'b1, ADDR_DICT_CMD, 32'h1, 1'b0, label);
+    end
+
+    // every record but the key's slots as in the case
+    for (int i = 0; i < count; i++) begin
+      expected = record_words[first_record + i];
+      for (int key = 0; key < keys; key++) begin
+        if (i == base + key_slot[key]) begin
+          values[key] = captured[i][63:0];
+          expected[63:0] = captured[i][63:0];
+        end
+      end
+      if (captured[i] !== expected)
+        fail($sformatf("%s: record %0d is %s, expected %s", label, i, record_text(captured[i]), record_text(expected)));
+    end
+
+    // the key's fields as if the write came after j of them
+    for (int j = keys; j >= 0 && after < 0; j--) begin
+      bit match = 1'b1;
+      for (int key = 0; key < keys; key++) begin
+        expected_value = key < j ? key_base + 64'(key + 1) * delta : staged + 64'(key - j + 1) * delta;
+        if (values[key] != expected_value) match = 1'b0;
+      end
+      expected_value = j == keys ? staged : staged + 64'(keys - j) * delta;
+      if (match && entry == expected_value) after = j;
+    end
+    if (after >= 0) begin
+      outcomes[after]++;
+    end else begin
+      for (int key = 0; key < keys; key++) found = {found, $sformatf(" slot %0d %0h,", key_slot[key], values[key])};
+      fail($sformatf("%s of %0h:%s entry %0h", label, staged, found, entry));
+    end
+  endtask
+
+  task automatic dict_write_race();
+    int outcomes [4];
+
+    start_phase();
+    run_apb_ops();
+    if (n_win != 6 || n_rec != 6 * RACE_FIELDS) case_error("the race phase needs three fillers and three delta messages");
+    apb_check(1'b1, ADDR_DICT_DATA1, '0, 1'b0, "race key");
+    apb_check(1'b1, ADDR_DICT_FLAGS, '0, 1'b0, "race key");
+    for (int mode = 0; mode < RACE_MODES; mode++) begin
+      outcomes = '{0, 0, 0, 0};
+      for (int offset = 0; offset < (mode inside {6, 7} ? RACE_TRIES / 2 : RACE_TRIES); offset++)
+        race_try(mode, offset, outcomes);
+      $display("phase %0d, mode %0d: DICT_CMD write after 0, 1, 2 and 3 of the key's fields %0d, %0d, %0d, %0d times",
+               phase, mode, outcomes[0], outcomes[1], outcomes[2], outcomes[3]);
+    end
+    record_index = n_rec;
+    drain();
+    end_phase();
+  endtask
+
   // figures
   task automatic window_latency(output int largest, output int measured);
     int fields;
@@ -1349,6 +1650,8 @@ module ffd_tb;
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
       else if (test_name == "apb_reset" && number == 3) apb_reset_command();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
+      else if (test_name == "banks" && (number == 2 || number == 3)) stalled_reads();
+      else if (test_name == "banks" && number == 4) dict_write_race();
       else run_phase();
 
       if (test_name == "workload" && number == 1) workload_figures();

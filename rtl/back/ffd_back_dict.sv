@@ -3,9 +3,11 @@
 // Integer entries live in 2 x LANES banks with a flop per entry for the empty
 // flag, and string entries in two pairs of banks, where the empty flag is bit 7
 // of character 0 in the pair's low bank. Group reads and write-backs have the
-// ports first. A register write waits for a cycle without a write-back to its
-// banks, and a register read for a cycle in which no group reads them and no
-// stalled group waits on their output.
+// ports first. A register access takes a cycle in which no group reads its
+// banks, and a write also one without a write-back to them. A register write
+// comes after the groups that have read its key, whose write-backs of the key
+// are then dropped. In a stall no group uses the ports, so the access goes at
+// once, and the stalled group keeps its base through a holding register.
 module ffd_back_dict #(
   parameter int LANES = 8
 ) (
@@ -18,6 +20,9 @@ module ffd_back_dict #(
   input  logic [LANES-1:0][6:0]   read_entry,
   input  logic [LANES-1:0]        pck_read,
   input  logic [LANES-1:0][4:0]   pck_bank,
+  input  logic [LANES-1:0][6:0]   pck_entry,
+  input  logic [LANES-1:0][11:0]  opr_keys,
+  input  logic [LANES-1:0]        opr_writes,
   output logic [LANES-1:0][63:0]  lane_data,
   output logic [LANES-1:0]        lane_empty,
   input  logic [LANES-1:0]        write_request,
@@ -34,7 +39,10 @@ module ffd_back_dict #(
   input  logic                    dict_wempty,
   output logic                    dict_ack,
   output logic [127:0]            dict_rdata,
-  output logic                    dict_rempty
+  output logic                    dict_rempty,
+  output logic [LANES-1:0]        overwrite_pck,
+  output logic [LANES-1:0]        overwrite_opr,
+  output logic [LANES-1:0]        overwrite_wbk
 );
 
   localparam int INT_BANKS = 2 * LANES;
@@ -45,7 +53,6 @@ module ffd_back_dict #(
   logic [BANKS-1:0][LANES-1:0] write_select;
   logic [BANKS-1:0] group_read;
   logic [BANKS-1:0][6:0] group_address;
-  logic [BANKS-1:0] stalled_read;
   logic [BANKS-1:0] wbk_write;
   logic [BANKS-1:0][6:0] wbk_address;
   logic [BANKS-1:0][63:0] wbk_data;
@@ -59,6 +66,24 @@ module ffd_back_dict #(
   logic register_active;
   logic register_write_go;
   logic register_read_go;
+  logic [6:0] register_address;
+  logic [LANES-1:0] pck_target;
+  logic [LANES-1:0] opr_target;
+  logic [LANES-1:0] wbk_target;
+  logic [LANES-1:0] pck_key_match;
+  logic [LANES-1:0] opr_key_match;
+  logic [LANES-1:0] wbk_key_match;
+
+  // stalled group's bank output across a register access
+  logic [LANES-1:0] hold_next;
+  logic [LANES-1:0] held_lanes;
+  logic [63:0] held_low;
+  logic [63:0] held_high;
+  logic held_empty;
+  logic restore;
+  logic [BANKS-1:0] restore_bank;
+  logic [6:0] restore_entry;
+  logic hold_gclk;
 
   // bank ports
   logic [BANKS-1:0] ren;
@@ -92,11 +117,9 @@ module ffd_back_dict #(
     for (int b = 0; b < BANKS; b++) begin
       group_read[b] = 1'b0;
       group_address[b] = '0;
-      stalled_read[b] = 1'b0;
       for (int l = 0; l < LANES; l++) begin
         group_read[b] |= read_select[b][l];
         group_address[b] |= {7{read_select[b][l]}} & read_entry[l];
-        stalled_read[b] |= ~adv & pck_read[l] & (pck_bank[l] == 5'(b));
       end
     end
   end
@@ -133,15 +156,92 @@ module ffd_back_dict #(
     register_data[INT_BANKS+3] = dict_wdata[127:64];
   end
 
-  assign register_active = dict_req & ~register_done & ~rst;
-  assign register_write_go = register_active & dict_write & ~|(register_target & wbk_write);
-  assign register_read_go = register_active & ~dict_write & ~|(register_target & ((group_read & {BANKS{adv}}) | stalled_read));
+  assign register_active = dict_req & ~register_done & ~rst & ~|held_lanes;
+  assign register_write_go = register_active & dict_write & ~|(register_target & (wbk_write | (group_read & {BANKS{adv}})));
+  assign register_read_go = register_active & ~dict_write & ~|(register_target & group_read & {BANKS{adv}});
+
+  // lanes in flight on the register key
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      pck_target[l] = 1'b0;
+      opr_target[l] = 1'b0;
+      wbk_target[l] = 1'b0;
+      for (int b = 0; b < BANKS; b++) begin
+        pck_target[l] |= register_target[b] & (pck_bank[l] == 5'(b));
+        opr_target[l] |= register_target[b] & (opr_keys[l][11:7] == 5'(b));
+        wbk_target[l] |= register_target[b] & (write_bank[l] == 5'(b));
+      end
+      pck_key_match[l] = pck_read[l] & pck_target[l] & (pck_entry[l] == dict_entry);
+      opr_key_match[l] = opr_writes[l] & opr_target[l] & (opr_keys[l][6:0] == dict_entry);
+      wbk_key_match[l] = write_request[l] & wbk_target[l] & (write_entry[l] == dict_entry);
+    end
+  end
+
+  // groups that read the key before the register write lands
+  // Their write-backs of the key are dropped, so the new entry stands and no
+  // later group forwards an older value. In a stall the group at PCK takes the
+  // new entry as its base instead and keeps its write-back.
+  assign overwrite_pck = {LANES{register_write_go}} & pck_key_match;
+  assign overwrite_opr = {LANES{register_write_go}} & opr_key_match;
+  assign overwrite_wbk = {LANES{register_write_go}} & wbk_key_match;
+
+  // stalled lanes whose bank output the access replaces
+  // A read overwrites the macro output that the stalled group at PCK still
+  // needs, and a write to its key gives it a new base. Either way the lane takes
+  // the holding register for one cycle, because adv may rise in that cycle. If
+  // the stall goes on, its entry is read again in that cycle.
+  assign hold_next = {LANES{~adv}} & pck_read & pck_target
+                     & ({LANES{register_read_go}} | ({LANES{register_write_go}} & pck_key_match));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_lanes <= '0;
+    end else begin
+      held_lanes <= hold_next;
+    end
+  end
+
+  ffd_clock_gate u_hold_gate (
+    .clk     (clk),
+    .enable  (|hold_next | rst),
+    .scan_en (scan_en),
+    .gclk    (hold_gclk)
+  );
+
+  always_ff @(posedge hold_gclk) begin
+    if (dict_write) begin
+      held_low <= {dict_wdata[63:8], dict_wdata[7] & ~dict_string, dict_wdata[6:0]};
+      held_high <= dict_wdata[127:64];
+      held_empty <= dict_wempty;
+    end else begin
+      held_low <= read_low;
+      held_high <= read_high;
+      held_empty <= read_empty;
+    end
+  end
+
+  assign restore = |held_lanes & ~adv;
+
+  always_comb begin
+    restore_entry = '0;
+    for (int l = 0; l < LANES; l++) begin
+      restore_entry |= {7{held_lanes[l]}} & pck_entry[l];
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      restore_bank[b] = 1'b0;
+      for (int l = 0; l < LANES; l++) begin
+        restore_bank[b] |= restore & held_lanes[l] & (pck_bank[l] == 5'(b));
+      end
+    end
+  end
+
+  assign register_address = |held_lanes ? restore_entry : dict_entry;
 
   // bank ports, group first
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      ren[b] = (adv & group_read[b]) | (register_read_go & register_target[b]);
-      raddr[b] = (adv & group_read[b]) ? group_address[b] : dict_entry;
+      ren[b] = (adv & group_read[b]) | (register_read_go & register_target[b]) | restore_bank[b];
+      raddr[b] = (adv & group_read[b]) ? group_address[b] : register_address;
       wen[b] = wbk_write[b] | (register_write_go & register_target[b]);
       waddr[b] = wbk_write[b] ? wbk_address[b] : dict_entry;
       wdata[b] = wbk_write[b] ? wbk_data[b] : register_data[b];
@@ -212,12 +312,12 @@ module ffd_back_dict #(
   // bank data to the lanes
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      lane_data[l] = '0;
-      lane_empty[l] = 1'b0;
+      lane_data[l] = {64{held_lanes[l]}} & ((pck_bank[l][0] & (pck_bank[l] >= 5'(INT_BANKS))) ? held_high : held_low);
+      lane_empty[l] = held_lanes[l] & held_empty;
       for (int b = 0; b < BANKS; b++) begin
-        if (pck_bank[l] == 5'(b)) begin
-          lane_data[l] = bank_data[b];
-          lane_empty[l] = bank_empty[b];
+        if (pck_bank[l] == 5'(b) && !held_lanes[l]) begin
+          lane_data[l] |= bank_data[b];
+          lane_empty[l] |= bank_empty[b];
         end
       end
     end

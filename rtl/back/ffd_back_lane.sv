@@ -6,6 +6,9 @@ module ffd_back_lane #(
   input  logic                    rst,
   input  logic                    scan_en,
   input  logic                    adv,
+  input  logic                    overwrite_pck,
+  input  logic                    overwrite_opr,
+  input  logic                    overwrite_wbk,
   input  logic                    grp_valid,
   input  logic [511:0]            grp_bytes,
   input  ffd_pkg::lane_issue_t    issue,
@@ -14,6 +17,7 @@ module ffd_back_lane #(
   output logic [6:0]              read_entry,
   output logic                    pck_read,
   output logic [4:0]              pck_bank,
+  output logic [6:0]              pck_entry,
   input  logic [63:0]             bank_data,
   input  logic                    bank_empty,
   input  logic                    lower_string_null,
@@ -72,6 +76,7 @@ module ffd_back_lane #(
   logic opr_last;
 
   assign pck_bank = pck_key[11:7];
+  assign pck_entry = pck_key[6:0];
 
   ffd_back_extract #(
     .LANES (LANES)
@@ -114,6 +119,8 @@ module ffd_back_lane #(
     .rst               (rst),
     .scan_en           (scan_en),
     .adv               (adv),
+    .overwrite_pck     (overwrite_pck),
+    .overwrite_opr     (overwrite_opr),
     .pck_valid         (pck_valid),
     .pck_groups        (pck_groups),
     .pck_ftype         (pck_ftype),
@@ -161,6 +168,8 @@ module ffd_back_lane #(
     .rst             (rst),
     .scan_en         (scan_en),
     .adv             (adv),
+    .overwrite_opr   (overwrite_opr),
+    .overwrite_wbk   (overwrite_wbk),
     .opr_valid       (opr_valid),
     .opr_null        (opr_null),
     .opr_error       (opr_error),
