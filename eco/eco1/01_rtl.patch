@@ -27,7 +27,7 @@ diff -ruN a/rtl/back/ffd_back_adder.sv b/rtl/back/ffd_back_adder.sv
 diff -ruN a/rtl/back/ffd_back_lane.sv b/rtl/back/ffd_back_lane.sv
 --- a/rtl/back/ffd_back_lane.sv
 +++ b/rtl/back/ffd_back_lane.sv
-@@ -67,6 +67,7 @@
+@@ -71,6 +71,7 @@
    logic opr_select_base;
    logic [63:0] opr_base;
    logic [63:0] opr_addend;
@@ -35,7 +35,7 @@ diff -ruN a/rtl/back/ffd_back_lane.sv b/rtl/back/ffd_back_lane.sv
    logic opr_string;
    logic [5:0] opr_slot;
    logic opr_last;
-@@ -148,6 +149,7 @@
+@@ -155,6 +156,7 @@
      .opr_select_base    (opr_select_base),
      .opr_base           (opr_base),
      .opr_addend         (opr_addend),
@@ -43,7 +43,7 @@ diff -ruN a/rtl/back/ffd_back_lane.sv b/rtl/back/ffd_back_lane.sv
      .opr_string         (opr_string),
      .opr_slot          (opr_slot),
      .opr_last          (opr_last),
-@@ -169,6 +171,7 @@
+@@ -178,6 +180,7 @@
      .opr_select_base (opr_select_base),
      .opr_base        (opr_base),
      .opr_addend      (opr_addend),
@@ -54,7 +54,7 @@ diff -ruN a/rtl/back/ffd_back_lane.sv b/rtl/back/ffd_back_lane.sv
 diff -ruN a/rtl/back/ffd_back_operator.sv b/rtl/back/ffd_back_operator.sv
 --- a/rtl/back/ffd_back_operator.sv
 +++ b/rtl/back/ffd_back_operator.sv
-@@ -22,6 +22,7 @@
+@@ -24,6 +24,7 @@
    input  logic                    opr_select_base,
    input  logic [63:0]             opr_base,
    input  logic [63:0]             opr_addend,
@@ -62,7 +62,7 @@ diff -ruN a/rtl/back/ffd_back_operator.sv b/rtl/back/ffd_back_operator.sv
    input  logic                    opr_string,
    input  logic [5:0]              opr_slot,
    input  logic                    opr_last,
-@@ -54,9 +55,10 @@
+@@ -56,9 +57,10 @@
    end
  
    ffd_back_adder u_adder (
@@ -79,7 +79,7 @@ diff -ruN a/rtl/back/ffd_back_operator.sv b/rtl/back/ffd_back_operator.sv
 diff -ruN a/rtl/back/ffd_back_pack.sv b/rtl/back/ffd_back_pack.sv
 --- a/rtl/back/ffd_back_pack.sv
 +++ b/rtl/back/ffd_back_pack.sv
-@@ -49,6 +49,7 @@
+@@ -51,6 +51,7 @@
    output logic                    opr_select_base,
    output logic [63:0]             opr_base,
    output logic [63:0]             opr_addend,
@@ -87,7 +87,7 @@ diff -ruN a/rtl/back/ffd_back_pack.sv b/rtl/back/ffd_back_pack.sv
    output logic                    opr_string,
    output logic [5:0]              opr_slot,
    output logic                    opr_last,
-@@ -60,6 +61,7 @@
+@@ -62,6 +63,7 @@
    logic is_string;
    logic is_signed;
    logic is_32bit;
@@ -95,7 +95,7 @@ diff -ruN a/rtl/back/ffd_back_pack.sv b/rtl/back/ffd_back_pack.sv
    logic [9:0][6:0] group_from_end;
    logic [9:0] in_field;
    logic sign;
-@@ -116,6 +118,7 @@
+@@ -123,6 +125,7 @@
    assign is_string = pck_ftype == TYPE_ASCII;
    assign is_signed = (pck_ftype == TYPE_INT32) | (pck_ftype == TYPE_INT64);
    assign is_32bit = (pck_ftype == TYPE_UINT32) | (pck_ftype == TYPE_INT32);
@@ -103,7 +103,7 @@ diff -ruN a/rtl/back/ffd_back_pack.sv b/rtl/back/ffd_back_pack.sv
  
    // integer groups, last group first
    for (genvar j = 0; j < 10; j++) begin : g_group
-@@ -153,7 +156,9 @@
+@@ -160,7 +163,9 @@
    assign adjusted = decrement ? zero_filled - 64'd1 : decoded;
  
    // 32-bit types
@@ -114,7 +114,7 @@ diff -ruN a/rtl/back/ffd_back_pack.sv b/rtl/back/ffd_back_pack.sv
    assign upper_fill = (is_signed | delta_sign_extend) & adjusted[31];
    assign integer_value = is_32bit ? {{32{upper_fill}}, adjusted[31:0]} : adjusted;
  
-@@ -277,6 +282,7 @@
+@@ -306,6 +311,7 @@
    always_ff @(posedge gclk) begin
      opr_base <= base;
      opr_addend <= addend;

@@ -45,7 +45,7 @@ diff -ruN a/model/ffd_model/decoder.py b/model/ffd_model/decoder.py
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
-@@ -477,9 +477,88 @@
+@@ -608,9 +608,88 @@
                   descriptors[slot_of(INT64, DELTA, False)], descriptors[slot_of(UINT64, INCREMENT, True)]):
          writer.read_entry(False, desc.bank, desc.entry)
      status_check(p3)

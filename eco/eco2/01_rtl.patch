@@ -11,91 +11,83 @@ diff -ruN a/rtl/ffd_pkg.sv b/rtl/ffd_pkg.sv
  
    // one lane of an issued group, as registered at the end of SEQ
    typedef struct packed {
-diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
---- a/rtl/front/ffd_front_header.sv
-+++ b/rtl/front/ffd_front_header.sv
-@@ -21,6 +21,7 @@
-   input  logic          trailing,
-   input  logic [1023:0] template_table,
-   output header_t       header,
-+  output logic [3:0]    map_last,
-   output logic          drop,
-   output logic          push,
-   output logic          unfinished,
-@@ -36,6 +37,7 @@
-   logic [9:0]  map_open;
-   logic [9:0]  map_end;
-   logic [69:0] map_next;
-+  logic [3:0]  map_last_next;
-   logic [7:0]  id_byte_next [11];
-   logic [10:0] id_kept_next;
-   logic        id_rest_next;
-@@ -97,6 +99,14 @@
+diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
+--- a/rtl/front/ffd_front.sv
++++ b/rtl/front/ffd_front.sv
+@@ -55,6 +55,7 @@
+   logic          loc_trailing;
+ 
+   header_t       hdr_header;
++  logic [3:0]    hdr_map_last;
+   logic          hdr_drop;
+   logic          hdr_push;
+   logic          hdr_unfinished;
+@@ -79,6 +80,7 @@
+   logic [3:0]    rate;
+   logic          header_valid;
+   header_t       header;
++  logic [3:0]    map_last;
+   logic          header_pop;
+ 
+   row_t          row0;
+@@ -90,6 +92,7 @@
+   logic          missing_event;
+   logic          long_event;
+   logic          surplus_event;
++  logic          excess_event;
+ 
+   ffd_front_input u_input (
+     .clk           (clk),
+@@ -143,6 +146,7 @@
+     .trailing         (loc_trailing),
+     .template_table   (template_table),
+     .header           (hdr_header),
++    .map_last         (hdr_map_last),
+     .drop             (hdr_drop),
+     .push             (hdr_push),
+     .unfinished       (hdr_unfinished),
+@@ -177,6 +181,7 @@
+     .write_fields (loc_fields),
+     .write_window (write_window),
+     .write_header (hdr_header),
++    .write_map_last (hdr_map_last),
+     .write_count  (loc_count),
+     .push         (hdr_push),
+     .pop          (pop),
+@@ -196,6 +201,7 @@
+     .c_window     (c_window),
+     .header_valid (header_valid),
+     .header       (header),
++    .map_last     (map_last),
+     .header_pop   (header_pop)
+   );
+ 
+@@ -212,6 +218,7 @@
+     .adv          (adv),
+     .header_valid (header_valid),
+     .header       (header),
++    .map_last     (map_last),
+     .header_pop   (header_pop),
+     .row0         (row0),
+     .row1         (row1),
+@@ -223,7 +230,8 @@
+     .desc_row     (desc_row),
+     .desc_wdata   (desc_wdata),
+     .desc_ack     (desc_ack),
+-    .desc_rdata   (desc_rdata)
++    .desc_rdata   (desc_rdata),
++    .excess_event (excess_event)
+   );
+ 
+   ffd_front_issue #(
+@@ -274,6 +282,7 @@
+       err_event[ERR_NO_TEMPLATE_ID] <= hdr_no_id;
+       err_event[ERR_PMAP_LONG] <= hdr_map_long;
+       err_event[ERR_FIELD_LONG] <= long_event | hdr_id_long;
++      err_event[ERR_PMAP_EXCESS] <= excess_event;
      end
    end
  
-+  // index of the map's last byte
-+  always_comb begin
-+    map_last_next = '0;
-+    for (int b = 0; b < 10; b++) begin
-+      map_last_next = map_last_next | (map_end[b] ? 4'(b) : 4'd0);
-+    end
-+  end
-+
-   // up to ten template ID bytes after the map, and an eleventh to tell a
-   // long ID from a cut one
-   always_comb begin
-@@ -128,6 +138,7 @@
- 
-   always_ff @(posedge stage_clk) begin
-     pmap <= map_next;
-+    map_last <= map_last_next;
-     map_found <= |map_stop;
-     map_long <= ~(|map_stop) & in_kept[10];
-     id_present <= in_data[6];
-diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
---- a/rtl/front/ffd_front_queue.sv
-+++ b/rtl/front/ffd_front_queue.sv
-@@ -31,6 +31,7 @@
-   input  field_t [31:0] write_fields,
-   input  window_t       write_window,
-   input  header_t       write_header,
-+  input  logic [3:0]    write_map_last,
-   input  logic [5:0]    write_count,
-   input  logic          push,
-   input  logic [1:0]    pop,
-@@ -50,6 +51,7 @@
-   output window_t       c_window,
-   output logic          header_valid,
-   output header_t       header,
-+  output logic [3:0]    map_last,
-   input  logic          header_pop
- );
- 
-@@ -61,6 +63,7 @@
-   field_t [DEPTH-1:0][31:0] fields_q;
-   window_t [DEPTH-1:0]      window_q;
-   header_t [DEPTH-1:0]      header_q;
-+  logic [DEPTH-1:0][3:0]    map_last_q;
-   logic [DEPTH-1:0][5:0]    count_q;
- 
-   logic [PW-1:0] read_index;
-@@ -109,6 +112,7 @@
-       fields_q[e] <= write_fields;
-       window_q[e] <= write_window;
-       header_q[e] <= write_header;
-+      map_last_q[e] <= write_map_last;
-       count_q[e] <= write_count;
-     end
-   end
-@@ -162,6 +166,7 @@
- 
-   assign header_valid = start_used != '0;
-   assign header = header_q[start_q[start_head]];
-+  assign map_last = map_last_q[start_q[start_head]];
- 
-   // admission: windows that can still arrive, and fields waiting
-   always_comb begin
 diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
 --- a/rtl/front/ffd_front_desc.sv
 +++ b/rtl/front/ffd_front_desc.sv
@@ -187,80 +179,88 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
        field_count <= field_count + {3'd0, consume_total};
      end
      if (transfer) begin
-diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
---- a/rtl/front/ffd_front.sv
-+++ b/rtl/front/ffd_front.sv
-@@ -54,6 +54,7 @@
-   logic          loc_trailing;
- 
-   header_t       hdr_header;
-+  logic [3:0]    hdr_map_last;
-   logic          hdr_drop;
-   logic          hdr_push;
-   logic          hdr_unfinished;
-@@ -78,6 +79,7 @@
-   logic [3:0]    rate;
-   logic          header_valid;
-   header_t       header;
-+  logic [3:0]    map_last;
-   logic          header_pop;
- 
-   row_t          row0;
-@@ -89,6 +91,7 @@
-   logic          missing_event;
-   logic          long_event;
-   logic          surplus_event;
-+  logic          excess_event;
- 
-   ffd_front_input u_input (
-     .clk           (clk),
-@@ -142,6 +145,7 @@
-     .trailing         (loc_trailing),
-     .template_table   (template_table),
-     .header           (hdr_header),
-+    .map_last         (hdr_map_last),
-     .drop             (hdr_drop),
-     .push             (hdr_push),
-     .unfinished       (hdr_unfinished),
-@@ -176,6 +180,7 @@
-     .write_fields (loc_fields),
-     .write_window (write_window),
-     .write_header (hdr_header),
-+    .write_map_last (hdr_map_last),
-     .write_count  (loc_count),
-     .push         (hdr_push),
-     .pop          (pop),
-@@ -195,6 +200,7 @@
-     .c_window     (c_window),
-     .header_valid (header_valid),
-     .header       (header),
-+    .map_last     (map_last),
-     .header_pop   (header_pop)
-   );
- 
-@@ -207,6 +213,7 @@
-     .adv          (adv),
-     .header_valid (header_valid),
-     .header       (header),
-+    .map_last     (map_last),
-     .header_pop   (header_pop),
-     .row0         (row0),
-     .row1         (row1),
-@@ -218,7 +225,8 @@
-     .desc_row     (desc_row),
-     .desc_wdata   (desc_wdata),
-     .desc_ack     (desc_ack),
--    .desc_rdata   (desc_rdata)
-+    .desc_rdata   (desc_rdata),
-+    .excess_event (excess_event)
-   );
- 
-   ffd_front_issue #(
-@@ -269,6 +277,7 @@
-       err_event[ERR_NO_TEMPLATE_ID] <= hdr_no_id;
-       err_event[ERR_PMAP_LONG] <= hdr_map_long;
-       err_event[ERR_FIELD_LONG] <= long_event | hdr_id_long;
-+      err_event[ERR_PMAP_EXCESS] <= excess_event;
+diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
+--- a/rtl/front/ffd_front_header.sv
++++ b/rtl/front/ffd_front_header.sv
+@@ -21,6 +21,7 @@
+   input  logic          trailing,
+   input  logic [1023:0] template_table,
+   output header_t       header,
++  output logic [3:0]    map_last,
+   output logic          drop,
+   output logic          push,
+   output logic          unfinished,
+@@ -36,6 +37,7 @@
+   logic [9:0]  map_open;
+   logic [9:0]  map_end;
+   logic [69:0] map_next;
++  logic [3:0]  map_last_next;
+   logic [7:0]  id_byte_next [11];
+   logic [10:0] id_kept_next;
+   logic        id_rest_next;
+@@ -97,6 +99,14 @@
      end
    end
  
++  // index of the map's last byte
++  always_comb begin
++    map_last_next = '0;
++    for (int b = 0; b < 10; b++) begin
++      map_last_next = map_last_next | (map_end[b] ? 4'(b) : 4'd0);
++    end
++  end
++
+   // up to ten template ID bytes after the map, and an eleventh to tell a
+   // long ID from a cut one
+   always_comb begin
+@@ -128,6 +138,7 @@
+ 
+   always_ff @(posedge stage_clk) begin
+     pmap <= map_next;
++    map_last <= map_last_next;
+     map_found <= |map_stop;
+     map_long <= ~(|map_stop) & in_kept[10];
+     id_present <= in_data[6];
+diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
+--- a/rtl/front/ffd_front_queue.sv
++++ b/rtl/front/ffd_front_queue.sv
+@@ -34,6 +34,7 @@
+   input  field_t [31:0] write_fields,
+   input  window_t       write_window,
+   input  header_t       write_header,
++  input  logic [3:0]    write_map_last,
+   input  logic [5:0]    write_count,
+   input  logic          push,
+   input  logic [1:0]    pop,
+@@ -53,6 +54,7 @@
+   output window_t       c_window,
+   output logic          header_valid,
+   output header_t       header,
++  output logic [3:0]    map_last,
+   input  logic          header_pop
+ );
+ 
+@@ -64,6 +66,7 @@
+   field_t [DEPTH-1:0][31:0] fields_q;
+   window_t [DEPTH-1:0]      window_q;
+   header_t [DEPTH-1:0]      header_q;
++  logic [DEPTH-1:0][3:0]    map_last_q;
+   logic [DEPTH-1:0][5:0]    count_q;
+ 
+   logic [PW-1:0] read_index;
+@@ -123,6 +126,7 @@
+       fields_q[e] <= write_fields;
+       window_q[e] <= write_window;
+       header_q[e] <= write_header;
++      map_last_q[e] <= write_map_last;
+       count_q[e] <= write_count;
+     end
+   end
+@@ -176,6 +180,7 @@
+ 
+   assign header_valid = start_used != '0;
+   assign header = header_q[start_q[start_head]];
++  assign map_last = map_last_q[start_q[start_head]];
+ 
+   // admission: windows that can still arrive, and fields waiting
+   always_comb begin

@@ -1,3 +1,30 @@
+diff -ruN a/model/ffd_model/casefile.py b/model/ffd_model/casefile.py
+--- a/model/ffd_model/casefile.py
++++ b/model/ffd_model/casefile.py
+@@ -11,6 +11,7 @@
+ APB_READ = 0x03
+ APB_READ_REFUSED = 0x04
+ APB_READ_ANY = 0x05
++APB_IRQ = 0x06
+ 
+ FLAG_CONCURRENT = 1
+ FLAG_SACRIFICIAL = 2
+@@ -60,6 +61,15 @@
+         self.apb.append((kind, address, value))
+         return value
+ 
++    def irq(self, expect=None):
++        """irq_error as the testbench must see it once the status has settled."""
++        assert self.concurrent or not self.windows, "APB operations go before the windows"
++        level = bool(self.device.core.status & self.device.err_mask)
++        if expect is not None:
++            assert level == expect, f"irq_error: model gives {level}, expected {expect}"
++        self.apb.append((APB_IRQ, 0, int(level)))
++        return level
++
+     # windows
+ 
+     def sacrifice(self, message):
 diff -ruN a/model/ffd_model/codes.py b/model/ffd_model/codes.py
 --- a/model/ffd_model/codes.py
 +++ b/model/ffd_model/codes.py
@@ -48,33 +75,6 @@ diff -ruN a/model/ffd_model/decoder.py b/model/ffd_model/decoder.py
          if next_field < len(fields):
              message.status |= 1 << ERR_SURPLUS
          if records:
-diff -ruN a/model/ffd_model/casefile.py b/model/ffd_model/casefile.py
---- a/model/ffd_model/casefile.py
-+++ b/model/ffd_model/casefile.py
-@@ -11,6 +11,7 @@
- APB_READ = 0x03
- APB_READ_REFUSED = 0x04
- APB_READ_ANY = 0x05
-+APB_IRQ = 0x06
- 
- FLAG_CONCURRENT = 1
- FLAG_SACRIFICIAL = 2
-@@ -60,6 +61,15 @@
-         self.apb.append((kind, address, value))
-         return value
- 
-+    def irq(self, expect=None):
-+        """irq_error as the testbench must see it once the status has settled."""
-+        assert self.concurrent or not self.windows, "APB operations go before the windows"
-+        level = bool(self.device.core.status & self.device.err_mask)
-+        if expect is not None:
-+            assert level == expect, f"irq_error: model gives {level}, expected {expect}"
-+        self.apb.append((APB_IRQ, 0, int(level)))
-+        return level
-+
-     # windows
- 
-     def sacrifice(self, message):
 diff -ruN a/model/gen_cases.py b/model/gen_cases.py
 --- a/model/gen_cases.py
 +++ b/model/gen_cases.py
@@ -88,7 +88,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      REG_DESC_STAGE, REG_DICT_CMD, REG_DICT_DATA, REG_DICT_FLAGS, REG_DICT_SEL, REG_ERR_MASK,
      REG_ERR_STATUS, REG_ID, REG_TEMPLATE, ID_VALUE, CONFIG_VALUE, WINDOW_BYTES,
  )
-@@ -871,7 +872,7 @@
+@@ -1103,7 +1104,7 @@
      p0.read(REG_DESC_ROW, expect=0)
      p0.read(REG_DICT_SEL, expect=0)
      p0.write(REG_ERR_MASK, 0xFFFFFFFF, expect_ok=True)
@@ -97,7 +97,7 @@ diff -ruN a/model/gen_cases.py b/model/gen_cases.py
      p0.write(REG_ERR_MASK, 0, expect_ok=True)
      p0.write(REG_DESC_ROW, 0xFFFFFF5A, expect_ok=True)
      p0.read(REG_DESC_ROW, expect=0x5A)
-@@ -1210,10 +1211,167 @@
+@@ -1463,10 +1464,167 @@
      return case
  
  

@@ -1,7 +1,28 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -50,14 +50,14 @@
+       "+test=fields",
+       "+test=header",
+       "+test=operators",
+-      "+test=strings",
+-      "+test=banks",
++      "+test=strings +then=banks",
+       "+test=errors",
+       "+test=backpressure +seed=1",
+       "+test=core_reset",
+       "+test=apb_reset",
+       "+test=apb",
+-      "+test=random +seed=7"
++      "+test=random +seed=7",
++      "+test=eco2_presence"
+     ]
+   },
+   "spec": "doc/plan.rst",
 diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
 --- a/tb/ffd_tb.sv
 +++ b/tb/ffd_tb.sv
-@@ -28,6 +28,10 @@
+@@ -31,6 +31,10 @@
    // accesses wait a little longer than that.
    localparam int HANDSHAKE_CYCLES = 12;
  
@@ -12,7 +33,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    // register offsets
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_ERR_STATUS = 12'h008;
-@@ -110,6 +114,7 @@
+@@ -113,6 +117,7 @@
  
    // run settings
    string test_name = "";
@@ -20,7 +41,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    string cases_dir = "tests/cases";
    int seed = 1;
    bit random_ready = 1'b0;
-@@ -266,7 +271,7 @@
+@@ -275,7 +280,7 @@
        if (!file_exists(path)) case_error($sformatf("%s not found", path));
        $readmemh(path, apb_words);
        for (int i = 0; i < n_apb; i++) begin
@@ -29,7 +50,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
            case_error($sformatf("%s line %0d is not an operation (%016h)", path, i, apb_words[i]));
        end
        if (n_apb < MAX_APB && apb_words[n_apb] != '1) case_error($sformatf("%s holds more than %0d lines", path, n_apb));
-@@ -674,6 +679,10 @@
+@@ -699,6 +704,10 @@
        kind = apb_words[i][63:56];
        address = apb_words[i][43:32];
        data = apb_words[i][31:0];
@@ -40,7 +61,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
        write = kind == 8'h01 || kind == 8'h02;
        apb_transfer(write, address, data, read_data, error);
        case (kind)
-@@ -690,6 +699,13 @@
+@@ -715,6 +724,13 @@
      apb_idle();
    endtask
  
@@ -54,8 +75,8 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    // single checked access outside the case files
    task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data, input bit refused,
                             input string when);
-@@ -1071,39 +1087,22 @@
-       fail($sformatf("window latency of %0d cycles, limit %0d", largest, LATENCY_LIMIT));
+@@ -1605,40 +1621,22 @@
+     end
    endtask
  
 -  // main sequence
@@ -64,6 +85,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
 -    if (!$value$plusargs("test=%s", test_name)) fail("no +test= plusarg");
 -    void'($value$plusargs("cases=%s", cases_dir));
 -    void'($value$plusargs("seed=%d", seed));
+-    latency_strict = $test$plusargs("latency_strict");
 -    void'($urandom(seed));
 -    case (test_name)
 +  function automatic void select_test(string name);
@@ -102,7 +124,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
      for (int number = 0; number < n_phases; number++) begin
        phase = number;
        load_phase(number);
-@@ -1121,6 +1120,58 @@
+@@ -1661,6 +1659,59 @@
        if (test_name == "fields" && n_win > 0) fields_latency();
      end
      if (test_name == "workload" && n_phases < 2) case_error("the workload has no phase 1");
@@ -134,6 +156,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
 +    void'($value$plusargs("then=%s", then_name));
 +    void'($value$plusargs("cases=%s", cases_dir));
 +    void'($value$plusargs("seed=%d", seed));
++    latency_strict = $test$plusargs("latency_strict");
 +    void'($urandom(seed));
 +    if (then_name != "") select_test(then_name);
 +    select_test(test_name);
@@ -183,29 +206,8 @@ diff -ruN a/tests/cases/README.rst b/tests/cases/README.rst
  -----------
  
 @@ -70,3 +72,5 @@
-      - p0 register map: ``ID``, ``CONFIG``, unmapped addresses, refused writes, reserved bits, descriptor row and dictionary read-back, template table read-back, then configuration. p1 loads rows, templates and entries that its own traffic does not use, beside that traffic (flag bit 0). p2 traffic on what p1 loaded, with one ``EMPTY_PREVIOUS``. p3 ``ERR_STATUS``, ``ERR_MASK`` and clearing.
+      - p0 register map: ``ID``, ``CONFIG``, unmapped addresses, refused writes, reserved bits, descriptor row and dictionary read-back, template table read-back, then configuration. p1 loads rows, templates and entries that its own traffic does not use, beside that traffic (flag bit 0). p2 traffic on what p1 loaded, with one ``EMPTY_PREVIOUS``. p3 ``ERR_STATUS``, ``ERR_MASK`` and clearing. p4 to p6 clear ``ERR_STATUS`` twice, each time ahead of an ``UNKNOWN_TEMPLATE`` message whose error must then read as set. p7 integer reads of ``DICT_CMD`` (integer bank 3, entry 5) must leave ``DICT_DATA2`` and ``3`` as written, and after a string read as that read left them.
     * - ``random``
       - p0 configuration of six random templates. p1 54 random messages with random ``tkeep`` on windows before the last, random bytes and ``tkeep`` bits past the end of the last window, and empty last windows. p2 checks ``ERR_STATUS``.
 +   * - ``eco2_presence``
 +     - p0 configuration of templates that use 4, 7, 8, 1, 14, 9, 4 and 65 presence bits, template ID bit included. The 14 bits are counted over three descriptor rows, and one template of three fields shares a row with one of eight, whose five further descriptors use presence bits. p1 maps of the used length and shorter, with and without the template ID. p2 to p12 each read ``ERR_STATUS`` for the message before (``PMAP_EXCESS`` or 0), clear it, and send one map with a padding byte too many or a set bit past the used ones: four bits, the template ID bit alone, seven bits in two bytes, eight in three, the three-row template, the cut row and 65 bits. p13 to p15 set the mask bit and check ``irq_error`` as the bit is set, cleared, masked and unmasked, and p15 sends a map too long in a message with a surplus field. p17 to p33 send random maps one message a phase, each checked in the next phase.
-diff -ruN a/design.json b/design.json
---- a/design.json
-+++ b/design.json
-@@ -50,14 +50,14 @@
-       "+test=fields",
-       "+test=header",
-       "+test=operators",
--      "+test=strings",
--      "+test=banks",
-+      "+test=strings +then=banks",
-       "+test=errors",
-       "+test=backpressure +seed=1",
-       "+test=core_reset",
-       "+test=apb_reset",
-       "+test=apb",
--      "+test=random +seed=7"
-+      "+test=random +seed=7",
-+      "+test=eco2_presence"
-     ]
-   },
-   "spec": "doc/plan.rst",
