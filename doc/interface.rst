@@ -110,7 +110,7 @@ Window stream
 
 A message is a run of windows that ends with ``s_axis_tlast``. Every message starts at byte 0 of a window. All 32 bytes of a window without ``tlast`` belong to the message, whatever ``tkeep`` says. On the window with ``tlast``, the message holds bytes 0 to ``n-1``, where ``n`` is the index of the lowest clear bit of ``tkeep`` (32 when all are set), so only a contiguous mask from byte 0 is meaningful. A last window with ``n`` = 0 ends the message with no further bytes.
 
-``s_axis_tready`` comes from a register, gated with the synchronized core reset. It is low from the second core edge after ``core_rst_n`` falls, where the core reset takes hold, until the reset has ended, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more stop bits than it can issue in time (for example two cycles after a window of 32 one-byte fields). ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A window offered from that edge on waits for the release, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
+``s_axis_tready`` comes from a register, gated with the synchronized core reset. It is low from the second core edge after ``core_rst_n`` falls, where the core reset takes hold, until the reset has ended, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more fields than it can issue in time (for example two cycles after a window of 32 one-byte fields). Fields are counted by their stop bits against the fields per group of recent groups, which strings lower, and a message's descriptors that take no bytes are added once its last window is in. ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A window offered from that edge on waits for the release, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
 
 Encoding
 --------
@@ -336,10 +336,10 @@ Where requests meet
      - outcome
    * - ``DESC_CMD`` against a sequencer read of the descriptor RAM
      - the sequencer has the port. The command waits for a cycle in which the sequencer does not read, then completes. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free. A message in flight whose rows are rewritten may decode each row with its old or its new descriptors, so one message can mix both. Clearing the valid bit keeps new messages of the template out but not one already taken, and no register shows when its last message has left
-   * - ``DICT_CMD`` write against a write-back to the same bank and entry
-     - write-back has the port. The APB write is done in the next cycle without a write-back to that bank, and the later write stands. The order against groups in flight that use the key is free, so firmware loads keys whose templates are idle. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free
+   * - ``DICT_CMD`` write against groups in flight on the same bank
+     - the groups have the port. The APB write is done in a cycle in which no group reads or writes back that bank, and it comes after every group that has already read the key. Those groups keep their records but do not write the key back, so the written value stays in the entry and is the base of every later field. While ``rec_ready`` is low no group uses the port, so the write is done at once, and a stalled group that has read the key but not yet decoded its field takes the written value as its base. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free
    * - ``DICT_CMD`` read against a group's read of the same bank
-     - the group has the port. The APB read waits for a free cycle and returns the entry as written at that time. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free
+     - the group has the port. The APB read waits for a cycle in which no group reads the bank and returns the entry as written at that time. While ``rec_ready`` is low no group reads, so the read is done at once and a stalled group keeps the entry that it read. While the port is taken in every cycle the command waits, with no other bound, until a cycle is free
    * - two fields of one group in one bank or string pair
      - never: the group is cut before the second field, which goes to the next group
    * - the same key in consecutive groups, or in any later group
