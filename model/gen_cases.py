@@ -835,7 +835,25 @@ def gen_backpressure(rng):
 # lane meets every bank, and every third key is empty, which gives null
 # records. The testbench holds the values read (STALLED_INT with the entry and
 # bank, and sixteen characters A or B, a to b for the empty entries).
+# The second phase starts with four messages whose groups each hold one string
+# at lanes k and k + 1 (k from 0 to 6) among six integer copies, so that every
+# lane but 7 reads the low half of a pair and every lane but 0 the high half.
+# Their string entries hold sixteen characters, because eight would leave the
+# high lane reading zeros, and entry 41 of both pairs is empty.
 STALLED_INT = 0xD1C7_0064_0000_0000
+LANE_STRING_FULL = 40
+LANE_STRING_EMPTY = 41
+
+
+def lane_string_template(index, template_id, first_row, pair, entry):
+    descriptors = []
+    for start in range(7):
+        for lane in range(8):
+            if lane == start:
+                descriptors.append(Descriptor(ASCII, COPY, True, pair, entry))
+            elif lane != start + 1:
+                descriptors.append(Descriptor(UINT64, COPY, True, (lane + 3 * start) % 16, 22))
+    return Template(index, template_id, first_row, descriptors)
 
 
 def stalled_reads(case, rng):
@@ -845,10 +863,18 @@ def stalled_reads(case, rng):
     string_copies = Template(4, 74, 21, [Descriptor(ASCII, COPY, True, (s // 4) % 2, 20 + (s // 8) % 2)
                                          if s % 4 == 0 else Descriptor(UINT64, COPY, True, s % 16, 22)
                                          for s in range(24)])
+    lane_strings = [lane_string_template(10 + number, 76 + number, 44 + 7 * number, number % 2,
+                                         (LANE_STRING_FULL, LANE_STRING_EMPTY)[number // 2])
+                    for number in range(4)]
+
+    def initial(desc):
+        if desc.is_string and desc.entry in (LANE_STRING_FULL, LANE_STRING_EMPTY):
+            return random_string(rng, 16), desc.entry == LANE_STRING_EMPTY
+        return (random_string(rng, 8) if desc.is_string else rng.getrandbits(64),
+                (desc.bank + desc.entry) % 3 == 0)
+
     first = case.phase()
-    writer = load(first, copies + [string_copies],
-                  lambda d: (random_string(rng, 8) if d.is_string else rng.getrandbits(64),
-                             (d.bank + d.entry) % 3 == 0))
+    writer = load(first, copies + [string_copies] + lane_strings, initial)
     for empty in (False, True):
         for bank in range(16):
             writer.int_entry(bank, 100 + empty, STALLED_INT | (empty << 8) | bank, empty)
@@ -858,6 +884,9 @@ def stalled_reads(case, rng):
     for number in range(12):
         template = copies[number % 2]
         first.send(encode_message(template.descriptors, [ABSENT] * 64, template_id=template.template_id))
+    for template in lane_strings:
+        second.send(encode_message(template.descriptors, [ABSENT] * len(template.descriptors),
+                                   template_id=template.template_id))
     for _ in range(12):
         second.send(encode_message(string_copies.descriptors, [ABSENT] * len(string_copies.descriptors),
                                    template_id=string_copies.template_id))
