@@ -1296,6 +1296,27 @@ module ffd_tb;
     apb_check(1'b0, ADDR_DICT_FLAGS, '0, 1'b0, label);
   endtask
 
+  // The sink then takes one transfer at a time, and after each the stalled
+  // group meets a read of every integer bank in phase 2 and of both string
+  // pairs in phase 3. Sixteen steps pass every group of both integer templates,
+  // so each lane holds and restores its entry on every bank. In phase 3 each
+  // step moves the stalled group's string one lane up, from lanes 6 and 7 back
+  // to 0 and 1.
+  localparam int STALL_STEPS = 16;
+
+  task automatic stepped_stall_reads();
+    for (int step = 0; step < STALL_STEPS; step++) begin
+      @(negedge clk_core);
+      ready_mode = READY_ALWAYS;
+      @(negedge clk_core);
+      ready_mode = READY_LOW;
+      repeat (8) @(posedge clk_core);
+      if (rec_valid !== 1'b1) fail($sformatf("stepped stall reads: the sink holds no transfer at step %0d", step));
+      if (phase == 2) for (int bank = 0; bank < 2 * LANES; bank++) stalled_read(1'b0, bank);
+      else for (int pair = 0; pair < 2; pair++) stalled_read(1'b1, pair);
+    end
+  endtask
+
   task automatic stalled_reads();
     start_phase();
     run_apb_ops();
@@ -1309,6 +1330,7 @@ module ffd_tb;
     for (int pair = 0; pair < 2; pair++) stalled_read(1'b1, pair);
     for (int bank = 0; bank < 2 * LANES; bank++) stalled_read(1'b0, bank);
     if (ready_mode == READY_LOW) $display("phase %0d: 18 DICT_CMD reads answered while rec_ready was low", phase);
+    stepped_stall_reads();
     for (int try_number = 0; try_number < 32; try_number++) read_at_stall_end(try_number);
     @(negedge clk_core);
     ready_mode = random_ready ? READY_RANDOM : READY_ALWAYS;
