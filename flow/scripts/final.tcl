@@ -6,6 +6,11 @@ source flow/settings/route.tcl
 source flow/settings/final.tcl
 load_tree_stage fill
 
+# the ECO's nets, held since the setup repair, are free again for the ECO
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isDoNotTouch] && [string match *delta_sign_extend [$net getName]]} { $net setDoNotTouch 0 }
+}
+
 set reports $build/final
 file mkdir $reports
 set violations [detailed_route_check $reports/drc.rpt]

@@ -18,6 +18,15 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set_dont_touch [concat [get_cells $tree_cells] [get_nets $tree_nets]]
 
+# Each lane's delta sign extension is the net that ECO 1 drives anew (the plan's Single-cycle
+# loops). Setup repair took it apart in two lanes of one layout, and the ECO's netlist edit
+# then copied their cones (622 gates), so it is held from here to the final stage.
+set eco_nets [get_nets -quiet -hierarchical *delta_sign_extend]
+if {![llength $eco_nets]} {
+  utl::error FLW 95 "no delta_sign_extend net is found"
+}
+set_dont_touch $eco_nets
+
 estimate_parasitics -placement
 set_max_fanout $max_fanout [current_design]
 utl::report [format "before setup repair: worst slack %.1f ps, total %.1f ps" [sta::worst_slack -max] [sta::total_negative_slack -max]]
