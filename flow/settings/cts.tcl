@@ -49,8 +49,10 @@ set macro_wire_delay 0.25
 # tree nets within reach can feed a macro, those beyond near through a second buffer
 set macro_tap_reach 100
 set macro_tap_near 20
-# A macro aims at least this far inside the skew limit from the latest register.
-set macro_skew_margin 12
+# A macro aims at least this far inside the skew limit from the latest register. The latest
+# register moved up to 9 ps later from the tree stage to the routed block, and a macro can
+# end 6 ps before its aim, which took the skew of one build to 83.2 ps with 12 here.
+set macro_skew_margin 20
 # a macro this close to its aim stays on its tap
 set macro_lead_tolerance 6
 set macro_join_rounds 5
