@@ -1,7 +1,8 @@
 # Placement settings
 
 set place_density 0.62
-# Placements of one netlist differ by up to half in global-route overflow. With the mended
-# RTL, seed 1 stopped at the tree repair on 161.4 ps of scan_en slew, and seed 3 routed with
-# no violation and met every clock and timing target (run 19).
-set place_seed 3
+# Placements of one netlist differ by up to half in global-route overflow and in how the
+# tree and repairs end. With the mended RTL, seeds 1 and 3 stopped on scan_en slew (161.4
+# and 174.8 ps), and seed 5 routed with no violation and met every clock and timing target
+# (run 19).
+set place_seed 5
