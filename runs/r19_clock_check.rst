@@ -102,9 +102,51 @@ Copies of the base's detailed_route database and of ECO 2's final database were 
      - ``[ERROR FLW-0083] clock targets missed: tready register +39.36 ps on the mean register arrival, aim +20 +/- 3 ps``
      - exit 2 in both of two make calls; with the ECO rule of ea878f6 the second call ended with exit 0
 
+Run 19
+------
+
+The release layouts above passed with almost nothing to spare on the offset. The tree stage now sets the register's delay after the macro joins and picks the feed and buffer nearest the aim (R20), and run 19 of the mended RTL, with ECO 1 and ECO 2 on it as ``make gds``, ``make eco1`` and ``make eco2`` build them, reads on its final databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database (extracted)
+     - ``clk_core`` sinks, first to last (ps)
+     - skew, registers and macros / registers (ps)
+     - tready register (ps)
+     - mean register arrival (ps)
+     - tready offset (ps)
+     - ``clk_apb`` last, skew (ps)
+     - result
+   * - base, final
+     - 253.3 to 332.5
+     - 79.2 / 65.7
+     - 314.3
+     - 293.46
+     - +20.83
+     - 126.0, 7.2
+     - pass
+   * - ECO 1, final
+     - 253.3 to 332.5
+     - 79.2 / 65.7
+     - 314.3
+     - 293.43
+     - +20.82
+     - 126.0, 7.2
+     - pass
+   * - ECO 2, final
+     - 253.5 to 332.8
+     - 79.3 / 65.8
+     - 314.5
+     - 293.80
+     - +20.72
+     - 126.1, 7.3
+     - pass
+
+The offset now has 2.2 ps to its tolerance's edge. The skew has 0.7 ps to its limit and the insertion 17.2 ps to its cap, both thinner than run 16's.
+
 What stays open
 ---------------
 
-- The tready offset passes with 0.07 to 0.3 ps to spare, so a small change to the tree, such as an ECO that adds registers, can fail the build at detailed_route or at an ECO's final. Setting the delay after the macro joins would remove most of the shortfall, but that changes the layout and was not done here.
-- The tree stage's comment on the tready register still says that the clock report leaves the register out. It was left, because any change to that file makes the next build redo every stage from the tree.
-- Sign-off's clocks check and its offset entry in the three sign-off configurations were neither changed nor run here.
+- The skew over registers and macros passes by 0.7 ps in run 19 and both ECOs, so a small change to the tree can fail the build at its final stage.
+- Sign-off's clocks check and its offset entry in the three sign-off configurations were not changed. The entry excuses the deliberately late register from sign-off's skew figure, and this script now holds it to the cap and to its offset.
