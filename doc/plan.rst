@@ -200,9 +200,9 @@ The two descriptor RAMs (16.7 x 84 um) stand in the west third, flush with the n
 Sizes
 ^^^^^
 
-The macros take 8,240 um\ :sup:`2` (16 x 281, 4 x 234 and 2 x 1,405). Starting utilization is 46%, measured as the standard-cell area after the scan swap, taps included, over the core area less the macro area (R9). The core is sized from the synthesized netlist, and runs/ records the figures.
+The macros take 8,240 um\ :sup:`2` (16 x 281, 4 x 234 and 2 x 1,405). Starting utilization is 46%, measured as the standard-cell area after the scan swap, taps included, over the core area less the macro area (R9). The core was sized from the synthesized netlist at RTL freeze. Since then it keeps that height and is 1.7 um wider, because the mended RTL of run 19 has 2.4% more cell area and at 46% would need a die of about 44,000 um\ :sup:`2`. It starts at 46.73%, and runs/ records the figures.
 
-The specification's 52,000 placed cells was an estimate made before any RTL existed. The first synthesis at ``LANES`` = 8 gave 94,618 cells, about twice that (runs/r01_lane_count.rst). The back end alone is 63,605 of them: about 4,300 in each lane, 18,000 in the dictionary crossbars and register port, 9,363 in the integer empty flags and 3,961 in the formatter and skid buffer. Every ASAP7 scan flop has only an inverted output, so most of the 16,180 flops bring an inverter. We therefore correct the planned size to 104,000 placed cells, which is what the limits give as ``cells``, and sign-off's size check allows the synthesized netlist 1.5 times that. ``LANES`` stays 8 because six lanes give 5,333 and seven 5,818 fields per 1,000 cycles against the goal of 7,000, and because the neighbours are built for eight records on the east bus and 22 macros. With about 15,000 um\ :sup:`2` of cells after the scan swap, taps included, the core is about 41,300 um\ :sup:`2` and the 2:1 outline about 292 x 148 um, within the 43,500 um\ :sup:`2` goal for the die.
+The specification's 52,000 placed cells was an estimate made before any RTL existed. The first synthesis at ``LANES`` = 8 gave 94,618 cells, about twice that (runs/r01_lane_count.rst). The back end alone is 63,605 of them: about 4,300 in each lane, 18,000 in the dictionary crossbars and register port, 9,363 in the integer empty flags and 3,961 in the formatter and skid buffer. Every ASAP7 scan flop has only an inverted output, so most of the 16,180 flops bring an inverter. We therefore correct the planned size to 104,000 placed cells, which is what the limits give as ``cells``, and sign-off's size check allows the synthesized netlist 1.5 times that. ``LANES`` stays 8 because six lanes give 5,333 and seven 5,818 fields per 1,000 cycles against the goal of 7,000, and because the neighbours are built for eight records on the east bus and 22 macros. With about 15,000 um\ :sup:`2` of cells after the scan swap, taps included, the core is about 41,300 um\ :sup:`2` and the 2:1 outline about 292 x 148 um, within the 43,500 um\ :sup:`2` goal for the die. Run 19's core is 289.5 x 143.6 um, a die of 43,473 um\ :sup:`2`.
 
 Pins
 ^^^^

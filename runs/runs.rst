@@ -195,8 +195,41 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 107,266
      - 41,335
      - r16_pin_faces.rst
+   * - 17
+     - RTL with the reset, register file and admission mends of R20, die sized at 46%
+     - GDS with router violations
+     - +15.2 (extracted)
+     - 0
+     - +12.1 (SS), +5.1 (FF)
+     - 17,551
+     - 686
+     - 107,373
+     - 41,560
+     - r20_port_defects.rst
+   * - 18
+     - the same RTL, run 16's core
+     - GDS, clock skew 81.1 ps over its limit
+     - +15.5 (extracted)
+     - 0
+     - +19.7 (SS), +5.2 (FF)
+     - 12,467
+     - 0
+     - 108,173
+     - 41,335
+     - r20_port_defects.rst
+   * - 19
+     - every mend of R20, core 289.494 x 143.640 um, tree and repair changes of R20, placement seed 5 (seeds 1 and 3 stopped on scan_en slew)
+     - GDS, whole sign-off run
+     - +16.3 (extracted), +26.6 (sign-off)
+     - 0
+     - +20.9 (SS), +5.1 (FF); +1.5 at sign-off
+     - 13,448
+     - 0
+     - 111,419
+     - 41,583
+     - r20_port_defects.rst
 
-ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst.
+ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs.
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
