@@ -37,12 +37,6 @@ bench-full:
 bounds:
 	python3 tb/run_bounds.py --out $(BUILD)/bounds --jobs 4
 
-# The fields run judged against the 12-cycle latency limit alone, without the listed misses
-# that the bench holds at their measured figures; it fails while they stand (signoff/pending).
-.PHONY: latency
-latency:
-	python3 tb/run_bounds.py --out $(BUILD)/latency --jobs 4 --only fields --plusargs +latency_strict
-
 # constraints and taps on the placed layout
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(BUILD)/flow/place/ffd_top.def --out $(BUILD)/signoff/early

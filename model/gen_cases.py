@@ -318,7 +318,10 @@ def gen_fields(rng):
     for first in (24, 23, 22, 20, 16, 12, 9, 8):
         probe([first, 32 - first])
         probe([first, 33 - first])
-    fields_strings(case, rng)
+    strings = fields_strings(case, rng)
+    wide = fields_constants(case, rng)
+    fields_partial_groups(case, rng)
+    fields_string_mixes(case, rng, wide, strings)
     return case
 
 
@@ -352,7 +355,7 @@ def fields_strings(case, rng):
     p5 = case.phase()
     for number in range(20):
         send(p5, mixed, number == 0)
-    fields_constants(case, rng)
+    return even, mixed
 
 
 def fields_constants(case, rng):
@@ -406,6 +409,68 @@ def fields_constants(case, rng):
     for message in messages:
         result = phase.send(message)
         assert not result.status and not result.dropped
+    return wide
+
+
+def fields_partial_groups(case, rng):
+    """Short messages of six integers and four constants, whose second group is partly filled."""
+    layouts = ((6, 7, 8, 9), (0, 1, 2, 3), (1, 3, 6, 8))
+    templates = []
+    for number, constants in enumerate(layouts):
+        descriptors = [Descriptor(UINT64, CONSTANT, False, s, 13) if s in constants
+                       else Descriptor(UINT64, NONE, False, s, 0) for s in range(10)]
+        templates.append(Template(12 + number, 22 + number, 34 + 2 * number, descriptors))
+    loads = case.phase()
+    load(loads, templates, lambda d: (rng.getrandbits(64), False))
+
+    # 120 one-window messages back to back, the ID in the first only
+    for template in templates:
+        phase = case.phase()
+        for number in range(120):
+            values = [ABSENT if d.op == CONSTANT else rng.randint(0, 126) for d in template.descriptors]
+            message = encode_message(template.descriptors, values,
+                                     template_id=template.template_id if number == 0 else None)
+            assert len(message) == (8 if number == 0 else 7)
+            result = phase.send(message)
+            assert not result.status and not result.dropped
+
+
+def fields_string_mixes(case, rng, wide, strings):
+    """String templates right behind full groups of integers, one or two strings a window."""
+    def mix(number, positions):
+        descriptors = []
+        strings_before = 0
+        for s in range(32):
+            if s % 8 in positions:
+                # the pairs alternate, so no eight fields in a row hold two strings of one pair
+                descriptors.append(Descriptor(ASCII, NONE, False, strings_before % 2, 9))
+                strings_before += 1
+            else:
+                descriptors.append(Descriptor(UINT64, NONE, False, s % 16, 3))
+        return Template(15 + number, 25 + number, 40 + 4 * number, descriptors)
+
+    # A window of eight strings is left out: two of its strings always share a pair in one group.
+    mixes = [mix(number, positions)
+             for number, positions in enumerate(((0,), (7,), (3, 7), (1, 5), (0, 7), (3, 4), (6, 7)))]
+    loads = case.phase()
+    writer = ConfigWriter(loads)
+    for template in mixes:
+        writer.load_template(template)
+
+    # A message of 16 integers sets the rate to eight fields, and 20 messages of a string
+    # template follow it in windows of up to eight 4-byte fields.
+    for template in list(strings) + mixes:
+        phase = case.phase()
+        result = phase.send(encode_message(wide.descriptors, [rng.randint(0, 126) for _ in range(16)],
+                                           template_id=wide.template_id))
+        assert not result.status and not result.dropped
+        for number in range(20):
+            values = [random_string(rng, 4) if d.is_string else value_of_length(rng, d, 4)
+                      for d in template.descriptors]
+            message = encode_message(template.descriptors, values,
+                                     template_id=template.template_id if number == 0 else None)
+            result = phase.send(message)
+            assert not result.status and not result.dropped
 
 
 # header

@@ -189,6 +189,7 @@ module ffd_tb;
   int ready_run_left = 0;
 
   bit failed = 1'b0;
+  bit missed = 1'b0;
 
   // records kept aside for a task that judges them itself
   localparam int CAPTURE_RECORDS = 48;
@@ -214,6 +215,12 @@ module ffd_tb;
                reason);
       $finish;
     end
+  endfunction
+
+  // A figure under its goal fails the run at its end, so that every phase still reports its own.
+  function automatic void miss(string reason);
+    missed = 1'b1;
+    $display("BENCH FAIL test=%s phase=%0d cycle=%0d: %s", test_name, phase, cycle, reason);
   endfunction
 
   function automatic void case_error(string reason);
@@ -1567,41 +1574,24 @@ module ffd_tb;
     $display("FIGURE latency_cycles %0d", largest);
   endtask
 
-  // Listed misses of the fields run, each held at its measured figure so that
-  // the bench still catches a change for the worse. In p4 the first windows of
-  // the string template are taken at the rate of the integer groups before it.
-  // In p7 to p12 and p14 a window taken within HEADER_CYCLES of the message of
-  // 64 constants is taken before that message's descriptor count reaches the
-  // admission. +latency_strict judges them against the limit itself, and fails
-  // (make latency).
-  localparam int HEADER_CYCLES = 4;
-  bit latency_strict = 1'b0;
-
-  function automatic int latency_allowed(int window);
-    bit blind;
-    blind = window_cycle[window] - window_cycle[0] <= HEADER_CYCLES;
-    if (latency_strict) return LATENCY_LIMIT;
-    if (test_name == "fields" && phase == 4) return 14;
-    if (test_name == "fields" && phase >= 7 && phase <= 12 && blind) return 17;
-    if (test_name == "fields" && phase == 14 && blind) return 19;
-    return LATENCY_LIMIT;
-  endfunction
-
   task automatic fields_latency();
     int largest;
     int measured;
     int latency;
+    int over = 0;
+    int worst = -1;
     window_latency(largest, measured);
     $display("phase %0d: largest latency %0d cycles over %0d windows of 1 to 8 fields", phase, largest, measured);
     for (int w = 0; w < n_win; w++) begin
       if (wmap_words[w][31:24] >= 1 && wmap_words[w][31:24] <= 8 && wmap_words[w][23:0] != 24'hFFFFFF) begin
         latency = int'(record_cycle[wmap_words[w][23:0]] - window_cycle[w]);
-        if (latency > latency_allowed(w))
-          fail($sformatf("window %0d: latency of %0d cycles, limit %0d", w, latency, latency_allowed(w)));
+        if (latency > LATENCY_LIMIT) over++;
+        if (latency == largest && worst < 0) worst = w;
       end
     end
-    if (largest > LATENCY_LIMIT)
-      $display("phase %0d: listed miss, latency %0d cycles against the limit of %0d", phase, largest, LATENCY_LIMIT);
+    if (over > 0)
+      miss($sformatf("window %0d: latency of %0d cycles, limit %0d (%0d of %0d windows over)", worst, largest,
+                     LATENCY_LIMIT, over, measured));
   endtask
 
   // Streams of the workload run from phase 3 on: integer messages back to back
@@ -1631,7 +1621,6 @@ module ffd_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     if (!$value$plusargs("test=%s", test_name)) fail("no +test= plusarg");
     void'($value$plusargs("seed=%d", seed));
-    latency_strict = $test$plusargs("latency_strict");
     void'($urandom(seed));
     case (test_name)
       "workload", "fields", "header", "operators", "strings", "banks", "errors", "core_reset", "apb_reset",
@@ -1685,7 +1674,7 @@ module ffd_tb;
     repeat (4 * DRAIN_CYCLES) @(posedge clk_core);
     $display("%0d transfers, %0d of them empty, %0d stalled cycles", transfers, empty_transfers, stall_cycles);
     $display("FIGURE cycles %0d", cycle);
-    if (!failed) $display("BENCH PASS");
+    if (!failed && !missed) $display("BENCH PASS");
     $finish;
   end
 

@@ -21,7 +21,6 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "bounds"))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--only", nargs="*", help="runs to make, by their test= name")
-    parser.add_argument("--plusargs", nargs="*", default=[], help="more plusargs for every run, such as +latency_strict")
     args = parser.parse_args()
 
     with open(os.path.join(ROOT, "design.json")) as handle:
@@ -50,7 +49,7 @@ def main():
         name = ",".join(word.lstrip("+") for word in words)
         if args.only and words[0].split("=", 1)[1] not in args.only:
             continue
-        command = [os.path.join(out, "obj", "bench"), "+verilator+seed+1"] + words + args.plusargs + [f"+period_ns={period:g}"]
+        command = [os.path.join(out, "obj", "bench"), "+verilator+seed+1"] + words + [f"+period_ns={period:g}"]
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=bench["seconds"] * 10)
         text = result.stdout + result.stderr
         with open(os.path.join(out, f"run.{name}.log"), "w") as log:
