@@ -242,6 +242,36 @@ def workload_streams(case, rng, template):
         result = p5.send(message, rng=rng, fill_noise=True)
         assert not result.status and not result.dropped
         sent += 1
+    workload_absent(case, rng)
+
+
+def workload_absent(case, rng):
+    """Streams of 64-field messages in which a third of the fields are absent and take no bytes."""
+    def operator(s, absent, other):
+        return absent if s % 3 == 2 else DELTA if s % 3 == 0 else other
+
+    # The first two templates put every field on a key of its own, so no bypass and no bank
+    # conflict. The third puts lane j of every group on key j/24, so each group reads the
+    # keys that the group ahead of it writes.
+    ftypes = [rng.choice(INT_TYPES) for _ in range(64)]
+    increments = [Descriptor(ftypes[s], operator(s, INCREMENT, NONE), False, s % 16, 16 + s // 16) for s in range(64)]
+    copies = [Descriptor(ftypes[s], operator(s, COPY, NONE), False, s % 16, 20 + s // 16) for s in range(64)]
+    chained = [Descriptor(ftypes[s % 8], operator(s, INCREMENT, DELTA), False, s % 8, 24) for s in range(64)]
+    templates = [Template(4 + number, 5 + number, 32 + 8 * number, descriptors)
+                 for number, descriptors in enumerate((increments, copies, chained))]
+    p6 = case.phase()
+    load(p6, templates, lambda d: (rng.randint(0, 1 << 20), False))
+
+    # 200 messages back to back, the ID in the first only, fields of 1 or 2 bytes
+    for template in templates:
+        phase = case.phase()
+        for number in range(200):
+            values = [ABSENT if d.uses_pbit else value_of_length(rng, d, rng.randint(1, 2))
+                      for d in template.descriptors]
+            message = encode_message(template.descriptors, values,
+                                     template_id=template.template_id if number == 0 else None)
+            result = phase.send(message, rng=rng, fill_noise=True)
+            assert not result.status and not result.dropped
 
 
 # fields
