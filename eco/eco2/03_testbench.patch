@@ -41,7 +41,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    string cases_dir = "tests/cases";
    int seed = 1;
    bit random_ready = 1'b0;
-@@ -275,7 +280,7 @@
+@@ -282,7 +287,7 @@
        if (!file_exists(path)) case_error($sformatf("%s not found", path));
        $readmemh(path, apb_words);
        for (int i = 0; i < n_apb; i++) begin
@@ -50,7 +50,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
            case_error($sformatf("%s line %0d is not an operation (%016h)", path, i, apb_words[i]));
        end
        if (n_apb < MAX_APB && apb_words[n_apb] != '1) case_error($sformatf("%s holds more than %0d lines", path, n_apb));
-@@ -699,6 +704,10 @@
+@@ -706,6 +711,10 @@
        kind = apb_words[i][63:56];
        address = apb_words[i][43:32];
        data = apb_words[i][31:0];
@@ -61,7 +61,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
        write = kind == 8'h01 || kind == 8'h02;
        apb_transfer(write, address, data, read_data, error);
        case (kind)
-@@ -715,6 +724,13 @@
+@@ -722,6 +731,13 @@
      apb_idle();
    endtask
  
@@ -75,7 +75,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    // single checked access outside the case files
    task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data, input bit refused,
                             input string when);
-@@ -1605,40 +1621,22 @@
+@@ -1621,39 +1637,22 @@
      end
    endtask
  
@@ -85,7 +85,6 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
 -    if (!$value$plusargs("test=%s", test_name)) fail("no +test= plusarg");
 -    void'($value$plusargs("cases=%s", cases_dir));
 -    void'($value$plusargs("seed=%d", seed));
--    latency_strict = $test$plusargs("latency_strict");
 -    void'($urandom(seed));
 -    case (test_name)
 +  function automatic void select_test(string name);
@@ -124,7 +123,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
      for (int number = 0; number < n_phases; number++) begin
        phase = number;
        load_phase(number);
-@@ -1661,6 +1659,59 @@
+@@ -1676,6 +1675,58 @@
        if (test_name == "fields" && n_win > 0) fields_latency();
      end
      if (test_name == "workload" && n_phases < 2) case_error("the workload has no phase 1");
@@ -156,7 +155,6 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
 +    void'($value$plusargs("then=%s", then_name));
 +    void'($value$plusargs("cases=%s", cases_dir));
 +    void'($value$plusargs("seed=%d", seed));
-+    latency_strict = $test$plusargs("latency_strict");
 +    void'($urandom(seed));
 +    if (then_name != "") select_test(then_name);
 +    select_test(test_name);
