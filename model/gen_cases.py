@@ -846,6 +846,7 @@ def gen_banks(rng):
 
     stalled_reads(case, rng)
     dict_write_race(case)
+    stalled_row_reads(case, rng)
     return case
 
 
@@ -884,6 +885,46 @@ def dict_write_race(case):
         phase.send(encode_message(filler.descriptors, [s + 1 for s in range(24)], template_id=filler.template_id))
         values = [0 if race is wide else 1 if d.op == DELTA else s + 1 for s, d in enumerate(race.descriptors)]
         phase.send(encode_message(race.descriptors, values, template_id=race.template_id))
+
+
+# DESC_CMD reads while the sink is stalled. Three templates of 16, 32 and 64
+# uint64 copies put field s on bank s mod 16 and entry base + s / 16, so that
+# no two of their rows are alike. Each later phase sends 12 one-window
+# messages of one template with every presence bit clear, and the testbench
+# runs the phase's APB operations once these have stalled. They read the spare
+# rows, whose descriptors match no template's, the first time in the stall and
+# then with rec_ready raised for two cycles around each read. A spare row left
+# in place of a fetched row would change the records. Each read lets up to two
+# transfers leave, so the template of 16 copies has fewer reads.
+ROW_READ_SPARE = (200, 201, 202, 203)
+ROW_READ_TRIES = {16: 6, 32: 12, 64: 16}
+
+
+def stalled_row_reads(case, rng):
+    templates = [Template(index, template_id, first_row,
+                          [Descriptor(UINT64, COPY, False, s % 16, entry + s // 16) for s in range(fields)])
+                 for index, template_id, first_row, entry, fields in ((14, 90, 72, 110, 16), (15, 91, 74, 111, 32),
+                                                                      (16, 92, 78, 113, 64))]
+    load_phase = case.phase()
+
+    # the race phase's accesses are unknown to the model
+    load_phase.write(REG_DICT_SEL, 0, expect_ok=True)
+    for number in range(4):
+        load_phase.write(REG_DICT_DATA + 4 * number, 0, expect_ok=True)
+    load_phase.write(REG_DICT_FLAGS, 0, expect_ok=True)
+    writer = load(load_phase, templates, lambda d: (rng.getrandbits(64), False))
+    for number, row in enumerate(ROW_READ_SPARE):
+        writer.row(row, [Descriptor(INT_TYPES[(c + number) % 4], OPERATORS[(c + number) % 6], c % 2 == 1,
+                                    (5 * c + number) % 16, 64 + 16 * number + c).word() for c in range(8)])
+
+    for template in templates:
+        phase = case.phase()
+        writer = ConfigWriter(phase)
+        for number in range(1 + ROW_READ_TRIES[len(template.descriptors)]):
+            writer.read_row(ROW_READ_SPARE[number % len(ROW_READ_SPARE)])
+        for _ in range(12):
+            phase.send(encode_message(template.descriptors, [ABSENT] * len(template.descriptors),
+                                      template_id=template.template_id))
 
 
 # backpressure

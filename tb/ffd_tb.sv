@@ -1348,6 +1348,87 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // DESC_CMD reads while rec_ready is low
+  // Banks phases 6 to 8 send 12 messages of 16, 32 and 64 copies with every
+  // presence bit clear into a stalled sink, so that a fetched descriptor row
+  // waits in the RAM output. The phase's APB operations run only then: a
+  // DESC_ROW write, a DESC_CMD read and the eight staging words, for one spare
+  // row after another. The first read must be answered within COMMAND_LIMIT APB
+  // cycles. For read k after it, rec_ready rises for two cycles about 4 + k
+  // core cycles after the setup phase, so that the pipeline moves around the
+  // RAM access. The records checked after the sink resumes show that every
+  // fetched row was kept.
+  task automatic stalled_row_read(input int try_number, input logic [31:0] command);
+    logic [31:0] read_data;
+    logic error;
+    bit done = 1'b0;
+    int delay = 4 + try_number;
+    string label = try_number == 0 ? "DESC_CMD read in a stall"
+                                   : $sformatf("DESC_CMD read with rec_ready high %0d cycles after it", delay);
+
+    @(negedge clk_apb);
+    apb_setup(1'b1, ADDR_DESC_CMD, command);
+    fork
+      begin
+        apb_complete(read_data, error);
+        done = 1'b1;
+        apb_idle();
+        if (error) fail($sformatf("%s: pslverr", label));
+      end
+      if (try_number == 0) begin
+        for (int wait_cycles = 0; wait_cycles < COMMAND_LIMIT && !done; wait_cycles++) @(posedge clk_apb);
+        if (!done) fail($sformatf("%s: not answered within %0d APB cycles while rec_ready was low", label, COMMAND_LIMIT));
+      end else begin
+        repeat (delay) @(posedge clk_core);
+        @(negedge clk_core);
+        ready_mode = READY_ALWAYS;
+        repeat (2) @(negedge clk_core);
+        ready_mode = READY_LOW;
+      end
+    join
+  endtask
+
+  task automatic stalled_row_reads();
+    logic [7:0] kind;
+    logic [11:0] address;
+    logic [31:0] data;
+    int reads = 0;
+
+    start_phase();
+    @(negedge clk_core);
+    ready_mode = READY_LOW;
+    window_index = 0;
+    window_stop = n_win;
+    window_enable = 1'b1;
+    repeat (300) @(posedge clk_core);
+    if (rec_valid !== 1'b1) fail("stalled row reads: the sink holds no transfer");
+
+    for (int i = 0; i < n_apb; i++) begin
+      apb_index = i;
+      kind = apb_words[i][63:56];
+      address = apb_words[i][43:32];
+      data = apb_words[i][31:0];
+      if (kind != 8'h01 && kind != 8'h03)
+        case_error($sformatf("APB operation %0d of a stalled row read phase is of kind %0d", i, kind));
+      if (kind == 8'h01 && address == ADDR_DESC_CMD) begin
+        stalled_row_read(reads, data);
+        reads++;
+      end else begin
+        apb_check(kind == 8'h01, address, data, 1'b0, $sformatf("APB operation %0d, DESC_CMD read %0d", i, reads));
+      end
+    end
+    if (reads < 2) case_error("a stalled row read phase needs two DESC_CMD reads or more");
+    $display("phase %0d: %0d DESC_CMD reads, the first answered while rec_ready was low", phase, reads);
+
+    @(negedge clk_core);
+    ready_mode = READY_ALWAYS;
+    while (window_index < window_stop) @(posedge clk_core);
+    window_enable = 1'b0;
+    wait_records();
+    drain();
+    end_phase();
+  endtask
+
   // DICT_CMD write against groups in flight
   // Banks phase 4 holds three filler messages, each ahead of a delta message:
   // deltas of +1 on key 2/7 in slots 0 and 16, the same in slots 0, 8 and 16,
@@ -1667,6 +1748,7 @@ module ffd_tb;
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
       else if (test_name == "banks" && (number == 2 || number == 3)) stalled_reads();
       else if (test_name == "banks" && number == 4) dict_write_race();
+      else if (test_name == "banks" && number >= 6) stalled_row_reads();
       else run_phase();
 
       if (test_name == "workload" && number == 1) workload_figures();
