@@ -40,6 +40,8 @@ module ffd_front_desc
   logic         read;
   logic         fetch_read;
   logic         grant;
+  logic         reload;
+  logic [7:0]   slot_address;
   logic [7:0]   fetch_address;
   logic         ram_enable;
   logic         ram_write;
@@ -88,19 +90,33 @@ module ffd_front_desc
   logic [2:0]   read_sum;
 
   // the RAM output is a fourth row slot, kept until the buffer has room
-  assign room = ~slot_valid | (rows_used != 2'd3);
-  assign transfer = slot_valid & (rows_used != 2'd3);
+  assign room = ~slot_valid | (~reload & (rows_used != 2'd3));
+  assign transfer = slot_valid & ~reload & (rows_used != 2'd3);
   assign start = ~fetching & header_valid & room;
   assign read = room & (fetching | header_valid);
   assign fetch_read = adv & read;
   assign header_pop = adv & start;
   assign fetch_address = fetching ? base_row + {5'd0, next_row} : header.first_row;
+  assign slot_address = base_row + {5'd0, slot_row};
 
-  // APB access in a cycle without a fetch, and never over a row still in the RAM output
-  assign grant = desc_req & ~desc_ack & ~fetch_read & (desc_write | ~slot_valid) & ~rst;
-  assign ram_enable = fetch_read | grant;
+  // APB access in a cycle without a fetch
+  assign grant = desc_req & ~desc_ack & ~fetch_read & ~rst;
+  assign ram_enable = fetch_read | grant | reload;
   assign ram_write = grant & desc_write;
-  assign ram_address = fetch_read ? fetch_address : desc_row;
+  assign ram_address = fetch_read ? fetch_address : reload ? slot_address : desc_row;
+
+  // An APB read over a fetched row that waits in the RAM output, in a stall or
+  // with the buffer full, replaces that row. The row is read again in the next
+  // cycle, and until then the slot neither moves nor lets a fetch in, because
+  // adv may rise in that cycle. A row that left for the buffer on the read's
+  // own edge frees the slot, so a fetch then takes the port instead.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reload <= 1'b0;
+    end else begin
+      reload <= grant & ~desc_write & slot_valid;
+    end
+  end
 
   ffd_mem_ram256x128 u_ram_low (
     .clk   (clk),
