@@ -283,9 +283,15 @@ def gen_fields(rng):
     first = Template(0, 10, 0, descriptors)
     second = Template(1, 11, 0, descriptors)
 
+    probes = {count: Template(2 + number, 12 + number, 8, [Descriptor(UINT32)] * count)
+              for number, count in enumerate((26, 27, 34, 35))}
+
     p0 = case.phase()
     writer = load(p0, [first], lambda d: (rng.randint(0, 5000), False))
     writer.template(second)
+    writer.load_template(probes[35])
+    for count in (26, 27, 34):
+        writer.template(probes[count])
 
     p1 = case.phase()
     p1.sacrifice(sacrificial_message(first, rng))
@@ -318,36 +324,46 @@ def gen_fields(rng):
     # Admission probes. Every message starts on an empty block, so that only the stop bits
     # of its first two windows decide s_axis_tready. A first window of c stop bits leaves
     # room for 32 - c in the second (for c of 8 to 24), and the second has exactly that
-    # many or one more. The four templates share their descriptor rows.
-    probes = {count: Template(2 + number, 12 + number, 8, [Descriptor(UINT32)] * count)
-              for number, count in enumerate((22, 23, 30, 31))}
+    # many or one more. A last window of four fields follows, so that neither probed
+    # window closes the message. The four templates share their descriptor rows. They
+    # are each sent once here, so that their group rates are known in p2, and a probe
+    # sends its template ID only when the template changes, since a first window that
+    # sends one closes the port for a cycle. The last window has one field less then.
+    for template in probes.values():
+        values = [value_of_length(rng, d, 1) for d in template.descriptors]
+        p1.send(encode_message(template.descriptors, values, template_id=template.template_id))
+
     p2 = case.phase(paced=True)
-    writer = ConfigWriter(p2)
-    writer.load_template(probes[31])
-    for count in (22, 23, 30):
-        writer.template(probes[count])
 
     def spread(fields, size):
         base, extra = divmod(size, fields)
         return [base + 1] * extra + [base] * (fields - extra)
 
+    sent_id = [None]
+
     def probe(stops):
-        lengths = spread(stops[0] - 2, WINDOW_BYTES - 2)
+        template = probes[sum(stops) + 2]
+        header = 1 if sent_id[0] == template.template_id else 2
+        lengths = spread(stops[0] - header, WINDOW_BYTES - header)
         if len(stops) > 1:
             lengths += spread(stops[1], WINDOW_BYTES)
-        template = probes[len(lengths)]
+        tail = 2 + header
+        lengths += [1] * tail
         values = [value_of_length(rng, d, n) for d, n in zip(template.descriptors, lengths)]
-        message = encode_message(template.descriptors, values, template_id=template.template_id)
+        template_id = None if header == 1 else template.template_id
+        message = encode_message(template.descriptors, values, template_id=template_id)
         windows = [message[i:i + WINDOW_BYTES] for i in range(0, len(message), WINDOW_BYTES)]
-        assert [sum(b >> 7 for b in w) for w in windows] == list(stops)
+        assert [sum(b >> 7 for b in w) for w in windows] == list(stops) + [tail]
         result = p2.send(message)
         assert not result.status and not result.dropped
+        sent_id[0] = template.template_id
 
     for stops in (24, 25, 32):
         probe([stops])
-    for first in (24, 23, 22, 20, 16, 12, 9, 8):
-        probe([first, 32 - first])
-        probe([first, 33 - first])
+        probe([stops])
+    for extra in (0, 1):
+        for first in (24, 23, 22, 20, 16, 12, 9, 8):
+            probe([first, 32 + extra - first])
     strings = fields_strings(case, rng)
     wide = fields_constants(case, rng)
     fields_partial_groups(case, rng)
@@ -1088,16 +1104,22 @@ def gen_core_reset(rng):
     traffic_messages(p2, 24)
 
     # The testbench resets the core twice more around APB writes, then sends p3 into a
-    # stalled sink, raises scan_en for one cycle and resets the core again.
+    # stalled sink, raises scan_en for one cycle and resets the core again. The scan_en
+    # pulse may lose or repeat a group, so the p3 message has copies and plain fields
+    # only, each on a key of its own: a lost or repeated group then leaves every other
+    # record as it was, and a repeated one gives the same values again.
     case.core_reset()
     p3 = case.phase()
     writer = ConfigWriter(p3)
     for template in templates:
         writer.template(template)
+    once = Template(4, 82, 4, [Descriptor(INT_TYPES[s % 4], (COPY, NONE)[s % 2], s % 5 == 0, s % 16, 82 + s // 16)
+                               for s in range(40)])
+    writer.load_template(once)
+    writer.load_keys([once], initial)
     p3.sacrifice(sacrificial_message(short, rng))
-    for number in range(2):
-        values = [random_value(rng, d, 1.0, 0.0) for d in traffic.descriptors]
-        p3.send(encode_message(traffic.descriptors, values, template_id=80 if number == 0 else None))
+    values = [random_value(rng, d, 1.0, 0.0) for d in once.descriptors]
+    p3.send(encode_message(once.descriptors, values, template_id=82))
     return case
 
 
@@ -1137,21 +1159,23 @@ def gen_apb_reset(rng):
     p2.write(REG_ERR_STATUS, 1 << ERR_EMPTY_PREVIOUS, expect_ok=True)
     p2.read(REG_ERR_STATUS, expect=0)
 
-    # A burst of one-window messages of a three-row template keeps the descriptor
+    # A burst of one-window messages of an eight-row template keeps the descriptor
     # fetch reading in every cycle. Row 240 holds one set of words and the staging
     # words another, for a DESC_CMD write that the testbench starts in the burst
     # and that the APB reset must drop.
-    rows = Template(2, 92, 2, [Descriptor(UINT32) for _ in range(17)])
+    rows = Template(2, 92, 2, [Descriptor(UINT32) for _ in range(16)]
+                    + [Descriptor(UINT32, CONSTANT, False, s % 16, 40) for s in range(48)])
     kept = [Descriptor(UINT32, NONE, False, 0, c).word() for c in range(8)]
     staged = [Descriptor(INT32, NONE, False, 1, c).word() for c in range(8)]
     p3 = case.phase()
     writer = ConfigWriter(p3)
     writer.load_template(rows)
+    writer.load_keys([rows], lambda d: (rng.getrandbits(32), False))
     writer.row(240, kept)
     for column, word in enumerate(staged):
         p3.write(REG_DESC_STAGE + 4 * column, word, expect_ok=True)
-    for number in range(150):
-        values = [rng.randrange(128) for _ in rows.descriptors]
+    for number in range(80):
+        values = [rng.randrange(128) for _ in range(16)] + [ABSENT] * 48
         p3.send(encode_message(rows.descriptors, values, template_id=92 if number == 0 else None))
 
     p4 = case.phase()

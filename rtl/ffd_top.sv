@@ -49,6 +49,7 @@ module ffd_top #(
   logic        apb_ready;
 
   logic [32*32-1:0] template_table;
+  logic             table_write;
   logic             desc_req;
   logic             desc_write;
   logic [7:0]       desc_row;
@@ -144,6 +145,7 @@ module ffd_top #(
     .err_event      (front_err | back_err),
     .irq_core       (irq_core),
     .template_table (template_table),
+    .table_write    (table_write),
     .desc_req       (desc_req),
     .desc_write     (desc_write),
     .desc_row       (desc_row),
@@ -178,6 +180,7 @@ module ffd_top #(
     .grp_bytes      (grp_bytes),
     .grp_lane       (grp_lane),
     .template_table (template_table),
+    .table_write    (table_write),
     .desc_req       (desc_req),
     .desc_write     (desc_write),
     .desc_row       (desc_row),

@@ -15,6 +15,8 @@ module ffd_tb;
 
   // Admission: stop bits beyond LANES a cycle may run at most this far ahead.
   localparam int EXCESS_LIMIT = 3 * LANES;
+  localparam int CLOSE_CYCLES = 3;
+  localparam int ID_CYCLES = 1;
 
   // A paced phase starts each message this many cycles after the last record of the
   // one before, by which time the excess count has drained and the queue is empty.
@@ -171,6 +173,10 @@ module ffd_tb;
   bit probe_second = 1'b0;
   int probes_at_room = 0;
   int probes_over_room = 0;
+  longint first_accept_cycle = 0;
+  bit first_sends_id = 1'b0;
+  bit after_reset = 1'b1;
+  int close_hold = 0;
   longint last_record_cycle = 0;
 
   // scan_en check; scan_out is tied low until the chains are stitched
@@ -446,13 +452,16 @@ module ffd_tb;
   // on the port, whatever tkeep says, and keeps the stop bits accepted beyond
   // LANES a cycle, counting only the bytes of each message. That excess trails
   // by the input register. tready may only be high when the excess, less this
-  // cycle's LANES, plus the port window's count stays within three groups. The
-  // queue, the issue rate, strings and descriptors without bytes can hold
-  // tready low as well, so the check is one-sided, except on the first two
-  // windows of a message of a paced phase. The block is empty then, the queue
-  // holds at most the first window, the fields waiting are at most the first
-  // window's 24, and the paced phase's fields are integers that are all sent, so
-  // the stop bits alone decide.
+  // cycle's LANES, plus the port window's count stays within three groups. A
+  // message that sends its template ID and ends within CLOSE_CYCLES of its first
+  // window closes the port for CLOSE_CYCLES, as its descriptor count is not known
+  // yet, and a first window that sends one closes it for ID_CYCLES. The queue,
+  // the issue rate, strings and descriptors without bytes can hold tready low
+  // as well, so the check is one-sided, except on the first two windows of a
+  // message of a paced phase that do not end it. The block is empty then, the queue holds at most
+  // the first window, the fields waiting are at most the first window's 24, and
+  // the paced phase's fields are integers that are all sent, so the stop bits
+  // and the close alone decide.
   always @(posedge clk_core) begin
     int excess_next;
     int room;
@@ -468,6 +477,8 @@ module ffd_tb;
       admit_next = 1'b1;
       probe_expect = -1;
       probe_second = 1'b0;
+      close_hold = 0;
+      after_reset = 1'b1;
     end else begin
       if (s_axis_tready === 1'b1 && !admit_next) fail($sformatf("s_axis_tready high after %s", admit_text));
       if (probe_expect >= 0 && s_axis_tready !== 1'(probe_expect))
@@ -480,10 +491,29 @@ module ffd_tb;
       room = EXCESS_LIMIT - excess_next;
       allowed = excess_next <= EXCESS_LIMIT && port_stops <= room;
       admit_text = $sformatf("a window of %0d stop bits with room for %0d", port_stops, room);
+      if (close_hold > 0) close_hold--;
+      // the first message after a core reset is dropped, and no header counts for it
+      if (accepted && message_start(presented_index)) begin
+        first_accept_cycle = cycle;
+        first_sends_id = s_axis_tdata[6] && !after_reset;
+      end
+      if (accepted && window_words[presented_index][288]) after_reset = 1'b0;
+      if (accepted && window_words[presented_index][288] && first_sends_id
+          && cycle - first_accept_cycle < CLOSE_CYCLES) begin
+        close_hold = CLOSE_CYCLES;
+        admit_text = $sformatf("the last window of a message taken %0d cycles after its first",
+                               cycle - first_accept_cycle);
+      end
+      if (accepted && message_start(presented_index) && first_sends_id && close_hold < ID_CYCLES) begin
+        close_hold = ID_CYCLES;
+        admit_text = "a first window that sends its template ID";
+      end
+      if (close_hold > 0) allowed = 1'b0;
 
       probe_expect = -1;
       quiet = excess == 0 && input_stops == 0;
-      if (accepted && flag_paced && (probe_second || (message_start(presented_index) && quiet))) begin
+      if (accepted && flag_paced && !window_words[presented_index][288]
+          && (probe_second || (message_start(presented_index) && quiet))) begin
         probe_expect = int'(allowed);
         probe_window = presented_index;
         if (port_stops == room) probes_at_room++;
@@ -1676,12 +1706,15 @@ module ffd_tb;
   endtask
 
   // Streams of the workload run from phase 3 on: integer messages back to back
-  // must keep fields_per_kcycle at the goal, and windows of at most eight field
-  // ends, fewer than the sequencer can take, must enter at one a cycle. In p7 to
+  // must keep fields_per_kcycle at the goal, and their windows of up to eight
+  // fields the latency limit. In p5 the windows of at most eight field ends,
+  // fewer than the sequencer can take, must enter at one a cycle, but for the
+  // cycle that a first window sending its template ID closes the port. In p7 to
   // p9 a third of the fields are absent, which issue in groups but take no bytes.
   localparam int STREAM_GOAL = 7000 * LANES / 8;
 
   task automatic stream_figures();
+    int id_holds = 0;
     longint span;
     longint rate;
     longint entry;
@@ -1695,10 +1728,17 @@ module ffd_tb;
     $display("phase %0d: %0d fields per 1,000 cycles, %0d windows in %0d cycles (%0d.%03d a cycle), largest latency %0d cycles",
              phase, rate, n_win, entry, n_win / entry, (longint'(n_win) * 1000 / entry) % 1000, largest);
     if (phase == 5) begin
-      if (entry > n_win) miss($sformatf("%0d windows took %0d cycles to enter", n_win, entry));
+      for (int w = 0; w < n_win; w++) begin
+        if (message_start(w) && window_words[w][6]) id_holds += ID_CYCLES;
+      end
+      if (entry > n_win + id_holds)
+        miss($sformatf("%0d windows took %0d cycles to enter, %0d of them closed after a template ID", n_win, entry,
+                       id_holds));
     end else if (rate < STREAM_GOAL) begin
       miss($sformatf("%0d fields per 1,000 cycles, goal %0d", rate, STREAM_GOAL));
     end
+    if (largest > LATENCY_LIMIT)
+      miss($sformatf("a window of up to eight fields took %0d cycles, limit %0d", largest, LATENCY_LIMIT));
   endtask
 
   // main sequence

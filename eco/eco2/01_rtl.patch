@@ -14,7 +14,7 @@ diff -ruN a/rtl/ffd_pkg.sv b/rtl/ffd_pkg.sv
 diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
 --- a/rtl/front/ffd_front.sv
 +++ b/rtl/front/ffd_front.sv
-@@ -55,6 +55,7 @@
+@@ -56,6 +56,7 @@
    logic          loc_trailing;
  
    header_t       hdr_header;
@@ -22,15 +22,15 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
    logic          hdr_drop;
    logic          hdr_push;
    logic          hdr_unfinished;
-@@ -79,6 +80,7 @@
-   logic [3:0]    rate;
+@@ -82,6 +83,7 @@
+   logic [3:0]    group_fields;
    logic          header_valid;
    header_t       header;
 +  logic [3:0]    map_last;
    logic          header_pop;
  
    row_t          row0;
-@@ -90,6 +92,7 @@
+@@ -93,6 +95,7 @@
    logic          missing_event;
    logic          long_event;
    logic          surplus_event;
@@ -38,7 +38,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
  
    ffd_front_input u_input (
      .clk           (clk),
-@@ -143,6 +146,7 @@
+@@ -146,6 +149,7 @@
      .trailing         (loc_trailing),
      .template_table   (template_table),
      .header           (hdr_header),
@@ -46,7 +46,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .drop             (hdr_drop),
      .push             (hdr_push),
      .unfinished       (hdr_unfinished),
-@@ -177,6 +181,7 @@
+@@ -182,6 +186,7 @@
      .write_fields (loc_fields),
      .write_window (write_window),
      .write_header (hdr_header),
@@ -54,7 +54,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .write_count  (loc_count),
      .push         (hdr_push),
      .pop          (pop),
-@@ -196,6 +201,7 @@
+@@ -204,6 +209,7 @@
      .c_window     (c_window),
      .header_valid (header_valid),
      .header       (header),
@@ -62,7 +62,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .header_pop   (header_pop)
    );
  
-@@ -212,6 +218,7 @@
+@@ -220,6 +226,7 @@
      .adv          (adv),
      .header_valid (header_valid),
      .header       (header),
@@ -70,7 +70,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .header_pop   (header_pop),
      .row0         (row0),
      .row1         (row1),
-@@ -223,7 +230,8 @@
+@@ -231,7 +238,8 @@
      .desc_row     (desc_row),
      .desc_wdata   (desc_wdata),
      .desc_ack     (desc_ack),
@@ -80,7 +80,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
    );
  
    ffd_front_issue #(
-@@ -274,6 +282,7 @@
+@@ -284,6 +292,7 @@
        err_event[ERR_NO_TEMPLATE_ID] <= hdr_no_id;
        err_event[ERR_PMAP_LONG] <= hdr_map_long;
        err_event[ERR_FIELD_LONG] <= long_event | hdr_id_long;
@@ -119,7 +119,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
  );
  
    logic         fetch_clk;
-@@ -55,6 +58,7 @@
+@@ -57,6 +60,7 @@
    logic         slot_first;
    logic         slot_last;
    logic [68:0]  map;
@@ -127,7 +127,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    logic [6:0]   field_count;
    logic [15:0]  template_id;
    logic [2:0]   last_column;
-@@ -78,6 +82,10 @@
+@@ -80,6 +84,10 @@
    logic [6:0]   field [8];
    logic [3:0]   consume_total;
    logic [3:0]   conflict [8];
@@ -138,7 +138,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    row_t         row_next;
  
    // packed, because each row has a clock gate of its own
-@@ -195,6 +203,26 @@
+@@ -211,6 +219,26 @@
      end
    end
  
@@ -165,7 +165,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    // message field number of each byte-consuming descriptor
    always_comb begin
      field[0] = field_count;
-@@ -246,11 +274,13 @@
+@@ -262,11 +290,13 @@
    always_ff @(posedge fetch_clk) begin
      if (start) begin
        map <= header.pmap[69:1];
@@ -198,7 +198,7 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
    logic [7:0]  id_byte_next [11];
    logic [10:0] id_kept_next;
    logic        id_rest_next;
-@@ -97,6 +99,14 @@
+@@ -98,6 +100,14 @@
      end
    end
  
@@ -213,7 +213,7 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
    // up to ten template ID bytes after the map, and an eleventh to tell a
    // long ID from a cut one
    always_comb begin
-@@ -128,6 +138,7 @@
+@@ -129,6 +139,7 @@
  
    always_ff @(posedge stage_clk) begin
      pmap <= map_next;
@@ -224,7 +224,7 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
 diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
 --- a/rtl/front/ffd_front_queue.sv
 +++ b/rtl/front/ffd_front_queue.sv
-@@ -34,6 +34,7 @@
+@@ -37,6 +37,7 @@
    input  field_t [31:0] write_fields,
    input  window_t       write_window,
    input  header_t       write_header,
@@ -232,7 +232,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    input  logic [5:0]    write_count,
    input  logic          push,
    input  logic [1:0]    pop,
-@@ -53,6 +54,7 @@
+@@ -59,6 +60,7 @@
    output window_t       c_window,
    output logic          header_valid,
    output header_t       header,
@@ -240,7 +240,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    input  logic          header_pop
  );
  
-@@ -64,6 +66,7 @@
+@@ -70,6 +72,7 @@
    field_t [DEPTH-1:0][31:0] fields_q;
    window_t [DEPTH-1:0]      window_q;
    header_t [DEPTH-1:0]      header_q;
@@ -248,7 +248,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    logic [DEPTH-1:0][5:0]    count_q;
  
    logic [PW-1:0] read_index;
-@@ -123,6 +126,7 @@
+@@ -167,6 +170,7 @@
        fields_q[e] <= write_fields;
        window_q[e] <= write_window;
        header_q[e] <= write_header;
@@ -256,11 +256,11 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
        count_q[e] <= write_count;
      end
    end
-@@ -176,6 +180,7 @@
+@@ -220,6 +224,7 @@
  
    assign header_valid = start_used != '0;
    assign header = header_q[start_q[start_head]];
 +  assign map_last = map_last_q[start_q[start_head]];
  
-   // admission: windows that can still arrive, and fields waiting
-   always_comb begin
+   // Group rate of each template, as the sequencer measured it: the fewest
+   // descriptors that a full group of it took. A group is full when it takes

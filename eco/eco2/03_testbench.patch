@@ -22,7 +22,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
 --- a/tb/ffd_tb.sv
 +++ b/tb/ffd_tb.sv
-@@ -31,6 +31,10 @@
+@@ -33,6 +33,10 @@
    // accesses wait a little longer than that.
    localparam int HANDSHAKE_CYCLES = 12;
  
@@ -33,7 +33,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    // register offsets
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_ERR_STATUS = 12'h008;
-@@ -113,6 +117,7 @@
+@@ -115,6 +119,7 @@
  
    // run settings
    string test_name = "";
@@ -41,7 +41,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    string cases_dir = "tests/cases";
    int seed = 1;
    bit random_ready = 1'b0;
-@@ -282,7 +287,7 @@
+@@ -288,7 +293,7 @@
        if (!file_exists(path)) case_error($sformatf("%s not found", path));
        $readmemh(path, apb_words);
        for (int i = 0; i < n_apb; i++) begin
@@ -50,7 +50,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
            case_error($sformatf("%s line %0d is not an operation (%016h)", path, i, apb_words[i]));
        end
        if (n_apb < MAX_APB && apb_words[n_apb] != '1) case_error($sformatf("%s holds more than %0d lines", path, n_apb));
-@@ -706,6 +711,10 @@
+@@ -736,6 +741,10 @@
        kind = apb_words[i][63:56];
        address = apb_words[i][43:32];
        data = apb_words[i][31:0];
@@ -61,7 +61,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
        write = kind == 8'h01 || kind == 8'h02;
        apb_transfer(write, address, data, read_data, error);
        case (kind)
-@@ -722,6 +731,13 @@
+@@ -752,6 +761,13 @@
      apb_idle();
    endtask
  
@@ -75,8 +75,8 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    // single checked access outside the case files
    task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data, input bit refused,
                             input string when);
-@@ -1621,39 +1637,22 @@
-     end
+@@ -1742,39 +1758,22 @@
+       miss($sformatf("a window of up to eight fields took %0d cycles, limit %0d", largest, LATENCY_LIMIT));
    endtask
  
 -  // main sequence
@@ -123,7 +123,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
      for (int number = 0; number < n_phases; number++) begin
        phase = number;
        load_phase(number);
-@@ -1676,6 +1675,58 @@
+@@ -1798,6 +1797,58 @@
        if (test_name == "fields" && n_win > 0) fields_latency();
      end
      if (test_name == "workload" && n_phases < 2) case_error("the workload has no phase 1");

@@ -24,6 +24,7 @@ module ffd_regfile #(
   output logic                         irq_core,
 
   output logic [32*32-1:0]             template_table,
+  output logic                         table_write,
 
   output logic                         desc_req,
   output logic                         desc_write,
@@ -234,6 +235,7 @@ module ffd_regfile #(
   end
 
   assign write_ok = execute & write_q & ~refused;
+  assign table_write = write_ok & hit_template;
 
   // Error status and interrupt
   assign err_clear = (write_ok && word_q == WORD_ERR_STATUS) ? wdata_q[ERR_BITS-1:0] : '0;

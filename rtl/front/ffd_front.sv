@@ -20,6 +20,7 @@ module ffd_front
   output logic [511:0]            grp_bytes,
   output lane_issue_t [LANES-1:0] grp_lane,
   input  logic [32*32-1:0]        template_table,
+  input  logic                    table_write,
   input  logic                    desc_req,
   input  logic                    desc_write,
   input  logic [7:0]              desc_row,
@@ -76,7 +77,9 @@ module ffd_front
   logic [1:0]    pop;
   logic          discarding;
   logic [6:0]    next_field;
-  logic [3:0]    rate;
+  logic          group_valid;
+  logic          group_full;
+  logic [3:0]    group_fields;
   logic          header_valid;
   header_t       header;
   logic          header_pop;
@@ -170,6 +173,8 @@ module ffd_front
     .in_valid     (in_valid),
     .in_count     (in_count),
     .port_accept  (port_accept),
+    .port_last    (s_axis_tlast),
+    .port_id_sent (s_axis_tdata[6]),
     .port_count   (port_count),
     .ready        (queue_ready),
     .write        (loc_valid),
@@ -182,7 +187,10 @@ module ffd_front
     .pop          (pop),
     .discarding       (discarding),
     .next_field   (next_field),
-    .rate         (rate),
+    .group_valid  (group_valid),
+    .group_full   (group_full),
+    .group_fields (group_fields),
+    .config_write (table_write | (desc_req & desc_write)),
     .idle         (~row0_valid),
     .a_valid      (a_valid),
     .b_valid      (b_valid),
@@ -251,7 +259,9 @@ module ffd_front
     .pop           (pop),
     .discarding        (discarding),
     .next_field    (next_field),
-    .rate          (rate),
+    .group_valid   (group_valid),
+    .group_full    (group_full),
+    .group_fields  (group_fields),
     .grp_valid     (grp_valid),
     .grp_template  (grp_template),
     .grp_bytes     (grp_bytes),

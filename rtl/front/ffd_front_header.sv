@@ -66,6 +66,7 @@ module ffd_front_header
   logic [31:0] match_first;
   logic [7:0]  first_row;
   logic [5:0]  last_desc;
+  logic [4:0]  table_index;
   logic        header_cut;
   logic        missing_id;
   logic        unknown;
@@ -192,7 +193,9 @@ module ffd_front_header
     match_first = match & ~{match_seen[30:0], 1'b0};
     first_row = '0;
     last_desc = '0;
+    table_index = '0;
     for (int t = 0; t < 32; t++) begin
+      table_index = table_index | (match_first[t] ? 5'(t) : 5'd0);
       first_row = first_row | (match_first[t] ? template_table[32 * t + 16 +: 8] : 8'd0);
       last_desc = last_desc | (match_first[t] ? template_table[32 * t + 24 +: 6] : 6'd0);
     end
@@ -202,6 +205,7 @@ module ffd_front_header
   assign header.template_id = template_id;
   assign header.first_row = first_row;
   assign header.last_desc = last_desc;
+  assign header.table_index = table_index;
 
   // verdict on a first window
   assign header_cut = (~map_found & ~map_long) | (map_found & id_present & id_cut);

@@ -40,7 +40,9 @@ module ffd_front_issue
   output lane_issue_t [LANES-1:0]  grp_lane,
   output logic                     discarding,
   output logic [6:0]               next_field,
-  output logic [3:0]               rate,
+  output logic                     group_valid,
+  output logic                     group_full,
+  output logic [3:0]               group_fields,
   output logic                     missing_event,
   output logic                     long_event,
   output logic                     surplus_event
@@ -244,6 +246,10 @@ module ffd_front_issue
       row_consume = (message_done & offset_sum[3] & (offset_sum[2:0] != 3'd0)) ? 2'd2 : 2'd1;
     end
   end
+  // descriptors of each group, for the admission's rate
+  assign group_valid = adv & issued[0];
+  assign group_full = (taken == 4'(LANES)) | crowded;
+  assign group_fields = taken;
   assign missing_event = adv & (|(issued & missing));
   assign long_event = adv & (|(issued & too_long));
   assign surplus_event = adv & surplus;
@@ -261,17 +267,10 @@ module ffd_front_issue
       offset <= 3'd0;
       discarding <= 1'b0;
       grp_valid <= 1'b0;
-      rate <= 4'(LANES);
     end else begin
       offset <= message_done ? 3'd0 : offset_sum[2:0];
       discarding <= discarding_next;
       grp_valid <= issued[0];
-      // Any group that beats the rate raises it. Otherwise a rate left low by
-      // a template of strings or absent fields would starve the sequencer of
-      // the full groups that measure it.
-      if ((fields_taken != 4'd0) & ((taken == 4'(LANES)) | crowded | (fields_taken > rate))) begin
-        rate <= fields_taken;
-      end
     end
   end
 

@@ -14,6 +14,7 @@ package ffd_front_pkg;
     logic [15:0] template_id;
     logic [7:0]  first_row;
     logic [5:0]  last_desc;
+    logic [4:0]  table_index;
   } header_t;
 
   // window flags and field numbering

@@ -2,16 +2,12 @@
 //
 // Windows wait here between the locator and the sequencer, in a ring that is
 // written once per window and read at its two oldest entries. tready is
-// registered, so it only rises when the ring still has room for every
-// window that can arrive before it falls again, and while the fields not yet
-// issued stay below a limit scaled by the rate of the last full group. The
-// second rule keeps the ingress from running ahead of the sequencer, which
-// bounds the latency of a short window behind a long one. A third rule
-// counts the stop bits of the window on the port itself, so the window right
-// behind a long one is held off in the same cycle. A group is full when it
-// takes LANES descriptors or a string ends it, and both rate rules drain at
-// that group's fields. Descriptors that take no bytes are charged once their
-// message's last window is in.
+// registered and rises only while the ring has room for every window that can
+// still arrive, and while the work accepted and not yet issued stays within
+// three groups at the rate of the templates in flight. That work is counted in
+// descriptors: the stop bits of each window as it arrives, and at a message's
+// end the rest of its descriptors up to whole groups, so that a window never
+// waits behind more than one group of older fields.
 module ffd_front_queue
   import ffd_front_pkg::*;
 #(
@@ -19,7 +15,8 @@ module ffd_front_queue
   parameter int FIELD_CYCLES = 4,
   parameter int FIELD_MARGIN = 8,
   parameter int IDLE_CYCLES = 2,
-  parameter int LANES = 8
+  parameter int LANES = 8,
+  parameter int DEFAULT_RATE = LANES / 2
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -27,6 +24,8 @@ module ffd_front_queue
   input  logic          in_valid,
   input  logic [5:0]    in_count,
   input  logic          port_accept,
+  input  logic          port_last,
+  input  logic          port_id_sent,
   input  logic [5:0]    port_count,
   output logic          ready,
   input  logic          write,
@@ -39,7 +38,10 @@ module ffd_front_queue
   input  logic [1:0]    pop,
   input  logic          discarding,
   input  logic [6:0]    next_field,
-  input  logic [3:0]    rate,
+  input  logic          group_valid,
+  input  logic          group_full,
+  input  logic [3:0]    group_fields,
+  input  logic          config_write,
   input  logic          idle,
   output logic          a_valid,
   output logic          b_valid,
@@ -79,19 +81,60 @@ module ffd_front_queue
   logic [CW+2:0] windows_next;
   logic [8:0]    excess;
   logic [9:0]    excess_sum;
-  logic [9:0]    excess_next;
   logic [9:0]    in_stops;
   logic [9:0]    excess_left;
-  logic [9:0]    excess_base;
-  logic [9:0]    excess_gap;
-  logic          excess_over;
   logic [7:0]    rate_triple;
   logic [9:0]    port_room;
+  logic [3:0]    rate;
+  logic [31:0]   rate_known;
+  logic [3:0]    rate_table [32];
+  logic [4:0]    newest_index;
+  logic [4:0]    head_index;
+  logic [4:0]    seq_index;
+  logic [4:0]    seq_index_q;
+  logic          rate_update;
+  logic [3:0]    rate_next;
+  logic [3:0]    newest_rate;
+  logic [3:0]    seq_rate;
+  logic [3:0]    head_rate;
+  logic [3:0]    write_rate;
+  logic          port_first;
+  logic          port_first_accept;
+  logic          port_last_accept;
+  logic          in_first;
+  logic          in_close;
+  logic [2:0]    close_stage;
+  logic          closing;
+  logic          close_fast;
+  logic          close_slow;
+  logic          slow_done;
+  logic          header_known;
   logic [5:0]    message_last_desc;
-  logic [7:0]    message_fields;
-  logic [7:0]    message_sum;
-  logic          message_closed;
-  logic [6:0]    unseen;
+  logic          message_id_sent;
+  logic [6:0]    message_groups;
+  logic [8:0]    message_total;
+  logic [8:0]    message_charged;
+  logic [8:0]    charge_raw;
+  logic [8:0]    message_descriptors;
+  logic [8:0]    unseen_raw;
+  logic [8:0]    charged_before;
+  logic [8:0]    message_groups_only;
+  logic [8:0]    charge_left;
+  logic          header_new;
+  logic          kept_template;
+  logic [1:0]    ids_pending;
+  logic          id_written;
+  logic          predicted;
+  logic          learned_same;
+  logic          in_prepaid;
+  logic [8:0]    upfront;
+  logic [8:0]    prepaid;
+  logic          learned_valid;
+  logic [4:0]    learned_index;
+  logic [8:0]    learned_unseen;
+  logic [8:0]    close_charge;
+  logic [9:0]    fast_sum;
+  logic [9:0]    fast_left;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -177,6 +220,63 @@ module ffd_front_queue
   assign header_valid = start_used != '0;
   assign header = header_q[start_q[start_head]];
 
+  // Group rate of each template, as the sequencer measured it: the fewest
+  // descriptors that a full group of it took. A group is full when it takes
+  // LANES descriptors or a string ends it. A template without a full group
+  // since the last configuration write is assumed to take DEFAULT_RATE.
+  assign head_index = header_q[read_index].table_index;
+  assign seq_index = (a_valid & window_q[read_index].first) ? head_index : seq_index_q;
+  assign rate_update = group_valid & group_full;
+  assign rate_next = (rate_known[seq_index] & (rate_table[seq_index] < group_fields)) ? rate_table[seq_index] : group_fields;
+  assign head_rate = rate_known[head_index] ? rate_table[head_index] : 4'(DEFAULT_RATE);
+  assign write_rate = rate_known[write_header.table_index] ? rate_table[write_header.table_index] : 4'(DEFAULT_RATE);
+
+  always_ff @(posedge clk) begin
+    if (rst | config_write) begin
+      rate_known <= '0;
+    end else if (rate_update) begin
+      rate_known[seq_index] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rate_update) begin
+      rate_table[seq_index] <= rate_next;
+    end
+  end
+
+  // The admission drains at the lower rate of the message being issued and
+  // the newest message in the queue.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_index_q <= '0;
+      newest_index <= '0;
+      seq_rate <= 4'(DEFAULT_RATE);
+      newest_rate <= 4'(DEFAULT_RATE);
+    end else begin
+      seq_index_q <= seq_index;
+      if (rate_update & (seq_index == newest_index)) begin
+        newest_rate <= rate_next;
+      end else if (write & write_window.first & ~write_window.drop) begin
+        newest_rate <= write_rate;
+      end else if (config_write) begin
+        newest_rate <= 4'(DEFAULT_RATE);
+      end
+      if (write & write_window.first & ~write_window.drop) begin
+        newest_index <= write_header.table_index;
+      end
+      if (rate_update) begin
+        seq_rate <= rate_next;
+      end else if (a_valid & window_q[read_index].first) begin
+        seq_rate <= head_rate;
+      end else if (config_write) begin
+        seq_rate <= 4'(DEFAULT_RATE);
+      end
+    end
+  end
+
+  assign rate = (newest_rate < seq_rate) ? newest_rate : seq_rate;
+
   // admission: windows that can still arrive, and fields waiting
   always_comb begin
     fields_next = fields + (write ? {2'b00, write_count} : 8'd0);
@@ -206,52 +306,135 @@ module ffd_front_queue
   // register, so the port's own count only meets a compare on its way to
   // tready: the window behind waits for two groups at most.
   assign rate_triple = {4'd0, rate, 1'b0} + {5'd0, rate};
-  assign in_stops = in_valid ? {4'd0, in_count} : 10'd0;
-  assign excess_sum = {1'b0, excess} + in_stops;
+  assign in_stops = ~in_valid ? 10'd0 : (in_close & (charge_left > {3'b000, in_count})) ? {1'b0, charge_left} : {4'd0, in_count};
+  assign excess_sum = {1'b0, excess} + in_stops + {1'b0, close_charge} + {1'b0, upfront};
   assign excess_left = (excess_sum > {6'd0, rate}) ? excess_sum - {6'd0, rate} : 10'd0;
   assign port_room = {2'b00, rate_triple} - excess_left;
 
-  // Descriptors that take no bytes (constants, absent fields) issue in groups
-  // like the rest. Once a message's last window is in, the descriptors beyond
-  // its stop bits are charged to the excess, a cycle late to keep the
-  // template match off this path.
+  // A message takes whole groups, and its descriptors that take no bytes
+  // (constants, absent fields) issue in groups like the rest. So its last
+  // window is charged up to the message's descriptor count rounded up to whole
+  // groups, header fields included, which holds off the next message. Where
+  // the header is decoded before the last window arrives, tready already
+  // allows for the charge. Otherwise the port stays closed until the last
+  // window is in the queue and the charge is made from there.
+  assign port_first_accept = port_accept & port_first;
+  assign id_written = write & write_window.first & write_header.pmap[0];
+  assign port_last_accept = port_accept & port_last;
+  assign closing = |close_stage;
+  assign close_fast = port_last_accept & header_known & ~closing & ~(port_first & port_id_sent);
+  assign close_slow = port_last_accept & ~close_fast;
+  assign message_groups = 7'((({1'b0, message_last_desc} / 7'(LANES)) + 7'd1) * 7'(LANES));
+  assign message_total = {2'b00, message_groups} + {7'd0, message_id_sent} + 9'd1;
+  assign message_groups_only = {2'b00, message_groups} + 9'd1;
+  assign charged_before = in_first ? 9'd0 : message_charged;
+  assign charge_raw = (message_total > charged_before) ? message_total - charged_before : 9'd0;
+  // the same without the rounding to whole groups, which only pads the last group
+  assign message_descriptors = {3'b000, message_last_desc} + {7'd0, message_id_sent} + 9'd2;
+  assign unseen_raw = (message_descriptors > charged_before) ? message_descriptors - charged_before : 9'd0;
+  assign charge_left = (charge_raw > prepaid) ? charge_raw - prepaid : 9'd0;
+  // the charge left covers the window in the input register and the one on the port
+  assign fast_sum = port_first ? excess_sum + {1'b0, message_groups_only} : {1'b0, excess} + {1'b0, charge_left};
+  assign fast_left = (fast_sum > {6'd0, rate}) ? fast_sum - {6'd0, rate} : 10'd0;
+  // the last window is written into the queue two cycles after it is taken
+  assign slow_done = close_stage[2];
+  assign close_charge = slow_done & header_known ? charge_left : 9'd0;
+
+  // Within a message the descriptors without bytes lie ahead of its later
+  // windows too. A message of the same template as the last closed one is
+  // charged at once what that one was charged at its close, and its own close
+  // charges only the rest. A first window without a template ID keeps the
+  // template, so it is charged in the cycle after it is taken. Otherwise the
+  // charge waits for the header.
+  assign learned_same = learned_valid & (newest_index == learned_index);
+  assign predicted = kept_template | (header_new & ~in_prepaid & learned_same & ~closing);
+  assign upfront = predicted ? learned_unseen : 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst | config_write) begin
+      learned_valid <= 1'b0;
+    end else if ((in_close & header_known) | (slow_done & header_known)) begin
+      learned_valid <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (in_close & header_known) begin
+      learned_unseen <= (unseen_raw > {3'b000, in_count}) ? unseen_raw - {3'b000, in_count} : 9'd0;
+      learned_index <= newest_index;
+    end else if (slow_done & header_known) begin
+      learned_unseen <= unseen_raw;
+      learned_index <= newest_index;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      message_last_desc <= '0;
-      message_fields <= '0;
-      message_closed <= 1'b0;
+      prepaid <= '0;
+    end else if (port_first_accept | predicted) begin
+      prepaid <= upfront;
+    end
+  end
+
+  assign in_prepaid = prepaid != 9'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_first <= 1'b0;
+      in_first <= 1'b0;
+      in_close <= 1'b0;
+      close_stage <= '0;
+      header_known <= 1'b0;
+      header_new <= 1'b0;
+      kept_template <= 1'b0;
+      ids_pending <= '0;
+      message_charged <= '0;
     end else begin
-      message_closed <= write & write_window.last & ~write_window.drop;
-      if (write & write_window.first) begin
-        message_last_desc <= write_header.last_desc;
-        message_fields <= {2'b00, write_count};
-      end else if (write) begin
-        message_fields <= message_sum | {message_fields[7], 7'd0};
+      header_new <= id_written & (ids_pending == 2'd1) & ~write_window.drop;
+      kept_template <= port_first_accept & ~port_id_sent & ~port_last & learned_same;
+      if (port_accept) begin
+        port_first <= port_last;
+      end
+      in_first <= port_first_accept;
+      in_close <= close_fast;
+      close_stage <= {close_stage[1:0], close_slow};
+      // A first window without a template ID keeps the template of the
+      // message before. One that sends an ID waits for its own header.
+      ids_pending <= ids_pending + 2'(port_first_accept & port_id_sent) - 2'(id_written);
+      if (config_write | (port_first_accept & port_id_sent)) begin
+        header_known <= 1'b0;
+      end else if (id_written & (ids_pending == 2'd1)) begin
+        header_known <= ~write_window.drop;
+      end
+      if (in_valid & in_first) begin
+        message_charged <= {3'b000, in_count};
+      end else if (in_valid) begin
+        message_charged <= message_charged + {3'b000, in_count};
       end
     end
   end
 
-  // bit 7 sticks, as a message of 128 fields or more leaves nothing unseen
-  assign message_sum = message_fields + {2'b00, write_count};
-  assign unseen = (message_closed & ({2'b00, message_last_desc} >= message_fields))
-                ? 7'({2'b00, message_last_desc} - message_fields) + 7'd1 : 7'd0;
+  always_ff @(posedge clk) begin
+    if (write & write_window.first) begin
+      message_last_desc <= write_header.last_desc;
+    end
+    if (port_first_accept) begin
+      message_id_sent <= port_id_sent;
+    end
+  end
 
-  // Next excess: what is left after the group, plus the unseen descriptors.
-  // The rate and the unseen descriptors are applied to the register while the
-  // input count is still being summed, so the count meets a single add.
-  assign excess_base = {1'b0, excess} + {3'b000, unseen} - {6'd0, rate};
-  assign excess_gap = {6'd0, rate} - {1'b0, excess};
-  assign excess_over = excess_gap[9] | (in_stops > excess_gap);
-  assign excess_next = excess_over ? excess_base + in_stops : {3'b000, unseen};
-
+  // A first window that sends a template ID may start a template of a lower
+  // rate, which only its header gives, so the port closes for a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
       excess <= '0;
     end else begin
-      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit})
-             & (excess_left <= {2'b00, rate_triple}) & (~port_accept | ({4'd0, port_count} <= port_room));
-      excess <= excess_next[8:0];
+      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit}) & ~close_slow & (~closing | slow_done)
+             & ~(port_first_accept & port_id_sent)
+             & (excess_left <= {2'b00, rate_triple}) & (~port_accept | ({4'd0, port_count} <= port_room))
+             & (~close_fast | (fast_left <= {2'b00, rate_triple}));
+      excess <= excess_left[8:0];
     end
   end
 
