@@ -224,7 +224,7 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
 diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
 --- a/rtl/front/ffd_front_queue.sv
 +++ b/rtl/front/ffd_front_queue.sv
-@@ -37,6 +37,7 @@
+@@ -34,6 +34,7 @@
    input  field_t [31:0] write_fields,
    input  window_t       write_window,
    input  header_t       write_header,
@@ -232,7 +232,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    input  logic [5:0]    write_count,
    input  logic          push,
    input  logic [1:0]    pop,
-@@ -59,6 +60,7 @@
+@@ -56,6 +57,7 @@
    output window_t       c_window,
    output logic          header_valid,
    output header_t       header,
@@ -240,7 +240,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    input  logic          header_pop
  );
  
-@@ -70,6 +72,7 @@
+@@ -67,6 +69,7 @@
    field_t [DEPTH-1:0][31:0] fields_q;
    window_t [DEPTH-1:0]      window_q;
    header_t [DEPTH-1:0]      header_q;
@@ -248,7 +248,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    logic [DEPTH-1:0][5:0]    count_q;
  
    logic [PW-1:0] read_index;
-@@ -167,6 +170,7 @@
+@@ -175,6 +178,7 @@
        fields_q[e] <= write_fields;
        window_q[e] <= write_window;
        header_q[e] <= write_header;
@@ -256,11 +256,11 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
        count_q[e] <= write_count;
      end
    end
-@@ -220,6 +224,7 @@
+@@ -228,6 +232,7 @@
  
    assign header_valid = start_used != '0;
    assign header = header_q[start_q[start_head]];
 +  assign map_last = map_last_q[start_q[start_head]];
  
-   // Group rate of each template, as the sequencer measured it: the fewest
-   // descriptors that a full group of it took. A group is full when it takes
+   // Group rate of the last RATE_ENTRIES templates, as the sequencer measured
+   // them: the fewest descriptors that a full group of the template took. A

@@ -30,7 +30,7 @@ module ffd_front
   output logic [ERR_BITS-1:0]     err_event
 );
 
-  localparam int QUEUE_DEPTH = 7;
+  localparam int QUEUE_DEPTH = 6;
   localparam int FIELD_CYCLES = 5;
   localparam int FIELD_MARGIN = 16;
   localparam int IDLE_CYCLES = 3;

@@ -16,7 +16,8 @@ module ffd_front_queue
   parameter int FIELD_MARGIN = 8,
   parameter int IDLE_CYCLES = 2,
   parameter int LANES = 8,
-  parameter int DEFAULT_RATE = LANES / 2
+  parameter int DEFAULT_RATE = LANES / 2,
+  parameter int RATE_ENTRIES = 4
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -86,8 +87,16 @@ module ffd_front_queue
   logic [7:0]    rate_triple;
   logic [9:0]    port_room;
   logic [3:0]    rate;
-  logic [31:0]   rate_known;
-  logic [3:0]    rate_table [32];
+  logic [RATE_ENTRIES-1:0]      rate_valid;
+  logic [4:0]                   rate_tag [RATE_ENTRIES];
+  logic [3:0]                   rate_value [RATE_ENTRIES];
+  logic [$clog2(RATE_ENTRIES)-1:0] rate_victim;
+  logic [RATE_ENTRIES-1:0]      seq_hit;
+  logic [RATE_ENTRIES-1:0]      head_hit;
+  logic [RATE_ENTRIES-1:0]      write_hit;
+  logic [3:0]                   seq_cached;
+  logic [3:0]                   head_cached;
+  logic [3:0]                   write_cached;
   logic [4:0]    newest_index;
   logic [4:0]    head_index;
   logic [4:0]    seq_index;
@@ -220,28 +229,49 @@ module ffd_front_queue
   assign header_valid = start_used != '0;
   assign header = header_q[start_q[start_head]];
 
-  // Group rate of each template, as the sequencer measured it: the fewest
-  // descriptors that a full group of it took. A group is full when it takes
-  // LANES descriptors or a string ends it. A template without a full group
-  // since the last configuration write is assumed to take DEFAULT_RATE.
+  // Group rate of the last RATE_ENTRIES templates, as the sequencer measured
+  // them: the fewest descriptors that a full group of the template took. A
+  // group is full when it takes LANES descriptors or a string ends it. A
+  // template without an entry is assumed to take DEFAULT_RATE, and every entry
+  // is dropped at a configuration write.
   assign head_index = header_q[read_index].table_index;
   assign seq_index = (a_valid & window_q[read_index].first) ? head_index : seq_index_q;
   assign rate_update = group_valid & group_full;
-  assign rate_next = (rate_known[seq_index] & (rate_table[seq_index] < group_fields)) ? rate_table[seq_index] : group_fields;
-  assign head_rate = rate_known[head_index] ? rate_table[head_index] : 4'(DEFAULT_RATE);
-  assign write_rate = rate_known[write_header.table_index] ? rate_table[write_header.table_index] : 4'(DEFAULT_RATE);
+
+  always_comb begin
+    seq_cached = '0;
+    head_cached = '0;
+    write_cached = '0;
+    for (int k = 0; k < RATE_ENTRIES; k++) begin
+      seq_hit[k] = rate_valid[k] & (rate_tag[k] == seq_index);
+      head_hit[k] = rate_valid[k] & (rate_tag[k] == head_index);
+      write_hit[k] = rate_valid[k] & (rate_tag[k] == write_header.table_index);
+      seq_cached = seq_cached | (seq_hit[k] ? rate_value[k] : 4'd0);
+      head_cached = head_cached | (head_hit[k] ? rate_value[k] : 4'd0);
+      write_cached = write_cached | (write_hit[k] ? rate_value[k] : 4'd0);
+    end
+  end
+
+  assign rate_next = ((|seq_hit) & (seq_cached < group_fields)) ? seq_cached : group_fields;
+  assign head_rate = (|head_hit) ? head_cached : 4'(DEFAULT_RATE);
+  assign write_rate = (|write_hit) ? write_cached : 4'(DEFAULT_RATE);
 
   always_ff @(posedge clk) begin
     if (rst | config_write) begin
-      rate_known <= '0;
-    end else if (rate_update) begin
-      rate_known[seq_index] <= 1'b1;
+      rate_valid <= '0;
+      rate_victim <= '0;
+    end else if (rate_update & ~(|seq_hit)) begin
+      rate_valid[rate_victim] <= 1'b1;
+      rate_victim <= rate_victim + 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (rate_update) begin
-      rate_table[seq_index] <= rate_next;
+    for (int k = 0; k < RATE_ENTRIES; k++) begin
+      if (rate_update & (seq_hit[k] | (~(|seq_hit) & (rate_victim == k)))) begin
+        rate_tag[k] <= seq_index;
+        rate_value[k] <= rate_next;
+      end
     end
   end
 
