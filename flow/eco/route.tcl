@@ -6,6 +6,7 @@ source flow/settings/route.tcl
 source flow/scripts/routing.tcl
 source flow/eco/settings.tcl
 source flow/eco/eco.tcl
+source $::env(PNR_HOOKS)
 set_thread_count $eco_threads
 load_eco_stage $eco_dir/patch/ffd_top.odb
 
@@ -36,6 +37,10 @@ proc route_in_detail {} {
   }
   return $violations
 }
+# The clock tree is frozen. The router moved a leaf wire of the tree aside for ECO 2's new
+# wires on run 20, which put the tready register's clock 2 ps late, so the clock nets that
+# keep their wires keep their routes.
+utl::report "clock nets held to their routes: [hold_clock_routes]"
 set violations [route_in_detail]
 utl::report "detailed route violations: $violations"
 
