@@ -63,8 +63,8 @@ First review
    * - R10
      - a window of eight fields waited 13 cycles behind a window of 32 one-byte fields
      - serious
-     - the ingress admits windows no faster than their fields issue, counting the stop bits of the window on the port before the ``tready`` register
-     - ``test=fields`` p1 (latency after a window of 32 one-byte fields, 11 cycles) and p2 (after the admission probes, 12 cycles)
+     - the ingress admits windows no faster than their descriptors issue: it counts the stop bits of the window on the port before the ``tready`` register, charges a message's other descriptors in whole groups at its last window, and drains at a group rate learned for each of the last four templates
+     - ``test=fields`` p1 (latency after a window of 32 one-byte fields, 11 cycles), p2 (after the admission probes), p7 to p18 (behind constants and partly filled last groups) and p20 to p28 (string templates behind integer groups), every window at most 12 cycles
    * - R11
      - during a stall an ungated macro read overwrote the bank data of the group waiting at PCK
      - serious

@@ -73,14 +73,18 @@ Window queue
 
 Windows wait in a queue between LOC and SEQ. A field belongs to the window that holds its stop bit. The sequencer's field pointer runs across the two oldest windows of a message, so a group takes the next fields that have arrived whatever window they are in, and a field that starts in the older window and ends in the newer one is simply a straddling field (R2). A window is popped once every field with bytes in it has issued. A field that started more than one window back is over 32 bytes long and can only be an error, so it needs no bytes.
 
-``s_axis_tready`` for a cycle is registered in the cycle before, so the queue must hold the windows that can arrive before a full queue takes ``tready`` down (R3). The ingress admits windows no faster than their fields issue, so a window of up to eight fields never waits behind more than one group of older fields (R10). Because ``tready`` is registered, the count of a window's fields must be known in the cycle the window is accepted, or the window behind a long one is admitted blind. The admission therefore counts the stop bits of the window on the port itself (a 32-input population count ahead of the ``tready`` register), keeps the number of stop bits accepted beyond one group's fields a cycle, and takes ``tready`` down while that excess is above two groups. After a window of 32 one-byte fields ``tready`` falls for two cycles, and the windows of eight fields behind it measure 11 cycles. Two slower rules back it up: the queue's room for the windows in flight, and the fields not yet issued against a limit of seven groups.
+``s_axis_tready`` for a cycle is registered in the cycle before, so the queue must hold the windows that can arrive before a full queue takes ``tready`` down (R3). The ingress admits windows no faster than their descriptors issue, so a window of up to eight fields never waits behind more than one group of older fields (R10). Because ``tready`` is registered, the count of a window's fields must be known in the cycle the window is accepted, or the window behind a long one is admitted blind. The admission therefore counts the stop bits of the window on the port itself (a 32-input population count ahead of the ``tready`` register), keeps the number of descriptors accepted beyond one group a cycle, and takes ``tready`` down while that excess is above two groups. After a window of 32 one-byte fields ``tready`` falls for two cycles, and the windows of eight fields behind it measure 11 cycles. Two slower rules back it up: the queue's room for the windows in flight, and the fields not yet issued against a limit of seven groups.
 
-A group's fields are the rate of the last full group, which is ``LANES`` for integer fields. A string takes two lanes and a group takes one string at most, so a group that a string ends counts as full too, and both the excess and the limit then shrink with the rate. Any group that beats the rate raises it at once. The rate is measured at SEQ, about four cycles after a window is taken, so the first windows of a string template behind integer groups are still taken at the integer rate. In the testbench's ``fields`` run, windows of eight 4-byte fields with two strings measure up to 14 cycles in the first messages and 12 once the rate has settled, and windows with one or two strings measure 12. Descriptors that take no bytes (constants and absent fields) issue in groups like the rest, so once a message's last window is in the queue, its descriptors beyond its stop bits are charged to the excess too. The template match is too late for the ``tready`` register, so the charge starts in the cycle after the queue write, and windows taken in the first four cycles after the message's last window are admitted on their stop bits alone. A window taken right behind a message of constants therefore waits behind all of its groups. In the ``fields`` run a short window right behind a one-window message of 64 constants measures 17 cycles, and so do the three behind it, while the windows after them are held back and measure 10. The excess counts only the bytes of a message (the kept run of a last window), because the bytes past a message's end are free and would otherwise hold ``tready`` low at every message end. The port's own count still takes every byte, because ``tkeep`` would add a gate to the ``tready`` register's worst path, and a count that is too high only holds the next window for a cycle.
+A descriptor that takes no bytes (a constant or an absent field) still takes a lane, so the excess counts descriptors, and a window's stop bits stand for its descriptors only as it arrives. At a message's last window the rest of the message's descriptors are added, rounded up to whole groups with the presence map and template ID, because a group never spans two messages and the next message waits behind all of them. The count comes from the header, two cycles after the message's first window, or at once when the first window omits the template ID and so keeps the template of the message before. A message that sends its ID and ends within three cycles of its first window takes ``tready`` down for three cycles, until its count is in. A one-window message of 64 constants, for example, is charged eight groups, and a short window behind it measures 10 cycles in the testbench's ``fields`` run.
+
+A message's descriptors without bytes lie ahead of its own later windows as well, wherever the template has them, and the port cannot see where. So a message of the same template as the last closed one is charged at once what that one took beyond its stop bits, and its own last window adds only the rest. In the ``workload`` run's streams, where a third of the fields are absent, the last windows of each message measure at most 11 cycles this way, and up to 13 without it.
+
+The excess drains at a rate kept for each of the last four templates seen: the fewest descriptors that a full group of that template took. A group is full when it takes ``LANES`` descriptors or a string ends it, since a string takes two lanes and a group takes one string at most. The admission drains at the lower rate of the message being issued and the newest one in the queue, and a template without a rate, or any template after a configuration write, counts ``LANES`` / 2. The new template's rate only comes with its header, so a first window that sends a template ID takes ``tready`` down for a cycle. In the ``fields`` run, windows of eight 4-byte fields with one or two strings measure at most 12 cycles from the first message of a string template on. The excess counts only the bytes of a message (the kept run of a last window), because the bytes past a message's end are free and would otherwise hold ``tready`` low at every message end. The port's own count still takes every byte, because ``tkeep`` would add a gate to the ``tready`` register's worst path, and a count that is too high only holds the next window for a cycle.
 
 Throughput
 ^^^^^^^^^^
 
-The peak is one group of ``LANES`` fields per cycle. A 64-field message of integer fields needs eight groups. The sequencer may take one bubble at a message start when ``LANES`` is 8 or more, to fetch the next template's first descriptor row, so such a message takes nine cycles and the block decodes 64,000 / 9 = 7,111 fields per 1,000 cycles against the goal of 7,000. The input side carries 32 bytes a cycle, so a message of eight windows arrives in eight cycles and the queue absorbs the bubble.
+The peak is one group of ``LANES`` fields per cycle. A 64-field message of integer fields needs eight groups. The sequencer may take one bubble at a message start when ``LANES`` is 8 or more, to fetch the next template's first descriptor row, so such a message takes nine cycles and the block decodes 64,000 / 9 = 7,111 fields per 1,000 cycles against the goal of 7,000. The input side carries 32 bytes a cycle, so a message of eight windows arrives in eight cycles and the queue absorbs the bubble. When the next message's header is in the queue before the last group issues, its first row is fetched ahead and there is no bubble, so the streams with a third of the fields absent, three windows a message, decode about 7,700 fields per 1,000 cycles. A stream of one-window messages that send their template ID enters one message every four cycles, because each closes the port for three.
 
 Message header
 --------------
@@ -200,7 +204,7 @@ The two descriptor RAMs (16.7 x 84 um) stand in the west third, flush with the n
 Sizes
 ^^^^^
 
-The macros take 8,240 um\ :sup:`2` (16 x 281, 4 x 234 and 2 x 1,405). Starting utilization is 46%, measured as the standard-cell area after the scan swap, taps included, over the core area less the macro area (R9). The core was sized from the synthesized netlist at RTL freeze. Since then it keeps that height and is 1.7 um wider, because the mended RTL of run 19 has 2.4% more cell area and at 46% would need a die of about 44,000 um\ :sup:`2`. It starts at 46.73%, and runs/ records the figures.
+The macros take 8,240 um\ :sup:`2` (16 x 281, 4 x 234 and 2 x 1,405). Starting utilization is 46%, measured as the standard-cell area after the scan swap, taps included, over the core area less the macro area (R9). The core was sized from the synthesized netlist at RTL freeze. Since then it keeps that height and is 1.7 um wider, because the mended RTL of run 19 had 2.4% more cell area and at 46% would have needed a die of about 44,000 um\ :sup:`2`. Run 20 starts at 46.34%, and runs/ records the figures.
 
 The specification's 52,000 placed cells was an estimate made before any RTL existed. The first synthesis at ``LANES`` = 8 gave 94,618 cells, about twice that (runs/r01_lane_count.rst). The back end alone is 63,605 of them: about 4,300 in each lane, 18,000 in the dictionary crossbars and register port, 9,363 in the integer empty flags and 3,961 in the formatter and skid buffer. Every ASAP7 scan flop has only an inverted output, so most of the 16,180 flops bring an inverter. We therefore correct the planned size to 104,000 placed cells, which is what the limits give as ``cells``, and sign-off's size check allows the synthesized netlist 1.5 times that. ``LANES`` stays 8 because six lanes give 5,333 and seven 5,818 fields per 1,000 cycles against the goal of 7,000, and because the neighbours are built for eight records on the east bus and 22 macros. With about 15,000 um\ :sup:`2` of cells after the scan swap, taps included, the core is about 41,300 um\ :sup:`2` and the 2:1 outline about 292 x 148 um, within the 43,500 um\ :sup:`2` goal for the die. Run 19's core is 289.5 x 143.6 um, a die of 43,473 um\ :sup:`2`.
 
