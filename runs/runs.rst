@@ -228,8 +228,19 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 111,419
      - 41,583
      - r20_port_defects.rst
+   * - 20
+     - admission by groups and the ``DESC_CMD`` read in a stall (R21), window queue of six entries; run 19's floorplan, tree and seed 5; three rounds of marker reroute in the route repair
+     - GDS, whole sign-off run
+     - +13.7 (extracted), +21.5 (sign-off)
+     - 0
+     - +14.8 (SS), +5.0 (FF); +0.9 at sign-off
+     - 7,261
+     - 0
+     - 112,814
+     - 41,583
+     - r21_admission.rst
 
-ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs.
+ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs. r21_admission.rst records the admission and ``DESC_CMD`` mends of R21, run 20, ECO 1 and ECO 2 on it and their sign-off runs.
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
