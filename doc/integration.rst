@@ -35,7 +35,7 @@ Every rule is stamped by the content of its inputs, like the flow's stages, so a
 
 ``scripts/check_views.py`` runs last in each revision. It reads the routed DEF and fails when the LEF's name, size, pins, directions, uses, layers or pin shapes differ from the DEF's design, die and ports, or when a Liberty model's cell, pins, directions or supply pins differ from its ports. ``make check-views-mutant`` gives it an abstract with a pin dropped, a pin moved to M3 and a width of 100 um, and a model with ``rec_ready`` renamed and ``s_axis_tlast`` turned into an output. The target passes only when the check fails on all six faults.
 
-The block has been laid out again as run 19, with the port defects of the interface mended (runs/r20_port_defects.rst), and its views have not been made yet. The figures in the rest of this document come from the views of release 1.0, whose base views were made from run 16 (292.086 x 147.960 um, RTL of commit 59b4d95, flow of commit 71f3b58), as ``make gds`` built it at commit eca98df. The final stage of that build reads +15.9 ps of setup and +24.5 ps of hold at SS and +5.1 ps of hold at FF in ``func``. The first ``make views-base`` on it took 3 min 12 s, of which the six sessions took 182 s. On run 12 a run with nothing to redo took about 8 s, most of it to hash the database and the GDS.
+The block has been laid out again as run 20 (293.814 x 147.960 um), with the port defects of R20 and the admission of R21 mended (runs/r20_port_defects.rst, runs/r21_admission.rst). ``make views`` made the views of run 20 and of ECO 2 on it at commit 975226f, and the check of the abstract and models against each routed DEF passed, but the figures of this document have not been taken from them. The figures in the rest of this document come from the views of release 1.0, whose base views were made from run 16 (292.086 x 147.960 um, RTL of commit 59b4d95, flow of commit 71f3b58), as ``make gds`` built it at commit eca98df. The final stage of that build reads +15.9 ps of setup and +24.5 ps of hold at SS and +5.1 ps of hold at FF in ``func``. The first ``make views-base`` on it took 3 min 12 s, of which the six sessions took 182 s. On run 12 a run with nothing to redo took about 8 s, most of it to hash the database and the GDS.
 
 .. list-table::
    :header-rows: 1

@@ -139,4 +139,6 @@ ECO 1 (``signoff/ffd_eco1.toml``, 75 min) and ECO 2 (``signoff/ffd_eco2.toml``, 
 Not run
 -------
 
-No figure at ``LANES`` = 6 was measured, since the bench's cases load 16 banks. No run with ``--release`` was made, and the hand-off views (``make views``) were not made from run 20.
+No figure at ``LANES`` = 6 was measured, since the bench's cases load 16 banks. No run with ``--release`` was made. ``make views`` made the hand-off views of run 20 and of ECO 2 on it (each corner's model in a session of its own, 13 to 18 s a session) and its check against the routed DEFs passed, but doc/integration.rst was not brought up to their figures.
+
+A clean-checkout CI run of commit 975226f, with an empty HOME, passed in 8 min 47 s.
