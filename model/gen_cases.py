@@ -272,6 +272,71 @@ def workload_absent(case, rng):
                                      template_id=template.template_id if number == 0 else None)
             result = phase.send(message, rng=rng, fill_noise=True)
             assert not result.status and not result.dropped
+    workload_input_rate(case, rng)
+
+
+def workload_input_rate(case, rng):
+    """Messages that send their template ID, whose windows must enter at the input's own rate."""
+    def long_template(number):
+        return Template(7 + number, 8 + number, 56 + 8 * number, [
+            Descriptor(rng.choice((UINT64, INT64)), rng.choice((DELTA, NONE)), False, (64 * number + s) % 16,
+                       28 + (64 * number + s) // 16) for s in range(64)])
+
+    longs = [long_template(number) for number in range(2)]
+    shorts = [Template(9, 10, 72, [Descriptor(UINT64, NONE, False, s, 36) for s in range(6)]),
+              Template(10, 11, 73, [Descriptor(UINT64, NONE, False, 8 + s, 36) for s in range(6)])]
+    p10 = case.phase()
+    load(p10, longs + shorts, lambda d: (rng.randint(0, 1 << 20), False))
+
+    # p11: the two long templates in turn, each message with its ID, fields of 5 to 7 bytes
+    p11 = case.phase()
+    for number in range(150):
+        template = longs[number % 2]
+        values = [value_of_length(rng, d, rng.randint(5, 7)) for d in template.descriptors]
+        message = encode_message(template.descriptors, values, template_id=template.template_id)
+        assert max(sum(b >> 7 for b in message[i:i + WINDOW_BYTES]) for i in range(0, len(message), WINDOW_BYTES)) <= 8
+        result = p11.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+
+    # p12: one-window messages of the two short templates in turn, each with its ID;
+    # p13: one short template, its ID in the first message only
+    for phase, turn in ((case.phase(), shorts), (case.phase(), shorts[:1])):
+        for number in range(200):
+            template = turn[number % len(turn)]
+            send_id = len(turn) > 1 or number == 0
+            message = encode_message(template.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                     template_id=template.template_id if send_id else None)
+            result = phase.send(message)
+            assert not result.status and not result.dropped
+
+    # p14: templates whose copies and increments make the presence map longer than a
+    # byte, so the port can't place the ID and the input register finds it; p15 sends two
+    # with maps of three bytes in turn, p16 four with maps of 2, 4, 6 and 8 bytes, and p17
+    # four with maps of 5, 7, 9 and 10 bytes, each message with its ID and every field
+    # present in 5 to 7 bytes.
+    def mapped_template(number, used):
+        return Template(11 + number, 12 + number, 74 + 8 * number, [
+            Descriptor(rng.choice((UINT64, INT64)), (COPY, INCREMENT)[s % 2] if s < used else (DELTA, NONE)[s % 2],
+                       False, s % 16, 37 + s // 16) for s in range(64)])
+
+    # presence bits for a map of n bytes: 7 n - 1 of them with the template ID's
+    mapped = [mapped_template(number, used) for number, used in
+              enumerate((16, 17, 10, 24, 38, 52, 31, 45, 59, 64))]
+    p14 = case.phase()
+    load(p14, mapped, lambda d: (rng.randint(0, 1 << 20), False))
+    for turn in (mapped[:2], mapped[2:6], mapped[6:]):
+        phase = case.phase()
+        sent = 0
+        while sent < 100:
+            template = turn[sent % len(turn)]
+            values = [value_of_length(rng, d, rng.randint(5, 7)) for d in template.descriptors]
+            message = encode_message(template.descriptors, values, template_id=template.template_id)
+            if max(sum(b >> 7 for b in message[i:i + WINDOW_BYTES])
+                   for i in range(0, len(message), WINDOW_BYTES)) > 8:
+                continue
+            result = phase.send(message, rng=rng, fill_noise=True)
+            assert not result.status and not result.dropped
+            sent += 1
 
 
 # fields
@@ -367,7 +432,8 @@ def gen_fields(rng):
     strings = fields_strings(case, rng)
     wide = fields_constants(case, rng)
     fields_partial_groups(case, rng)
-    fields_string_mixes(case, rng, wide, strings)
+    mixes = fields_string_mixes(case, rng, wide, strings)
+    fields_late_windows(case, rng, strings, mixes)
     return case
 
 
@@ -517,6 +583,78 @@ def fields_string_mixes(case, rng, wide, strings):
                                      template_id=template.template_id if number == 0 else None)
             result = phase.send(message)
             assert not result.status and not result.dropped
+    return mixes
+
+
+def fields_late_windows(case, rng, strings, mixes):
+    """Windows behind a message's own descriptors without bytes, and string windows with bytes past the end."""
+    # eight integers, 48 constants, eight integers: the second window waits behind six groups
+    def split(number):
+        descriptors = [Descriptor(UINT64, NONE, False, s, 14 + number) for s in range(8)]
+        descriptors += [Descriptor(UINT64, CONSTANT, False, s % 16, 44) for s in range(48)]
+        descriptors += [Descriptor(UINT64, NONE, False, 8 + s, 14 + number) for s in range(8)]
+        return Template(22 + number, 32 + number, 68 + 8 * number, descriptors)
+
+    # a third of the fields absent: increments without presence bits, deltas and plain fields
+    ftypes = [rng.choice(INT_TYPES) for _ in range(64)]
+
+    def absent(number):
+        return Template(24 + number, 34 + number, 84 + 8 * number, [
+            Descriptor(ftypes[s], INCREMENT if s % 3 == 2 else DELTA if s % 3 == 0 else NONE, False,
+                       (64 * number + s) % 16, 45 + (64 * number + s) // 16) for s in range(64)])
+
+    splits = [split(number) for number in range(2)]
+    absents = [absent(number) for number in range(2)]
+    loads = case.phase()
+    load(loads, splits + absents, lambda d: (rng.getrandbits(64), False))
+
+    def send_split(phase, template, send_id):
+        head = [4] * 8
+        while sum(head) > WINDOW_BYTES - (2 if send_id else 1):
+            head[head.index(max(head))] -= 1
+        values = [value_of_length(rng, d, n) for d, n in zip(template.descriptors[:8], head)]
+        values += [ABSENT] * 48 + [rng.randint(0, 126) for _ in range(8)]
+        message = encode_message(template.descriptors, values, template_id=template.template_id if send_id else None)
+        assert len(message) == WINDOW_BYTES + 8
+        result = phase.send(message)
+        assert not result.status and not result.dropped
+
+    # the two templates in turn, each message with its ID, then one template alone
+    phase = case.phase()
+    for number in range(60):
+        send_split(phase, splits[number % 2], True)
+    phase = case.phase()
+    for number in range(60):
+        send_split(phase, splits[0], number == 0)
+
+    def send_absent(phase, template, send_id):
+        values = [ABSENT if d.uses_pbit else value_of_length(rng, d, rng.randint(1, 2)) for d in template.descriptors]
+        message = encode_message(template.descriptors, values, template_id=template.template_id if send_id else None)
+        result = phase.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+
+    phase = case.phase()
+    for number in range(150):
+        send_absent(phase, absents[number % 2], True)
+    phase = case.phase()
+    for number in range(150):
+        send_absent(phase, absents[0], number == 0)
+
+    # String templates with random bytes past the end of each last window: one template, then
+    # every string template in turn, each message with its ID.
+    def send_strings(phase, template, send_id):
+        values = [random_string(rng, 4) if d.is_string else value_of_length(rng, d, 4) for d in template.descriptors]
+        message = encode_message(template.descriptors, values, template_id=template.template_id if send_id else None)
+        result = phase.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+
+    phase = case.phase()
+    for number in range(20):
+        send_strings(phase, strings[0], number == 0)
+    turn = list(strings) + list(mixes)
+    phase = case.phase()
+    for number in range(4 * len(turn)):
+        send_strings(phase, turn[number % len(turn)], True)
 
 
 # header
@@ -1114,7 +1252,7 @@ def gen_core_reset(rng):
     for template in templates:
         writer.template(template)
     once = Template(4, 82, 4, [Descriptor(INT_TYPES[s % 4], (COPY, NONE)[s % 2], s % 5 == 0, s % 16, 82 + s // 16)
-                               for s in range(40)])
+                               for s in range(16)])
     writer.load_template(once)
     writer.load_keys([once], initial)
     p3.sacrifice(sacrificial_message(short, rng))

@@ -16,7 +16,6 @@ module ffd_tb;
   // Admission: stop bits beyond LANES a cycle may run at most this far ahead.
   localparam int EXCESS_LIMIT = 3 * LANES;
   localparam int CLOSE_CYCLES = 3;
-  localparam int ID_CYCLES = 1;
 
   // A paced phase starts each message this many cycles after the last record of the
   // one before, by which time the excess count has drained and the queue is empty.
@@ -173,10 +172,6 @@ module ffd_tb;
   bit probe_second = 1'b0;
   int probes_at_room = 0;
   int probes_over_room = 0;
-  longint first_accept_cycle = 0;
-  bit first_sends_id = 1'b0;
-  bit after_reset = 1'b1;
-  int close_hold = 0;
   longint last_record_cycle = 0;
 
   // scan_en check; scan_out is tied low until the chains are stitched
@@ -437,9 +432,11 @@ module ffd_tb;
     return count;
   endfunction
 
-  function automatic int stop_count(logic [255:0] data);
+  // stop bits of a window as the port counts them: a last window's bytes
+  // whose tkeep bit is clear do not count
+  function automatic int stop_count(logic [255:0] data, logic [31:0] keep, logic last);
     int count = 0;
-    for (int i = 0; i < 32; i++) count += int'(data[8 * i + 7]);
+    for (int i = 0; i < 32; i++) count += int'(data[8 * i + 7] && (keep[i] || !last));
     return count;
   endfunction
 
@@ -448,17 +445,15 @@ module ffd_tb;
   endfunction
 
   // s_axis_tready against the admission rule
-  // The register behind tready counts the stop bits of every byte of the window
-  // on the port, whatever tkeep says, and keeps the stop bits accepted beyond
-  // LANES a cycle, counting only the bytes of each message. That excess trails
-  // by the input register. tready may only be high when the excess, less this
-  // cycle's LANES, plus the port window's count stays within three groups. A
-  // message that sends its template ID and ends within CLOSE_CYCLES of its first
-  // window closes the port for CLOSE_CYCLES, as its descriptor count is not known
-  // yet, and a first window that sends one closes it for ID_CYCLES. The queue,
-  // the issue rate, strings and descriptors without bytes can hold tready low
-  // as well, so the check is one-sided, except on the first two windows of a
-  // message of a paced phase that do not end it. The block is empty then, the queue holds at most
+  // The register behind tready counts the stop bits of the window on the port,
+  // those of a last window only where tkeep is set, and keeps the stop bits
+  // accepted beyond LANES a cycle, counting only the bytes of each message.
+  // That excess trails by the input register. tready may only be high when the
+  // excess, less this cycle's LANES, plus the port window's count stays within
+  // three groups. The queue, the issue rate, strings, descriptors without bytes
+  // and a template that the port does not know can hold tready low as well, so
+  // the check is one-sided, except on the first two windows of a message of a
+  // paced phase that do not end it. The block is empty then, the queue holds at most
   // the first window, the fields waiting are at most the first window's 24, and
   // the paced phase's fields are integers that are all sent, so the stop bits
   // and the close alone decide.
@@ -477,38 +472,18 @@ module ffd_tb;
       admit_next = 1'b1;
       probe_expect = -1;
       probe_second = 1'b0;
-      close_hold = 0;
-      after_reset = 1'b1;
     end else begin
       if (s_axis_tready === 1'b1 && !admit_next) fail($sformatf("s_axis_tready high after %s", admit_text));
       if (probe_expect >= 0 && s_axis_tready !== 1'(probe_expect))
         fail($sformatf("s_axis_tready %b after probe window %0d, %s", s_axis_tready, probe_window, admit_text));
 
       accepted = s_axis_tvalid && s_axis_tready;
-      port_stops = accepted ? stop_count(s_axis_tdata) : 0;
+      port_stops = accepted ? stop_count(s_axis_tdata, s_axis_tkeep, s_axis_tlast) : 0;
       kept_stops = accepted ? kept_stop_count(s_axis_tdata, s_axis_tkeep, s_axis_tlast) : 0;
       excess_next = excess + input_stops > LANES ? excess + input_stops - LANES : 0;
       room = EXCESS_LIMIT - excess_next;
       allowed = excess_next <= EXCESS_LIMIT && port_stops <= room;
       admit_text = $sformatf("a window of %0d stop bits with room for %0d", port_stops, room);
-      if (close_hold > 0) close_hold--;
-      // the first message after a core reset is dropped, and no header counts for it
-      if (accepted && message_start(presented_index)) begin
-        first_accept_cycle = cycle;
-        first_sends_id = s_axis_tdata[6] && !after_reset;
-      end
-      if (accepted && window_words[presented_index][288]) after_reset = 1'b0;
-      if (accepted && window_words[presented_index][288] && first_sends_id
-          && cycle - first_accept_cycle < CLOSE_CYCLES) begin
-        close_hold = CLOSE_CYCLES;
-        admit_text = $sformatf("the last window of a message taken %0d cycles after its first",
-                               cycle - first_accept_cycle);
-      end
-      if (accepted && message_start(presented_index) && first_sends_id && close_hold < ID_CYCLES) begin
-        close_hold = ID_CYCLES;
-        admit_text = "a first window that sends its template ID";
-      end
-      if (close_hold > 0) allowed = 1'b0;
 
       probe_expect = -1;
       quiet = excess == 0 && input_stops == 0;
@@ -1709,9 +1684,50 @@ module ffd_tb;
   // must keep fields_per_kcycle at the goal, and their windows of up to eight
   // fields the latency limit. In p5 the windows of at most eight field ends,
   // fewer than the sequencer can take, must enter at one a cycle, but for the
-  // cycle that a first window sending its template ID closes the port. In p7 to
+  // CLOSE_CYCLES that a first window closes the port when it sends the ID of a
+  // template that the port does not know, as here, where the map is long. In p7 to
   // p9 a third of the fields are absent, which issue in groups but take no bytes.
   localparam int STREAM_GOAL = 7000 * LANES / 8;
+
+  // From p11 on, messages that send their template ID. The first message of
+  // each template is not known on the port and closes it until its header is
+  // in, and a template's group rate counts above LANES / 2 only once one of its
+  // messages has issued, so the figures count from the message after the first
+  // of each (p12, p13) or from the one after that (p11). In p11 the windows of
+  // the two long templates in turn, each at most LANES field ends, must then
+  // enter at one a cycle; in p12 (two one-window templates in turn) and p13
+  // (one, its ID in the first message only) a message must enter every two
+  // cycles at most. From p15 on the templates' maps (three bytes in p15, 2, 4,
+  // 6 and 8 in p16, 5, 7, 9 and 10 in p17) are longer than the port can read
+  // past, so the ID of a first window is found in the input register a cycle
+  // later, and each message may take one cycle more than its windows.
+  task automatic input_rate_figures();
+    int templates;
+    int warm;
+    int messages = 0;
+    int first_window = -1;
+    longint entry;
+    templates = (phase == 13) ? 1 : (phase >= 16) ? 4 : 2;
+    warm = (phase == 11 || phase >= 15) ? templates + 1 : templates;
+    for (int w = 0; w < n_win; w++) begin
+      if (message_start(w)) begin
+        if (messages == warm) first_window = w;
+        messages++;
+      end
+    end
+    if (first_window < 0) case_error($sformatf("phase %0d has no message after the first of each template", phase));
+    entry = window_cycle[n_win - 1] - window_cycle[first_window] + 1;
+    $display("phase %0d: from message %0d on, %0d windows of %0d messages entered in %0d cycles (%0d.%03d cycles a message)",
+             phase, warm, n_win - first_window, messages - warm, entry,
+             entry / (messages - warm), (entry * 1000 / (messages - warm)) % 1000);
+    if (phase == 11 && entry > n_win - first_window)
+      miss($sformatf("%0d windows took %0d cycles to enter, one a cycle expected", n_win - first_window, entry));
+    if (phase >= 15 && entry > n_win - first_window + messages - warm)
+      miss($sformatf("%0d windows of %0d messages took %0d cycles to enter, one a cycle and one more a message expected",
+                     n_win - first_window, messages - warm, entry));
+    if ((phase == 12 || phase == 13) && entry > 2 * (messages - warm))
+      miss($sformatf("%0d one-window messages took %0d cycles to enter, two a message at most", messages - warm, entry));
+  endtask
 
   task automatic stream_figures();
     int id_holds = 0;
@@ -1727,9 +1743,11 @@ module ffd_tb;
     window_latency(largest, measured);
     $display("phase %0d: %0d fields per 1,000 cycles, %0d windows in %0d cycles (%0d.%03d a cycle), largest latency %0d cycles",
              phase, rate, n_win, entry, n_win / entry, (longint'(n_win) * 1000 / entry) % 1000, largest);
-    if (phase == 5) begin
+    if (phase >= 11) begin
+      input_rate_figures();
+    end else if (phase == 5) begin
       for (int w = 0; w < n_win; w++) begin
-        if (message_start(w) && window_words[w][6]) id_holds += ID_CYCLES;
+        if (message_start(w) && window_words[w][6]) id_holds += CLOSE_CYCLES;
       end
       if (entry > n_win + id_holds)
         miss($sformatf("%0d windows took %0d cycles to enter, %0d of them closed after a template ID", n_win, entry,

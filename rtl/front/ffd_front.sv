@@ -43,6 +43,10 @@ module ffd_front
   logic [5:0]    in_count;
   logic          port_accept;
   logic [5:0]    port_count;
+  logic          port_key_ok;
+  logic [14:0]   port_key;
+  logic          in_key_ok;
+  logic [14:0]   in_key;
   logic          queue_ready;
 
   logic          loc_valid;
@@ -79,6 +83,10 @@ module ffd_front
   logic [6:0]    next_field;
   logic          group_valid;
   logic          group_full;
+  logic          group_end;
+  logic          group_text;
+  logic [31:0]   const_blocks;
+  logic [6:0]    hdr_absent_max;
   logic [3:0]    group_fields;
   logic          header_valid;
   header_t       header;
@@ -110,7 +118,11 @@ module ffd_front
     .stop          (in_stop),
     .count         (in_count),
     .port_accept   (port_accept),
-    .port_count    (port_count)
+    .port_count    (port_count),
+    .port_key_ok   (port_key_ok),
+    .port_key      (port_key),
+    .key_ok        (in_key_ok),
+    .key           (in_key)
   );
 
   ffd_front_locator u_locator (
@@ -146,6 +158,7 @@ module ffd_front
     .trailing         (loc_trailing),
     .template_table   (template_table),
     .header           (hdr_header),
+    .absent_max       (hdr_absent_max),
     .drop             (hdr_drop),
     .push             (hdr_push),
     .unfinished       (hdr_unfinished),
@@ -175,6 +188,10 @@ module ffd_front
     .port_accept  (port_accept),
     .port_last    (s_axis_tlast),
     .port_id_sent (s_axis_tdata[6]),
+    .port_key_ok  (port_key_ok),
+    .port_key     (port_key),
+    .in_key_ok    (in_key_ok),
+    .in_key       (in_key),
     .port_count   (port_count),
     .ready        (queue_ready),
     .write        (loc_valid),
@@ -182,6 +199,8 @@ module ffd_front
     .write_fields (loc_fields),
     .write_window (write_window),
     .write_header (hdr_header),
+    .write_absent (hdr_absent_max),
+    .const_blocks (const_blocks),
     .write_count  (loc_count),
     .push         (hdr_push),
     .pop          (pop),
@@ -189,8 +208,11 @@ module ffd_front
     .next_field   (next_field),
     .group_valid  (group_valid),
     .group_full   (group_full),
+    .group_end    (group_end),
+    .group_text   (group_text),
     .group_fields (group_fields),
     .config_write (table_write | (desc_req & desc_write)),
+    .config_done  (table_write | (desc_ack & desc_write)),
     .idle         (~row0_valid),
     .a_valid      (a_valid),
     .b_valid      (b_valid),
@@ -231,7 +253,8 @@ module ffd_front
     .desc_row     (desc_row),
     .desc_wdata   (desc_wdata),
     .desc_ack     (desc_ack),
-    .desc_rdata   (desc_rdata)
+    .desc_rdata   (desc_rdata),
+    .const_blocks (const_blocks)
   );
 
   ffd_front_issue #(
@@ -261,6 +284,8 @@ module ffd_front
     .next_field    (next_field),
     .group_valid   (group_valid),
     .group_full    (group_full),
+    .group_end     (group_end),
+    .group_text    (group_text),
     .group_fields  (group_fields),
     .grp_valid     (grp_valid),
     .grp_template  (grp_template),

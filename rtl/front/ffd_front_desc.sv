@@ -30,7 +30,8 @@ module ffd_front_desc
   input  logic [7:0]   desc_row,
   input  logic [255:0] desc_wdata,
   output logic         desc_ack,
-  output logic [255:0] desc_rdata
+  output logic [255:0] desc_rdata,
+  output logic [31:0]  const_blocks
 );
 
   logic         fetch_clk;
@@ -137,6 +138,29 @@ module ffd_front_desc
   );
 
   assign desc_rdata = ram_data;
+
+  // Blocks of eight rows into which a row holding a mandatory constant, a
+  // descriptor that takes no bytes whatever the presence map says, has been
+  // written since the core reset, for the admission to tell a template's first
+  // message from one that can have such descriptors. A block keeps its mark
+  // when its rows are written again.
+  logic write_const;
+
+  always_comb begin
+    write_const = 1'b0;
+    for (int j = 0; j < 8; j++) begin
+      write_const = write_const | ((desc_wdata[32 * j + DESC_OP_LSB +: 3] == OP_CONSTANT)
+                                   & ~desc_wdata[32 * j + DESC_NULLABLE_BIT]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      const_blocks <= '0;
+    end else if (ram_write & write_const) begin
+      const_blocks[ram_address[7:3]] <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -15,7 +15,11 @@ module ffd_front_input (
   output logic [31:0]  stop,
   output logic [5:0]   count,
   output logic         port_accept,
-  output logic [5:0]   port_count
+  output logic [5:0]   port_count,
+  output logic         port_key_ok,
+  output logic [14:0]  port_key,
+  output logic         key_ok,
+  output logic [14:0]  key
 );
 
   logic        accept;
@@ -72,15 +76,38 @@ module ffd_front_input (
   end
 
   // Stop bits of the window on the port, for the admission in this cycle.
-  // Every byte counts, because tkeep would add a gate to the tready register's
-  // worst path, and bytes past a message's end can only make the count larger.
+  // A last window counts only its kept bytes, so that bytes past a message's
+  // end hold no window back; tkeep bits above a clear one only make the count
+  // larger.
   assign port_accept = accept;
 
   always_comb begin
     port_count = '0;
     for (int i = 0; i < 32; i++) begin
-      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7]};
+      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7] & (s_axis_tkeep[i] | ~s_axis_tlast)};
     end
   end
+
+  // The same for the window in the register, whatever the map's length (up
+  // to ten bytes): the byte after the map's last, and the one after it when
+  // the ID is two bytes long.
+  always_comb begin
+    logic seen;
+    seen = 1'b0;
+    key_ok = 1'b0;
+    key = '0;
+    for (int b = 0; b < 10; b++) begin
+      if (data[8 * b + 7] & ~seen) begin
+        key_ok = data[6] & (data[8 * b + 15] | data[8 * b + 23]);
+        key = data[8 * b + 15] ? {8'd0, data[8 * b + 8 +: 7]} : {1'b1, data[8 * b + 8 +: 7], data[8 * b + 16 +: 7]};
+      end
+      seen = seen | data[8 * b + 7];
+    end
+  end
+
+  // Template ID bytes of a first window whose presence map is one byte and
+  // whose ID is one or two bytes, for the admission to know the template
+  assign port_key_ok = s_axis_tdata[7] & s_axis_tdata[6] & (s_axis_tdata[15] | s_axis_tdata[23]);
+  assign port_key = s_axis_tdata[15] ? {8'd0, s_axis_tdata[14:8]} : {1'b1, s_axis_tdata[14:8], s_axis_tdata[22:16]};
 
 endmodule

@@ -42,6 +42,8 @@ module ffd_front_issue
   output logic [6:0]               next_field,
   output logic                     group_valid,
   output logic                     group_full,
+  output logic                     group_end,
+  output logic                     group_text,
   output logic [3:0]               group_fields,
   output logic                     missing_event,
   output logic                     long_event,
@@ -67,6 +69,7 @@ module ffd_front_issue
   logic [LANES-1:0] missing;
   logic [LANES-1:0] clash;
   logic [LANES-1:0] crowd;
+  logic [LANES-1:0] text_slots;
   logic [LANES-1:0] cut;
   logic [LANES-1:0] issued;
   logic [LANES-1:0] final_slot;
@@ -121,6 +124,7 @@ module ffd_front_issue
   // cut at the first descriptor that can't issue now
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
+      text_slots[i] = slot[i].text;
       text_before[i] = 1'b0;
       for (int m = 0; m < i; m++) begin
         text_before[i] = text_before[i] | slot[m].text;
@@ -249,6 +253,9 @@ module ffd_front_issue
   // descriptors of each group, for the admission's rate
   assign group_valid = adv & issued[0];
   assign group_full = (taken == 4'(LANES)) | crowded;
+  assign group_end = message_done;
+  // a string among the next LANES descriptors, which the next groups may be cut at
+  assign group_text = |(usable & text_slots);
   assign group_fields = taken;
   assign missing_event = adv & (|(issued & missing));
   assign long_event = adv & (|(issued & too_long));

@@ -27,6 +27,10 @@ module ffd_front_queue
   input  logic          port_accept,
   input  logic          port_last,
   input  logic          port_id_sent,
+  input  logic          port_key_ok,
+  input  logic [14:0]   port_key,
+  input  logic          in_key_ok,
+  input  logic [14:0]   in_key,
   input  logic [5:0]    port_count,
   output logic          ready,
   input  logic          write,
@@ -34,6 +38,8 @@ module ffd_front_queue
   input  field_t [31:0] write_fields,
   input  window_t       write_window,
   input  header_t       write_header,
+  input  logic [6:0]    write_absent,
+  input  logic [31:0]   const_blocks,
   input  logic [5:0]    write_count,
   input  logic          push,
   input  logic [1:0]    pop,
@@ -41,8 +47,11 @@ module ffd_front_queue
   input  logic [6:0]    next_field,
   input  logic          group_valid,
   input  logic          group_full,
+  input  logic          group_end,
+  input  logic          group_text,
   input  logic [3:0]    group_fields,
   input  logic          config_write,
+  input  logic          config_done,
   input  logic          idle,
   output logic          a_valid,
   output logic          b_valid,
@@ -87,16 +96,58 @@ module ffd_front_queue
   logic [7:0]    rate_triple;
   logic [9:0]    port_room;
   logic [3:0]    rate;
-  logic [RATE_ENTRIES-1:0]      rate_valid;
-  logic [4:0]                   rate_tag [RATE_ENTRIES];
-  logic [3:0]                   rate_value [RATE_ENTRIES];
-  logic [$clog2(RATE_ENTRIES)-1:0] rate_victim;
-  logic [RATE_ENTRIES-1:0]      seq_hit;
-  logic [RATE_ENTRIES-1:0]      head_hit;
-  logic [RATE_ENTRIES-1:0]      write_hit;
-  logic [3:0]                   seq_cached;
-  logic [3:0]                   head_cached;
-  logic [3:0]                   write_cached;
+  localparam int TW = $clog2(RATE_ENTRIES);
+
+  // template entries
+  logic [RATE_ENTRIES-1:0] t_valid;
+  logic [4:0]              t_index [RATE_ENTRIES];
+  logic [RATE_ENTRIES-1:0] t_rate_set;
+  logic [RATE_ENTRIES-1:0] t_rate_sure;
+  logic [RATE_ENTRIES-1:0] t_rate_text;
+  logic [3:0]              t_rate [RATE_ENTRIES];
+  logic [3:0]              t_known_rate [RATE_ENTRIES];
+  logic [RATE_ENTRIES-1:0] t_learned;
+  logic [8:0]              t_unseen [RATE_ENTRIES];
+  logic [5:0]              t_last_desc [RATE_ENTRIES];
+  logic [RATE_ENTRIES-1:0] t_key_ok;
+  logic [14:0]             t_key [RATE_ENTRIES];
+  logic [RATE_ENTRIES-1:0] t_plain;
+  logic [RATE_ENTRIES-1:0] t_charged;
+  logic [TW-1:0]           t_victim;
+  logic [RATE_ENTRIES-1:0] seq_hit;
+  logic [RATE_ENTRIES-1:0] head_hit;
+  logic [RATE_ENTRIES-1:0] write_hit;
+  logic [RATE_ENTRIES-1:0] current_hit;
+  logic [RATE_ENTRIES-1:0] port_match;
+  logic [RATE_ENTRIES-1:0] late_match;
+  logic          seq_known;
+  logic          seq_sure;
+  logic [3:0]    seq_cached;
+  logic [3:0]    rate_measured;
+  logic          rate_sure;
+  logic          head_known;
+  logic [3:0]    head_cached;
+  logic          write_known;
+  logic [3:0]    write_cached;
+  logic          write_learned;
+  logic [8:0]    write_unseen;
+  logic          current_learned;
+  logic [8:0]    current_unseen;
+  logic          port_hit;
+  logic          port_plain;
+  logic [4:0]    port_index;
+  logic [3:0]    port_rate;
+  logic [8:0]    port_unseen;
+  logic [5:0]    port_last_desc;
+  logic          late_hit;
+  logic          late_plain;
+  logic [4:0]    late_index;
+  logic [3:0]    late_rate;
+  logic [8:0]    late_unseen;
+  logic [5:0]    late_last_desc;
+  logic          rate_alloc;
+  logic          learn_alloc;
+
   logic [4:0]    newest_index;
   logic [4:0]    head_index;
   logic [4:0]    seq_index;
@@ -107,6 +158,24 @@ module ffd_front_queue
   logic [3:0]    seq_rate;
   logic [3:0]    head_rate;
   logic [3:0]    write_rate;
+  logic [1:0]    firsts_pending;
+  logic          newest_write;
+
+  // the template of the message on the port
+  logic          current_ok;
+  logic [4:0]    current_index;
+  logic          current_key_ok;
+  logic [14:0]   current_key;
+  logic          kept_first;
+  logic          hit_first;
+  logic          miss_first;
+  logic [1:0]    miss_pipe;
+  logic          kept_known;
+  logic [8:0]    kept_unseen;
+  logic          kept_charged;
+  logic          learn_charged;
+  logic          first_hold;
+
   logic          port_first;
   logic          port_first_accept;
   logic          port_last_accept;
@@ -115,6 +184,7 @@ module ffd_front_queue
   logic [2:0]    close_stage;
   logic          closing;
   logic          close_fast;
+  logic          close_known;
   logic          close_slow;
   logic          slow_done;
   logic          header_known;
@@ -129,18 +199,17 @@ module ffd_front_queue
   logic [8:0]    charged_before;
   logic [8:0]    message_groups_only;
   logic [8:0]    charge_left;
-  logic          header_new;
-  logic          kept_template;
   logic [1:0]    ids_pending;
-  logic          id_written;
-  logic          predicted;
-  logic          learned_same;
-  logic          in_prepaid;
+  logic          id_written_miss;
+  logic          header_arrives;
+  logic [8:0]    header_rest;
+  logic [7:0]    last_row;
+  logic          const_possible;
+  logic [8:0]    header_charge;
+  logic          learn;
+  logic [8:0]    learn_unseen;
   logic [8:0]    upfront;
   logic [8:0]    prepaid;
-  logic          learned_valid;
-  logic [4:0]    learned_index;
-  logic [8:0]    learned_unseen;
   logic [8:0]    close_charge;
   logic [9:0]    fast_sum;
   logic [9:0]    fast_left;
@@ -229,54 +298,164 @@ module ffd_front_queue
   assign header_valid = start_used != '0;
   assign header = header_q[start_q[start_head]];
 
-  // Group rate of the last RATE_ENTRIES templates, as the sequencer measured
-  // them: the fewest descriptors that a full group of the template took. A
-  // group is full when it takes LANES descriptors or a string ends it. A
-  // template without an entry is assumed to take DEFAULT_RATE, and every entry
-  // is dropped at a configuration write.
+  // Entries for the templates of the last RATE_ENTRIES messages, each with
+  // its table index and what was measured of it: the group rate, the fewest
+  // descriptors that a full group took (a group is full when it takes LANES
+  // descriptors or a string ends it, and a template whose messages end in
+  // their first group without a full one counts LANES); at each message's
+  // close, its last descriptor and how many of its descriptors took no bytes;
+  // and the template ID's bytes (one or two) as the port or the input
+  // register saw them. A template without a rate counts DEFAULT_RATE, and
+  // every entry is dropped when the template table or a descriptor row is
+  // written.
   assign head_index = header_q[read_index].table_index;
   assign seq_index = (a_valid & window_q[read_index].first) ? head_index : seq_index_q;
-  assign rate_update = group_valid & group_full;
 
   always_comb begin
     seq_cached = '0;
     head_cached = '0;
     write_cached = '0;
+    write_unseen = '0;
+    current_unseen = '0;
+    port_index = '0;
+    port_rate = '0;
+    port_unseen = '0;
+    port_last_desc = '0;
+    late_index = '0;
+    late_rate = '0;
+    late_unseen = '0;
+    late_last_desc = '0;
     for (int k = 0; k < RATE_ENTRIES; k++) begin
-      seq_hit[k] = rate_valid[k] & (rate_tag[k] == seq_index);
-      head_hit[k] = rate_valid[k] & (rate_tag[k] == head_index);
-      write_hit[k] = rate_valid[k] & (rate_tag[k] == write_header.table_index);
-      seq_cached = seq_cached | (seq_hit[k] ? rate_value[k] : 4'd0);
-      head_cached = head_cached | (head_hit[k] ? rate_value[k] : 4'd0);
-      write_cached = write_cached | (write_hit[k] ? rate_value[k] : 4'd0);
+      seq_hit[k] = t_valid[k] & (t_index[k] == seq_index);
+      head_hit[k] = t_valid[k] & (t_index[k] == head_index);
+      write_hit[k] = t_valid[k] & (t_index[k] == write_header.table_index);
+      current_hit[k] = t_valid[k] & (t_index[k] == current_index);
+      port_match[k] = t_valid[k] & t_learned[k] & t_key_ok[k] & (t_key[k] == port_key);
+      // a rate counts above DEFAULT_RATE once a message of the template has
+      // ended, or while no string was near its groups
+      t_known_rate[k] = ~t_rate_set[k] ? 4'(DEFAULT_RATE)
+                      : (t_rate_sure[k] | ~t_rate_text[k] | (t_rate[k] < 4'(DEFAULT_RATE))) ? t_rate[k] : 4'(DEFAULT_RATE);
+      seq_cached = seq_cached | ((seq_hit[k] & t_rate_set[k]) ? t_rate[k] : 4'd0);
+      head_cached = head_cached | (head_hit[k] ? t_known_rate[k] : 4'd0);
+      write_cached = write_cached | (write_hit[k] ? t_known_rate[k] : 4'd0);
+      write_unseen = write_unseen | ((write_hit[k] & t_learned[k]) ? t_unseen[k] : 9'd0);
+      current_unseen = current_unseen | ((current_hit[k] & t_learned[k]) ? t_unseen[k] : 9'd0);
+      port_index = port_index | (port_match[k] ? t_index[k] : 5'd0);
+      port_rate = port_rate | (port_match[k] ? t_known_rate[k] : 4'd0);
+      port_unseen = port_unseen | (port_match[k] ? t_unseen[k] : 9'd0);
+      port_last_desc = port_last_desc | (port_match[k] ? t_last_desc[k] : 6'd0);
+      late_match[k] = t_valid[k] & t_learned[k] & t_key_ok[k] & (t_key[k] == in_key);
+      late_index = late_index | (late_match[k] ? t_index[k] : 5'd0);
+      late_rate = late_rate | (late_match[k] ? t_known_rate[k] : 4'd0);
+      late_unseen = late_unseen | (late_match[k] ? t_unseen[k] : 9'd0);
+      late_last_desc = late_last_desc | (late_match[k] ? t_last_desc[k] : 6'd0);
+      // a template whose first window can pass without a closed cycle
+      t_charged[k] = t_unseen[k] != 9'd0;
+      t_plain[k] = ~t_charged[k] & (t_known_rate[k] >= rate);
     end
   end
 
-  assign rate_next = ((|seq_hit) & (seq_cached < group_fields)) ? seq_cached : group_fields;
-  assign head_rate = (|head_hit) ? head_cached : 4'(DEFAULT_RATE);
-  assign write_rate = (|write_hit) ? write_cached : 4'(DEFAULT_RATE);
+  assign seq_known = |(seq_hit & t_rate_set);
+  assign seq_sure = |(seq_hit & t_rate_sure);
+  assign head_known = |head_hit;
+  assign write_known = |write_hit;
+  assign write_learned = |(write_hit & t_learned);
+  assign current_learned = |(current_hit & t_learned);
+  assign port_hit = port_key_ok & (|port_match);
+  assign port_plain = port_key_ok & (|(port_match & t_plain));
+  // A first window whose ID the port could not place is looked up again in
+  // the input register, where the whole map is seen.
+  assign late_hit = in_valid & in_first & miss_pipe[0] & in_key_ok & (|late_match);
+  assign late_plain = |(late_match & t_plain);
+
+  assign rate_update = group_valid & (group_full | group_end);
+  assign rate_measured = ~group_full ? (seq_known ? seq_cached : 4'(LANES))
+                       : (seq_known & (seq_cached < group_fields)) ? seq_cached : group_fields;
+  assign rate_sure = seq_sure | group_end;
+  // Until a message of the template has ended, a group near a string counts
+  // no more than DEFAULT_RATE, since the first group may hold more descriptors
+  // than those after it (a string at the end of a full group of lanes).
+  assign rate_next = (rate_sure | ~group_text | (rate_measured < 4'(DEFAULT_RATE))) ? rate_measured : 4'(DEFAULT_RATE);
+  assign head_rate = head_known ? head_cached : 4'(DEFAULT_RATE);
+  assign write_rate = write_known ? write_cached : 4'(DEFAULT_RATE);
+  assign rate_alloc = rate_update & ~(|seq_hit);
+  assign learn_alloc = learn & ~(|current_hit) & ~rate_alloc;
 
   always_ff @(posedge clk) begin
-    if (rst | config_write) begin
-      rate_valid <= '0;
-      rate_victim <= '0;
-    end else if (rate_update & ~(|seq_hit)) begin
-      rate_valid[rate_victim] <= 1'b1;
-      rate_victim <= rate_victim + 1'b1;
+    if (rst | config_done) begin
+      t_valid <= '0;
+      t_rate_set <= '0;
+      t_rate_sure <= '0;
+      t_rate_text <= '0;
+      t_learned <= '0;
+      t_key_ok <= '0;
+      t_victim <= '0;
+    end else begin
+      if (rate_alloc | learn_alloc) begin
+        t_victim <= t_victim + 1'b1;
+      end
+      for (int k = 0; k < RATE_ENTRIES; k++) begin
+        if (rate_alloc & (t_victim == TW'(k))) begin
+          t_valid[k] <= 1'b1;
+          t_rate_set[k] <= 1'b1;
+          t_rate_sure[k] <= rate_sure;
+          t_rate_text[k] <= group_text;
+          t_learned[k] <= 1'b0;
+          t_key_ok[k] <= 1'b0;
+        end else if (learn_alloc & (t_victim == TW'(k))) begin
+          t_valid[k] <= 1'b1;
+          t_rate_set[k] <= 1'b0;
+          t_rate_sure[k] <= 1'b0;
+          t_rate_text[k] <= 1'b0;
+          t_learned[k] <= 1'b1;
+          t_key_ok[k] <= current_key_ok;
+        end else begin
+          if (rate_update & seq_hit[k]) begin
+            t_rate_set[k] <= 1'b1;
+            t_rate_sure[k] <= rate_sure;
+            t_rate_text[k] <= t_rate_text[k] | group_text;
+          end
+          if (learn & current_hit[k]) begin
+            t_learned[k] <= 1'b1;
+            t_key_ok[k] <= current_key_ok;
+          end
+        end
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < RATE_ENTRIES; k++) begin
-      if (rate_update & (seq_hit[k] | (~(|seq_hit) & (rate_victim == k)))) begin
-        rate_tag[k] <= seq_index;
-        rate_value[k] <= rate_next;
+      if (rate_alloc & (t_victim == TW'(k))) begin
+        t_index[k] <= seq_index;
+        t_rate[k] <= rate_measured;
+      end else if (learn_alloc & (t_victim == TW'(k))) begin
+        t_index[k] <= current_index;
+      end else if (rate_update & seq_hit[k]) begin
+        t_rate[k] <= rate_measured;
+      end
+      if ((learn_alloc & (t_victim == TW'(k))) | (learn & current_hit[k])) begin
+        t_unseen[k] <= learn_unseen;
+        t_last_desc[k] <= message_last_desc;
+        t_key[k] <= current_key;
       end
     end
   end
 
   // The admission drains at the lower rate of the message being issued and
-  // the newest message in the queue.
+  // the newest message taken. A first window whose template is known on the
+  // port sets the newest rate at once, and the header of the newest first
+  // window sets it again when it is written.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      firsts_pending <= '0;
+    end else begin
+      firsts_pending <= firsts_pending + 2'(port_first_accept) - 2'(write & write_window.first);
+    end
+  end
+
+  assign newest_write = write & write_window.first & ~write_window.drop & ~port_first_accept & (firsts_pending == 2'd1);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       seq_index_q <= '0;
@@ -285,21 +464,29 @@ module ffd_front_queue
       newest_rate <= 4'(DEFAULT_RATE);
     end else begin
       seq_index_q <= seq_index;
-      if (rate_update & (seq_index == newest_index)) begin
-        newest_rate <= rate_next;
-      end else if (write & write_window.first & ~write_window.drop) begin
+      if (hit_first) begin
+        newest_rate <= port_rate;
+      end else if (late_hit) begin
+        newest_rate <= late_rate;
+      end else if (newest_write) begin
         newest_rate <= write_rate;
-      end else if (config_write) begin
+      end else if (rate_update & (seq_index == newest_index)) begin
+        newest_rate <= rate_next;
+      end else if (config_done) begin
         newest_rate <= 4'(DEFAULT_RATE);
       end
-      if (write & write_window.first & ~write_window.drop) begin
+      if (hit_first) begin
+        newest_index <= port_index;
+      end else if (late_hit) begin
+        newest_index <= late_index;
+      end else if (newest_write) begin
         newest_index <= write_header.table_index;
       end
       if (rate_update) begin
         seq_rate <= rate_next;
       end else if (a_valid & window_q[read_index].first) begin
         seq_rate <= head_rate;
-      end else if (config_write) begin
+      end else if (config_done) begin
         seq_rate <= 4'(DEFAULT_RATE);
       end
     end
@@ -341,19 +528,52 @@ module ffd_front_queue
   assign excess_left = (excess_sum > {6'd0, rate}) ? excess_sum - {6'd0, rate} : 10'd0;
   assign port_room = {2'b00, rate_triple} - excess_left;
 
+  // The template of a first window is known on the port when the window keeps
+  // the template of the message before, or when it sends a template ID whose
+  // bytes an entry holds. Such a window is charged in the next cycle the
+  // descriptors without bytes that the template's last message had, since
+  // they lie ahead of the message's later windows, and the port closes for
+  // that cycle if there are any, or if the template's rate is lower. A first
+  // window whose template is not known closes the port until its header is
+  // written, and is then charged from the entry of its table index, or with
+  // all its descriptors not yet seen when there is none.
+  assign port_first_accept = port_accept & port_first;
+  assign port_last_accept = port_accept & port_last;
+  assign kept_first = port_first_accept & ~port_id_sent;
+  assign hit_first = port_first_accept & port_id_sent & port_hit;
+  assign miss_first = port_first_accept & port_id_sent & ~port_hit;
+  assign id_written_miss = write & write_window.first & miss_pipe[1];
+  assign header_arrives = id_written_miss & (ids_pending == 2'd1);
+  assign kept_known = current_ok & (learn | current_learned);
+  assign kept_unseen = learn ? learn_unseen : current_unseen;
+  // whether there is a charge, found without the subtraction, for the tready register
+  assign learn_charged = in_close ? (unseen_raw > {3'b000, in_count}) : (unseen_raw != 9'd0);
+  assign kept_charged = learn ? learn_charged : |(current_hit & t_learned & t_charged);
+  assign first_hold = miss_first | (hit_first & ~port_plain) | (late_hit & ~late_plain)
+                    | (kept_first & ~port_last & kept_known & kept_charged);
+  assign header_rest = ({3'b000, write_header.last_desc} + 9'd3 > message_charged)
+                     ? {3'b000, write_header.last_desc} + 9'd3 - message_charged : 9'd0;
+  // A template with no mandatory constant in the blocks of eight rows that
+  // hold its rows has no descriptors without bytes but its absent fields, of
+  // which there are no more than its map's clear bits.
+  assign last_row = write_header.first_row + {5'd0, write_header.last_desc[5:3]};
+  assign const_possible = const_blocks[write_header.first_row[7:3]] | const_blocks[last_row[7:3]];
+  assign header_charge = write_learned ? write_unseen
+                       : (const_possible | ({2'b00, write_absent} > header_rest)) ? header_rest : {2'b00, write_absent};
+
   // A message takes whole groups, and its descriptors that take no bytes
   // (constants, absent fields) issue in groups like the rest. So its last
   // window is charged up to the message's descriptor count rounded up to whole
   // groups, header fields included, which holds off the next message. Where
-  // the header is decoded before the last window arrives, tready already
-  // allows for the charge. Otherwise the port stays closed until the last
-  // window is in the queue and the charge is made from there.
-  assign port_first_accept = port_accept & port_first;
-  assign id_written = write & write_window.first & write_header.pmap[0];
-  assign port_last_accept = port_accept & port_last;
+  // the template is known before the last window arrives, tready already
+  // allows for the charge, and a one-window message known by its ID is charged
+  // in the next cycle, with the port closed for it. Otherwise the port stays
+  // closed until the last window is in the queue and the charge is made from
+  // there.
   assign closing = |close_stage;
   assign close_fast = port_last_accept & header_known & ~closing & ~(port_first & port_id_sent);
-  assign close_slow = port_last_accept & ~close_fast;
+  assign close_known = port_last_accept & hit_first;
+  assign close_slow = port_last_accept & ~close_fast & ~close_known;
   assign message_groups = 7'((({1'b0, message_last_desc} / 7'(LANES)) + 7'd1) * 7'(LANES));
   assign message_total = {2'b00, message_groups} + {7'd0, message_id_sent} + 9'd1;
   assign message_groups_only = {2'b00, message_groups} + 9'd1;
@@ -370,43 +590,32 @@ module ffd_front_queue
   assign slow_done = close_stage[2];
   assign close_charge = slow_done & header_known ? charge_left : 9'd0;
 
-  // Within a message the descriptors without bytes lie ahead of its later
-  // windows too. A message of the same template as the last closed one is
-  // charged at once what that one was charged at its close, and its own close
-  // charges only the rest. A first window without a template ID keeps the
-  // template, so it is charged in the cycle after it is taken. Otherwise the
-  // charge waits for the header.
-  assign learned_same = learned_valid & (newest_index == learned_index);
-  assign predicted = kept_template | (header_new & ~in_prepaid & learned_same & ~closing);
-  assign upfront = predicted ? learned_unseen : 9'd0;
-
-  always_ff @(posedge clk) begin
-    if (rst | config_write) begin
-      learned_valid <= 1'b0;
-    end else if ((in_close & header_known) | (slow_done & header_known)) begin
-      learned_valid <= 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (in_close & header_known) begin
-      learned_unseen <= (unseen_raw > {3'b000, in_count}) ? unseen_raw - {3'b000, in_count} : 9'd0;
-      learned_index <= newest_index;
-    end else if (slow_done & header_known) begin
-      learned_unseen <= unseen_raw;
-      learned_index <= newest_index;
-    end
-  end
+  // what a closed message's descriptors without bytes were, for its template's entry
+  assign learn = current_ok & header_known & (in_close | slow_done);
+  assign learn_unseen = (in_close & (unseen_raw > {3'b000, in_count})) ? unseen_raw - {3'b000, in_count}
+                      : in_close ? 9'd0 : unseen_raw;
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      upfront <= '0;
       prepaid <= '0;
-    end else if (port_first_accept | predicted) begin
-      prepaid <= upfront;
+    end else begin
+      if (port_first_accept & ~port_last & (kept_first | hit_first)) begin
+        upfront <= hit_first ? port_unseen : kept_known ? kept_unseen : 9'd0;
+      end else if (late_hit & ~closing) begin
+        upfront <= late_unseen;
+      end else if (header_arrives & ~write_window.drop & ~closing) begin
+        upfront <= header_charge;
+      end else begin
+        upfront <= '0;
+      end
+      if (port_first_accept) begin
+        prepaid <= '0;
+      end else if (upfront != 9'd0) begin
+        prepaid <= upfront;
+      end
     end
   end
-
-  assign in_prepaid = prepaid != 9'd0;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -415,26 +624,38 @@ module ffd_front_queue
       in_close <= 1'b0;
       close_stage <= '0;
       header_known <= 1'b0;
-      header_new <= 1'b0;
-      kept_template <= 1'b0;
       ids_pending <= '0;
+      miss_pipe <= '0;
       message_charged <= '0;
+      current_ok <= 1'b0;
+      current_key_ok <= 1'b0;
     end else begin
-      header_new <= id_written & (ids_pending == 2'd1) & ~write_window.drop;
-      kept_template <= port_first_accept & ~port_id_sent & ~port_last & learned_same;
       if (port_accept) begin
         port_first <= port_last;
       end
       in_first <= port_first_accept;
-      in_close <= close_fast;
+      in_close <= close_fast | close_known;
       close_stage <= {close_stage[1:0], close_slow};
-      // A first window without a template ID keeps the template of the
-      // message before. One that sends an ID waits for its own header.
-      ids_pending <= ids_pending + 2'(port_first_accept & port_id_sent) - 2'(id_written);
-      if (config_write | (port_first_accept & port_id_sent)) begin
+      miss_pipe <= {miss_pipe[0] & ~late_hit, miss_first};
+      ids_pending <= ids_pending + 2'(miss_first) - 2'(id_written_miss | late_hit);
+      if (config_write | miss_first) begin
         header_known <= 1'b0;
-      end else if (id_written & (ids_pending == 2'd1)) begin
+      end else if (hit_first | late_hit) begin
+        header_known <= 1'b1;
+      end else if (header_arrives) begin
         header_known <= ~write_window.drop;
+      end
+      if (config_write | miss_first) begin
+        current_ok <= 1'b0;
+      end else if (hit_first | late_hit) begin
+        current_ok <= 1'b1;
+      end else if (header_arrives) begin
+        current_ok <= ~write_window.drop;
+      end
+      if (port_first_accept & port_id_sent) begin
+        current_key_ok <= port_key_ok;
+      end else if (in_valid & in_first & miss_pipe[0]) begin
+        current_key_ok <= in_key_ok;
       end
       if (in_valid & in_first) begin
         message_charged <= {3'b000, in_count};
@@ -445,7 +666,23 @@ module ffd_front_queue
   end
 
   always_ff @(posedge clk) begin
-    if (write & write_window.first) begin
+    if (port_first_accept & port_id_sent) begin
+      current_key <= port_key;
+    end else if (in_valid & in_first & miss_pipe[0]) begin
+      current_key <= in_key;
+    end
+    if (hit_first) begin
+      current_index <= port_index;
+    end else if (late_hit) begin
+      current_index <= late_index;
+    end else if (header_arrives) begin
+      current_index <= write_header.table_index;
+    end
+    if (hit_first) begin
+      message_last_desc <= port_last_desc;
+    end else if (late_hit) begin
+      message_last_desc <= late_last_desc;
+    end else if (header_arrives) begin
       message_last_desc <= write_header.last_desc;
     end
     if (port_first_accept) begin
@@ -453,15 +690,13 @@ module ffd_front_queue
     end
   end
 
-  // A first window that sends a template ID may start a template of a lower
-  // rate, which only its header gives, so the port closes for a cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready <= 1'b0;
       excess <= '0;
     end else begin
-      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit}) & ~close_slow & (~closing | slow_done)
-             & ~(port_first_accept & port_id_sent)
+      ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit}) & ~close_slow & ~close_known
+             & (~closing | slow_done) & ~first_hold & ((ids_pending == 2'd0) | late_hit)
              & (excess_left <= {2'b00, rate_triple}) & (~port_accept | ({4'd0, port_count} <= port_room))
              & (~close_fast | (fast_left <= {2'b00, rate_triple}));
       excess <= excess_left[8:0];
