@@ -14,7 +14,7 @@ diff -ruN a/rtl/ffd_pkg.sv b/rtl/ffd_pkg.sv
 diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
 --- a/rtl/front/ffd_front.sv
 +++ b/rtl/front/ffd_front.sv
-@@ -56,6 +56,7 @@
+@@ -60,6 +60,7 @@
    logic          loc_trailing;
  
    header_t       hdr_header;
@@ -22,7 +22,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
    logic          hdr_drop;
    logic          hdr_push;
    logic          hdr_unfinished;
-@@ -82,6 +83,7 @@
+@@ -90,6 +91,7 @@
    logic [3:0]    group_fields;
    logic          header_valid;
    header_t       header;
@@ -30,7 +30,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
    logic          header_pop;
  
    row_t          row0;
-@@ -93,6 +95,7 @@
+@@ -101,6 +103,7 @@
    logic          missing_event;
    logic          long_event;
    logic          surplus_event;
@@ -38,23 +38,23 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
  
    ffd_front_input u_input (
      .clk           (clk),
-@@ -146,6 +149,7 @@
+@@ -158,6 +161,7 @@
      .trailing         (loc_trailing),
      .template_table   (template_table),
      .header           (hdr_header),
 +    .map_last         (hdr_map_last),
+     .absent_max       (hdr_absent_max),
      .drop             (hdr_drop),
      .push             (hdr_push),
-     .unfinished       (hdr_unfinished),
-@@ -182,6 +186,7 @@
+@@ -199,6 +203,7 @@
      .write_fields (loc_fields),
      .write_window (write_window),
      .write_header (hdr_header),
 +    .write_map_last (hdr_map_last),
+     .write_absent (hdr_absent_max),
+     .const_blocks (const_blocks),
      .write_count  (loc_count),
-     .push         (hdr_push),
-     .pop          (pop),
-@@ -204,6 +209,7 @@
+@@ -226,6 +231,7 @@
      .c_window     (c_window),
      .header_valid (header_valid),
      .header       (header),
@@ -62,7 +62,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .header_pop   (header_pop)
    );
  
-@@ -220,6 +226,7 @@
+@@ -242,6 +248,7 @@
      .adv          (adv),
      .header_valid (header_valid),
      .header       (header),
@@ -70,17 +70,17 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .header_pop   (header_pop),
      .row0         (row0),
      .row1         (row1),
-@@ -231,7 +238,8 @@
-     .desc_row     (desc_row),
+@@ -254,7 +261,8 @@
      .desc_wdata   (desc_wdata),
      .desc_ack     (desc_ack),
--    .desc_rdata   (desc_rdata)
-+    .desc_rdata   (desc_rdata),
+     .desc_rdata   (desc_rdata),
+-    .const_blocks (const_blocks)
++    .const_blocks (const_blocks),
 +    .excess_event (excess_event)
    );
  
    ffd_front_issue #(
-@@ -284,6 +292,7 @@
+@@ -309,6 +317,7 @@
        err_event[ERR_NO_TEMPLATE_ID] <= hdr_no_id;
        err_event[ERR_PMAP_LONG] <= hdr_map_long;
        err_event[ERR_FIELD_LONG] <= long_event | hdr_id_long;
@@ -109,17 +109,17 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    output logic         header_pop,
    output row_t         row0,
    output row_t         row1,
-@@ -30,7 +32,8 @@
-   input  logic [7:0]   desc_row,
+@@ -31,7 +33,8 @@
    input  logic [255:0] desc_wdata,
    output logic         desc_ack,
--  output logic [255:0] desc_rdata
-+  output logic [255:0] desc_rdata,
+   output logic [255:0] desc_rdata,
+-  output logic [31:0]  const_blocks
++  output logic [31:0]  const_blocks,
 +  output logic         excess_event
  );
  
    logic         fetch_clk;
-@@ -57,6 +60,7 @@
+@@ -58,6 +61,7 @@
    logic         slot_first;
    logic         slot_last;
    logic [68:0]  map;
@@ -127,7 +127,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    logic [6:0]   field_count;
    logic [15:0]  template_id;
    logic [2:0]   last_column;
-@@ -80,6 +84,10 @@
+@@ -81,6 +85,10 @@
    logic [6:0]   field [8];
    logic [3:0]   consume_total;
    logic [3:0]   conflict [8];
@@ -138,7 +138,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    row_t         row_next;
  
    // packed, because each row has a clock gate of its own
-@@ -211,6 +219,26 @@
+@@ -235,6 +243,26 @@
      end
    end
  
@@ -165,7 +165,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    // message field number of each byte-consuming descriptor
    always_comb begin
      field[0] = field_count;
-@@ -262,11 +290,13 @@
+@@ -286,11 +314,13 @@
    always_ff @(posedge fetch_clk) begin
      if (start) begin
        map <= header.pmap[69:1];
@@ -187,18 +187,18 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
    input  logic [1023:0] template_table,
    output header_t       header,
 +  output logic [3:0]    map_last,
+   output logic [6:0]    absent_max,
    output logic          drop,
    output logic          push,
-   output logic          unfinished,
-@@ -36,6 +37,7 @@
+@@ -37,6 +38,7 @@
    logic [9:0]  map_open;
    logic [9:0]  map_end;
    logic [69:0] map_next;
 +  logic [3:0]  map_last_next;
+   logic [6:0]  map_bits_next;
+   logic [6:0]  map_ones_next;
    logic [7:0]  id_byte_next [11];
-   logic [10:0] id_kept_next;
-   logic        id_rest_next;
-@@ -98,6 +100,14 @@
+@@ -114,6 +116,14 @@
      end
    end
  
@@ -213,26 +213,26 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
    // up to ten template ID bytes after the map, and an eleventh to tell a
    // long ID from a cut one
    always_comb begin
-@@ -129,6 +139,7 @@
+@@ -145,6 +155,7 @@
  
    always_ff @(posedge stage_clk) begin
      pmap <= map_next;
 +    map_last <= map_last_next;
+     absent_max <= map_bits_next - map_ones_next;
      map_found <= |map_stop;
      map_long <= ~(|map_stop) & in_kept[10];
-     id_present <= in_data[6];
 diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
 --- a/rtl/front/ffd_front_queue.sv
 +++ b/rtl/front/ffd_front_queue.sv
-@@ -34,6 +34,7 @@
+@@ -38,6 +38,7 @@
    input  field_t [31:0] write_fields,
    input  window_t       write_window,
    input  header_t       write_header,
 +  input  logic [3:0]    write_map_last,
+   input  logic [6:0]    write_absent,
+   input  logic [31:0]   const_blocks,
    input  logic [5:0]    write_count,
-   input  logic          push,
-   input  logic [1:0]    pop,
-@@ -56,6 +57,7 @@
+@@ -65,6 +66,7 @@
    output window_t       c_window,
    output logic          header_valid,
    output header_t       header,
@@ -240,7 +240,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    input  logic          header_pop
  );
  
-@@ -67,6 +69,7 @@
+@@ -76,6 +78,7 @@
    field_t [DEPTH-1:0][31:0] fields_q;
    window_t [DEPTH-1:0]      window_q;
    header_t [DEPTH-1:0]      header_q;
@@ -248,7 +248,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    logic [DEPTH-1:0][5:0]    count_q;
  
    logic [PW-1:0] read_index;
-@@ -175,6 +178,7 @@
+@@ -244,6 +247,7 @@
        fields_q[e] <= write_fields;
        window_q[e] <= write_window;
        header_q[e] <= write_header;
@@ -256,11 +256,11 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
        count_q[e] <= write_count;
      end
    end
-@@ -228,6 +232,7 @@
+@@ -297,6 +301,7 @@
  
    assign header_valid = start_used != '0;
    assign header = header_q[start_q[start_head]];
 +  assign map_last = map_last_q[start_q[start_head]];
  
-   // Group rate of the last RATE_ENTRIES templates, as the sequencer measured
-   // them: the fewest descriptors that a full group of the template took. A
+   // Entries for the templates of the last RATE_ENTRIES messages, each with
+   // its table index and what was measured of it: the group rate, the fewest
