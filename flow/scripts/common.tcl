@@ -177,7 +177,7 @@ proc check_scan_enable_tree {fanout {slew_limit ""}} {
 
 # Buffers of the scan_en tree whose net has a pin over the slew limit take the next larger
 # size. Repairs and legalization behind the tree can stretch a leaf net past the limit.
-proc upsize_scan_enable_tree {limit sizes} {
+proc upsize_scan_enable_tree {limit sizes {estimate -global_routing}} {
   set port [get_ports scan_en]
   set upsized 0
   for {set round 0} {$round < [llength $sizes]} {incr round} {
@@ -215,9 +215,10 @@ proc upsize_scan_enable_tree {limit sizes} {
     }
     if {!$changed} break
     incr upsized $changed
-    estimate_parasitics -global_routing
+    estimate_parasitics $estimate
   }
   utl::report "scan_en tree: $upsized buffers upsized for slew"
+  return $upsized
 }
 
 # Areas in um2: standard cells (taps included), macros and the core.

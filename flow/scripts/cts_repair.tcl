@@ -44,6 +44,14 @@ estimate_parasitics -placement
 slack_line "after detailed placement"
 
 unset_dont_touch $tree
+# Legalization can stretch a leaf net of the tree past the slew limit, as route repair finds
+# too: the buffers of such nets take the next size, and are placed legally again.
+if {[upsize_scan_enable_tree $scan_enable_slew_limit $scan_enable_sizes -placement]} {
+  detailed_placement
+  check_placement -verbose
+  estimate_parasitics -placement
+  slack_line "after the scan_en tree's upsizing"
+}
 check_scan_enable_tree $scan_enable_fanout $scan_enable_slew_limit
 check_constraints
 save_stage cts_repair
