@@ -43,6 +43,7 @@ module ffd_front
   logic [5:0]    in_count;
   logic          port_accept;
   logic [5:0]    port_count;
+  logic [5:0]    port_kept_count;
   logic          port_key_ok;
   logic [14:0]   port_key;
   logic          in_key_ok;
@@ -119,6 +120,7 @@ module ffd_front
     .count         (in_count),
     .port_accept   (port_accept),
     .port_count    (port_count),
+    .port_kept_count (port_kept_count),
     .port_key_ok   (port_key_ok),
     .port_key      (port_key),
     .key_ok        (in_key_ok),
@@ -193,6 +195,7 @@ module ffd_front
     .in_key_ok    (in_key_ok),
     .in_key       (in_key),
     .port_count   (port_count),
+    .port_kept_count (port_kept_count),
     .ready        (queue_ready),
     .write        (loc_valid),
     .write_data   (loc_data),

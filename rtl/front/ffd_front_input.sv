@@ -16,6 +16,7 @@ module ffd_front_input (
   output logic [5:0]   count,
   output logic         port_accept,
   output logic [5:0]   port_count,
+  output logic [5:0]   port_kept_count,
   output logic         port_key_ok,
   output logic [14:0]  port_key,
   output logic         key_ok,
@@ -75,16 +76,19 @@ module ffd_front_input (
     end
   end
 
-  // Stop bits of the window on the port, for the admission in this cycle.
-  // A last window counts only its kept bytes, so that bytes past a message's
-  // end hold no window back; tkeep bits above a clear one only make the count
-  // larger.
+  // Stop bits of the window on the port, for the admission in this cycle:
+  // of every byte, and of the bytes whose tkeep bit is set, which is what a
+  // last window counts, so that bytes past a message's end hold no window
+  // back (tkeep bits above a clear one only make that count larger). The
+  // admission picks one by tlast after comparing both.
   assign port_accept = accept;
 
   always_comb begin
     port_count = '0;
+    port_kept_count = '0;
     for (int i = 0; i < 32; i++) begin
-      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7] & (s_axis_tkeep[i] | ~s_axis_tlast)};
+      port_count = port_count + {5'd0, s_axis_tdata[8 * i + 7]};
+      port_kept_count = port_kept_count + {5'd0, s_axis_tdata[8 * i + 7] & s_axis_tkeep[i]};
     end
   end
 

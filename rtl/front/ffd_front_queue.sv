@@ -32,6 +32,7 @@ module ffd_front_queue
   input  logic          in_key_ok,
   input  logic [14:0]   in_key,
   input  logic [5:0]    port_count,
+  input  logic [5:0]    port_kept_count,
   output logic          ready,
   input  logic          write,
   input  logic [255:0]  write_data,
@@ -95,6 +96,8 @@ module ffd_front_queue
   logic [9:0]    excess_left;
   logic [7:0]    rate_triple;
   logic [9:0]    port_room;
+  logic          count_fits;
+  logic          kept_fits;
   logic [3:0]    rate;
   localparam int TW = $clog2(RATE_ENTRIES);
 
@@ -203,7 +206,7 @@ module ffd_front_queue
   logic          id_written_miss;
   logic          header_arrives;
   logic [8:0]    header_rest;
-  logic [7:0]    last_row;
+  logic [31:0]   const_next;
   logic          const_possible;
   logic [8:0]    header_charge;
   logic          learn;
@@ -527,6 +530,8 @@ module ffd_front_queue
   assign excess_sum = {1'b0, excess} + in_stops + {1'b0, close_charge} + {1'b0, upfront};
   assign excess_left = (excess_sum > {6'd0, rate}) ? excess_sum - {6'd0, rate} : 10'd0;
   assign port_room = {2'b00, rate_triple} - excess_left;
+  assign count_fits = {4'd0, port_count} <= port_room;
+  assign kept_fits = {4'd0, port_kept_count} <= port_room;
 
   // The template of a first window is known on the port when the window keeps
   // the template of the message before, or when it sends a template ID whose
@@ -553,13 +558,13 @@ module ffd_front_queue
                     | (kept_first & ~port_last & kept_known & kept_charged);
   assign header_rest = ({3'b000, write_header.last_desc} + 9'd3 > message_charged)
                      ? {3'b000, write_header.last_desc} + 9'd3 - message_charged : 9'd0;
-  // A template with no mandatory constant in the blocks of eight rows that
-  // hold its rows has no descriptors without bytes but its absent fields, of
-  // which there are no more than its map's clear bits.
-  assign last_row = write_header.first_row + {5'd0, write_header.last_desc[5:3]};
-  assign const_possible = const_blocks[write_header.first_row[7:3]] | const_blocks[last_row[7:3]];
-  assign header_charge = write_learned ? write_unseen
-                       : (const_possible | ({2'b00, write_absent} > header_rest)) ? header_rest : {2'b00, write_absent};
+  // A template with no mandatory constant in the block of eight rows that
+  // holds its first row and the block after it, which hold all its rows, has
+  // no descriptors without bytes but its absent fields, of which there are no
+  // more than its map's clear bits.
+  assign const_next = {const_blocks[0], const_blocks[31:1]};
+  assign const_possible = const_blocks[write_header.first_row[7:3]] | const_next[write_header.first_row[7:3]];
+  assign header_charge = write_learned ? write_unseen : const_possible ? header_rest : {2'b00, write_absent};
 
   // A message takes whole groups, and its descriptors that take no bytes
   // (constants, absent fields) issue in groups like the rest. So its last
@@ -697,7 +702,7 @@ module ffd_front_queue
     end else begin
       ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit}) & ~close_slow & ~close_known
              & (~closing | slow_done) & ~first_hold & ((ids_pending == 2'd0) | late_hit)
-             & (excess_left <= {2'b00, rate_triple}) & (~port_accept | ({4'd0, port_count} <= port_room))
+             & (excess_left <= {2'b00, rate_triple}) & (~port_accept | (port_last ? kept_fits : count_fits))
              & (~close_fast | (fast_left <= {2'b00, rate_triple}));
       excess <= excess_left[8:0];
     end
