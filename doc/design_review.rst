@@ -63,7 +63,7 @@ First review
    * - R10
      - a window of eight fields waited 13 cycles behind a window of 32 one-byte fields
      - serious
-     - the ingress admits windows no faster than their descriptors issue: it counts the stop bits of the window on the port before the ``tready`` register, charges a message's other descriptors in whole groups at its last window, and drains at a group rate learned for each of the last four templates
+     - the ingress admits windows no faster than their descriptors issue: it counts the stop bits of the window on the port before the ``tready`` register (a last window's kept bytes only), charges a message's other descriptors in whole groups at its last window, drains at a group rate learned for each of the last four templates, and charges the descriptors without bytes that lie ahead of a message's later windows in the cycle after its first window, from an entry for each recent template that the port finds by the template ID's bytes (runs/r22_admission.rst)
      - ``test=fields`` p1 (latency after a window of 32 one-byte fields, 11 cycles), p2 (after the admission probes), p7 to p18 (behind constants and partly filled last groups) and p20 to p28 (string templates behind integer groups), every window at most 12 cycles
    * - R11
      - during a stall an ungated macro read overwrote the bank data of the group waiting at PCK

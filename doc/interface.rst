@@ -110,7 +110,7 @@ Window stream
 
 A message is a run of windows that ends with ``s_axis_tlast``. Every message starts at byte 0 of a window. All 32 bytes of a window without ``tlast`` belong to the message, whatever ``tkeep`` says. On the window with ``tlast``, the message holds bytes 0 to ``n-1``, where ``n`` is the index of the lowest clear bit of ``tkeep`` (32 when all are set), so only a contiguous mask from byte 0 is meaningful. A last window with ``n`` = 0 ends the message with no further bytes.
 
-``s_axis_tready`` comes from a register, gated with the synchronized core reset. It is low from the second core edge after ``core_rst_n`` falls, where the core reset takes hold, until the reset has ended, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more work than it can issue in time (for example two cycles after a window of 32 one-byte fields). The work is counted in descriptors: a window's stop bits as it arrives, and at a message's last window the rest of the message's descriptors, rounded up to whole groups, against the descriptors per group of the templates in flight, which strings lower. ``tready`` is also low for the cycle after a first window that sends its template ID, and for three cycles after the last window of a message that sends its ID and ends within three cycles of its first window, since its descriptor count is not known before its header is decoded. ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A window offered from that edge on waits for the release, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
+``s_axis_tready`` comes from a register, gated with the synchronized core reset. It is low from the second core edge after ``core_rst_n`` falls, where the core reset takes hold, until the reset has ended, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more work than it can issue in time (for example two cycles after a window of 32 one-byte fields). The work is counted in descriptors: a window's stop bits as it arrives (a last window's only where ``tkeep`` is set), and at a message's last window the rest of the message's descriptors, rounded up to whole groups, against the descriptors per group of the templates in flight, which strings lower. The block keeps what it measured of the templates of the last four messages: the descriptors per group, and how many descriptors of the last message took no bytes (constants and absent fields), which lie ahead of a message's later windows. A first window whose template is known at the port (it omits the template ID, or sends an ID of one or two bytes behind a one-byte presence map that the block has seen, or a longer map's ID, one cycle later) is charged those descriptors, and ``tready`` is low for the cycle after it if there are any or if the template issues fewer descriptors a group; a known one-window message that sends its ID also takes ``tready`` low for one cycle. A first window that sends the ID of a template that the block does not know takes ``tready`` low for three cycles, until its header is decoded, and is charged every descriptor of its message not yet seen, or only its presence map's clear bits when the descriptor rows around the template's hold no mandatory constant. ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A window offered from that edge on waits for the release, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
 
 Encoding
 --------

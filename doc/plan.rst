@@ -75,16 +75,16 @@ Windows wait in a queue between LOC and SEQ. A field belongs to the window that 
 
 ``s_axis_tready`` for a cycle is registered in the cycle before, so the queue must hold the windows that can arrive before a full queue takes ``tready`` down (R3). The ingress admits windows no faster than their descriptors issue, so a window of up to eight fields never waits behind more than one group of older fields (R10). Because ``tready`` is registered, the count of a window's fields must be known in the cycle the window is accepted, or the window behind a long one is admitted blind. The admission therefore counts the stop bits of the window on the port itself (a 32-input population count ahead of the ``tready`` register), keeps the number of descriptors accepted beyond one group a cycle, and takes ``tready`` down while that excess is above two groups. After a window of 32 one-byte fields ``tready`` falls for two cycles, and the windows of eight fields behind it measure 11 cycles. Two slower rules back it up: the queue's room for the windows in flight, and the fields not yet issued against a limit of seven groups.
 
-A descriptor that takes no bytes (a constant or an absent field) still takes a lane, so the excess counts descriptors, and a window's stop bits stand for its descriptors only as it arrives. At a message's last window the rest of the message's descriptors are added, rounded up to whole groups with the presence map and template ID, because a group never spans two messages and the next message waits behind all of them. The count comes from the header, two cycles after the message's first window, or at once when the first window omits the template ID and so keeps the template of the message before. A message that sends its ID and ends within three cycles of its first window takes ``tready`` down for three cycles, until its count is in. A one-window message of 64 constants, for example, is charged eight groups, and a short window behind it measures 10 cycles in the testbench's ``fields`` run.
+A descriptor that takes no bytes (a constant or an absent field) still takes a lane, so the excess counts descriptors, and a window's stop bits stand for its descriptors only as it arrives. The port counts a last window's stop bits only where ``tkeep`` is set, so that bytes past a message's end hold no window back and cause no bubble at the next message's start. At a message's last window the rest of the message's descriptors are added, rounded up to whole groups with the presence map and template ID, because a group never spans two messages and the next message waits behind all of them. A one-window message of 64 constants, for example, is charged eight groups, and a short window behind it measures 10 cycles in the testbench's ``fields`` run.
 
-A message's descriptors without bytes lie ahead of its own later windows as well, wherever the template has them, and the port cannot see where. So a message of the same template as the last closed one is charged at once what that one took beyond its stop bits, and its own last window adds only the rest. In the ``workload`` run's streams, where a third of the fields are absent, the last windows of each message measure at most 11 cycles this way, and up to 13 without it.
+A message's descriptors without bytes lie ahead of its own later windows as well, wherever the template has them. The queue therefore keeps an entry for each template of the last four messages, with its table index, its group rate, and, from each message's close, its last descriptor, the number of its descriptors that took no bytes and the template ID's bytes as the port saw them. A first window's template is known at the port when the window omits the ID (the template of the message before), when it sends an ID of one or two bytes behind a one-byte presence map whose bytes an entry holds, or, one cycle later, when the input register finds such an ID behind a longer map. A known template's descriptors without bytes are charged in the cycle after its first window, and ``tready`` is low for that cycle when there are any or when the template's rate is below the current one. A first window whose template is not known closes the port until its header is written, three cycles, and is then charged from the entry of its table index, or, for a template seen for the first time, with every descriptor of the message not yet seen, which the later windows' stop bits add to again. The descriptor store marks each block of eight rows into which a row with a mandatory constant has been written since the core reset; when neither the block of the template's first row nor the next one is marked, the template's only descriptors without bytes are absent fields, and the charge is the presence map's clear bits instead. The workload run, whose first message comes right after the configuration, measures 7,025 fields per 1,000 cycles with this bound. A one-window message whose template is known by its ID is charged its rounded count in the next cycle, with the port closed for that cycle. In the ``fields`` run, windows behind 48 constants of their own message measure 10 to 11 cycles, with two templates in turn or one, and the last windows of the streams with a third of their fields absent at most 11.
 
-The excess drains at a rate kept for each of the last four templates seen: the fewest descriptors that a full group of that template took. A group is full when it takes ``LANES`` descriptors or a string ends it, since a string takes two lanes and a group takes one string at most. The admission drains at the lower rate of the message being issued and the newest one in the queue, and a template without a rate, or any template after a configuration write, counts ``LANES`` / 2. The new template's rate only comes with its header, so a first window that sends a template ID takes ``tready`` down for a cycle. In the ``fields`` run, windows of eight 4-byte fields with one or two strings measure at most 12 cycles from the first message of a string template on. The excess counts only the bytes of a message (the kept run of a last window), because the bytes past a message's end are free and would otherwise hold ``tready`` low at every message end. The port's own count still takes every byte, because ``tkeep`` would add a gate to the ``tready`` register's worst path, and a count that is too high only holds the next window for a cycle.
+The excess drains at a rate kept for each template: the fewest descriptors that a full group of that template took. A group is full when it takes ``LANES`` descriptors or a string ends it, since a string takes two lanes and a group takes one string at most; a template whose messages end in their first group without a full one counts ``LANES``. A rate counts above ``LANES`` / 2 only once a message of the template has ended, because a message's first full group can hold more descriptors than the groups after it (a string at the end of eight lanes). The admission drains at the lower rate of the message being issued and the newest one taken, and a template without a rate, or any template after a configuration write, counts ``LANES`` / 2. In the ``fields`` run, windows of eight 4-byte fields with one or two strings measure at most 12 cycles, also with random bytes past the end of each last window and with every string template in turn. The excess counts only the bytes of a message (the kept run of a last window), because the bytes past a message's end are free.
 
 Throughput
 ^^^^^^^^^^
 
-The peak is one group of ``LANES`` fields per cycle. A 64-field message of integer fields needs eight groups. The sequencer may take one bubble at a message start when ``LANES`` is 8 or more, to fetch the next template's first descriptor row, so such a message takes nine cycles and the block decodes 64,000 / 9 = 7,111 fields per 1,000 cycles against the goal of 7,000. The input side carries 32 bytes a cycle, so a message of eight windows arrives in eight cycles and the queue absorbs the bubble. When the next message's header is in the queue before the last group issues, its first row is fetched ahead and there is no bubble, so the streams with a third of the fields absent, three windows a message, decode about 7,700 fields per 1,000 cycles. A stream of one-window messages that send their template ID enters one message every four cycles, because each closes the port for three.
+The peak is one group of ``LANES`` fields per cycle. A 64-field message of integer fields needs eight groups. The sequencer may take one bubble at a message start when ``LANES`` is 8 or more, to fetch the next template's first descriptor row, so such a message takes nine cycles and the block decodes 64,000 / 9 = 7,111 fields per 1,000 cycles against the goal of 7,000. The input side carries 32 bytes a cycle, so a message of eight windows arrives in eight cycles and the queue absorbs the bubble. When the next message's header is in the queue before the last group issues, its first row is fetched ahead and there is no bubble, so the streams with a third of the fields absent, three windows a message, decode about 7,800 fields per 1,000 cycles. Messages that send their template ID enter at the input's rate once their templates are known: in the ``workload`` run, 64-field messages of two templates in turn, about 12 windows each, enter at one window a cycle from the fourth message on, and one-window messages of six fields take two cycles each with their IDs and 1.2 without. The first message of a template takes three closed cycles and its later windows wait for its whole descriptor count.
 
 Message header
 --------------

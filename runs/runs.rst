@@ -239,8 +239,19 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 112,814
      - 41,583
      - r21_admission.rst
+   * - 21
+     - templates known at the port, tkeep-masked port count and the rest of R22; run 20's floorplan and tree; placement seed 1 (seeds 2 to 5 overflowed 14,188 to 33,850 tracks at global routing); the tree repair upsizes ``scan_en`` buffers
+     - GDS, whole sign-off run
+     - +2.8 (extracted), +11.2 (sign-off)
+     - 0
+     - +18.0 (SS), +5.1 (FF); +2.3 at sign-off
+     - 13,212
+     - 0
+     - 113,449
+     - 41,583
+     - r22_admission.rst
 
-ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs. r21_admission.rst records the admission and ``DESC_CMD`` mends of R21, run 20, ECO 1 and ECO 2 on it and their sign-off runs.
+ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs. r21_admission.rst records the admission and ``DESC_CMD`` mends of R21, run 20, ECO 1 and ECO 2 on it and their sign-off runs, and r22_admission.rst the admission mends of R22, run 21, ECO 1 and ECO 2 on it and their sign-off runs.
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
