@@ -303,9 +303,70 @@ proc best_tap {macro} {
   return [lrange $best 1 end]
 }
 
-proc new_buffer {name master iterm} {
+# Vertical M5 straps of each supply, as {x y_low y_high} in DBU: the rails of a row reach
+# the grid only where a strap of their net crosses them.
+proc supply_straps {net_name} {
+  set straps {}
+  set layer [[ord::get_db_tech] findLayer $::leaf_strap_layer]
+  foreach swire [[$::block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} continue
+      if {[$box getDX] >= [$box getDY]} continue
+      lappend straps [list [expr {([$box xMin] + [$box xMax]) / 2}] [$box yMin] [$box yMax]]
+    }
+  }
+  return $straps
+}
+set supply_straps [dict create VSS [supply_straps VSS] VDD [supply_straps VDD]]
+
+# A leaf buffer draws the most current of the cells near it, every cycle. It goes on the row
+# segment nearest its pin, at the x nearest the pin whose centre lies within leaf_strap_reach
+# of a strap of each supply that crosses the segment. Where no such x exists it stays at the pin.
+proc leaf_location {iterm master} {
+  lassign [$iterm getAvgXY] found x y
+  set width [[[ord::get_db] findMaster $master] getWidth]
+  set reach [expr {round($::leaf_strap_reach * $::dbu)}]
+  set segment ""
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    if {$y < [$box yMin] || $y >= [$box yMax]} continue
+    set gap [expr {max(0, [$box xMin] - $x, $x - [$box xMax])}]
+    if {$segment eq "" || $gap < [lindex $segment 0]} {
+      set segment [list $gap [$box xMin] [$box xMax] [$box yMin]]
+    }
+  }
+  if {$segment eq ""} { return [list $x $y] }
+  lassign $segment gap low high row_y
+  # allowed centres: inside the segment, and near a strap of each supply
+  set allowed [list [list [expr {$low + $width / 2}] [expr {$high - $width / 2}]]]
+  foreach net {VSS VDD} {
+    set near {}
+    foreach strap [dict get $::supply_straps $net] {
+      lassign $strap strap_x strap_low strap_high
+      if {$strap_x < $low || $strap_x > $high || $row_y < $strap_low || $row_y > $strap_high} continue
+      foreach span $allowed {
+        lassign $span span_low span_high
+        set from [expr {max($span_low, $strap_x - $reach)}]
+        set to [expr {min($span_high, $strap_x + $reach)}]
+        if {$from <= $to} { lappend near [list $from $to] }
+      }
+    }
+    set allowed $near
+  }
+  set best ""
+  foreach span $allowed {
+    lassign $span span_low span_high
+    set centre [expr {min(max($x, $span_low), $span_high)}]
+    if {$best eq "" || abs($centre - $x) < abs($best - $x)} { set best $centre }
+  }
+  if {$best eq ""} { return [list $x $y] }
+  return [list [expr {$best - $width / 2}] $y]
+}
+
+proc new_buffer {name master iterm {location ""}} {
   set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   lassign [$iterm getAvgXY] found x y
+  if {$location ne ""} { lassign $location x y }
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   # A net named like its buffer stops netlist readers.
@@ -328,7 +389,7 @@ proc join_macro {macro choice} {
   set inputs {}
   set index 0
   foreach pin [dict get $::macro_pins $macro] {
-    set leaf [new_buffer ${name}_leaf$index $::macro_leaf_buffer $pin]
+    set leaf [new_buffer ${name}_leaf$index $::macro_leaf_buffer $pin [leaf_location $pin $::macro_leaf_buffer]]
     $pin connect [[$leaf findITerm Y] getNet]
     lappend buffers $leaf
     lappend inputs [$leaf findITerm A]
@@ -415,9 +476,17 @@ proc size_leaves {} {
       }
     }
   }
+  # each leaf is placed again for its final width
   dict for {macro entry} $best {
+    set master [lindex $entry 1]
     foreach buffer [dict get $::joins $macro] {
-      if {[string match *_leaf* [$buffer getName]]} { $buffer swapMaster [[ord::get_db] findMaster [lindex $entry 1]] }
+      if {![string match *_leaf* [$buffer getName]]} continue
+      $buffer swapMaster [[ord::get_db] findMaster $master]
+      foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {[$iterm getInst] eq $macro} {
+          $buffer setLocation {*}[leaf_location $iterm $master]
+        }
+      }
     }
   }
   detailed_placement

@@ -50,7 +50,17 @@ utl::report "global route overflow after repair: $overflow ($horizontal horizont
 estimate_parasitics -global_routing
 slack_line "after repair, routes updated"
 
+# The updated routes can stretch a net of the scan_en tree past the slew limit: its driver
+# takes the next size, and the resized cells are placed and routed again.
 unset_dont_touch $tree
+global_route -start_incremental -allow_congestion
+if {[upsize_scan_enable_tree $scan_enable_slew_limit $scan_enable_sizes]} {
+  detailed_placement
+  check_placement -verbose
+}
+global_route -end_incremental
+estimate_parasitics -global_routing
+slack_line "after the scan_en tree's upsizing"
 check_scan_enable_tree $scan_enable_fanout $scan_enable_slew_limit
 check_constraints
 save_stage route_repair

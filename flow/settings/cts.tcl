@@ -43,6 +43,11 @@ set macro_leaf_buffer BUFx12f_ASAP7_75t_SL
 # a macro that its taps leave early
 set macro_leaf_sizes {BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_R BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set macro_feed_buffer BUFx16f_ASAP7_75t_SL
+# A leaf buffer's centre stands within this reach of a strap of each supply on this layer
+# that crosses its row. The straps repeat every 5.4 um, so an open row has one within 2.7 um
+# everywhere, but a row segment between two macros can hold a single strap of a supply.
+set leaf_strap_layer M5
+set leaf_strap_reach 2.0
 # first guess of a buffer's delay, and the wire's delay per micron, until seen
 set macro_stage_delay 35
 set macro_wire_delay 0.25
