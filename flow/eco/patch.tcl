@@ -248,6 +248,23 @@ while {[llength $pending]} {
   set pending $left
 }
 
+# The global placer settles all new cells, flops included, among the locked cells of the
+# start, so that each new flop stands by its own logic before it takes a clock leaf.
+proc settle_new_cells {free_names} {
+  set free {}
+  foreach name $free_names { dict set free $name 1 }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $free [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  global_placement -incremental -skip_io
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+settle_new_cells $new_cells
+
 # New flops: clock, scan enable and scan chain
 proc distance {a b} {
   lassign [$a getLocation] ax ay
@@ -311,16 +328,40 @@ while {[llength $pending]} {
   if {$leaf} { dict set scan_enable_leaves [$net getName] $loads }
 }
 
+# The bits of a new register word take one clock leaf, the one nearest the median place of
+# the word's flops, so that the logic between them is not pulled apart.
+proc word_of {name} {
+  regsub {\\?\[[0-9]+\\?\]} $name {} word
+  return $word
+}
+set word_places {}
+foreach entry $eco_registers {
+  set flop [$block findInst [lindex $entry 0]]
+  lassign [$flop getLocation] x y
+  dict lappend word_places [word_of [$flop getName]] [list $x $y]
+}
+set word_centres {}
+dict for {word places} $word_places {
+  dict set word_centres $word [list [median [lmap place $places { lindex $place 0 }]] \
+    [median [lmap place $places { lindex $place 1 }]]]
+}
+proc distance_to {inst place} {
+  lassign [$inst getLocation] x y
+  lassign $place px py
+  return [expr {abs($x - $px) + abs($y - $py)}]
+}
+
 set chain_changes {}
 foreach entry $eco_registers {
   lassign $entry name master data siblings
   set flop [$block findInst $name]
+  set centre [dict get $word_centres [word_of $name]]
 
   set nearest ""
   foreach sibling_name $siblings {
     set sibling [$block findInst $sibling_name]
     if {$sibling eq "NULL"} continue
-    if {$nearest eq "" || [distance $sibling $flop] < [distance $nearest $flop]} { set nearest $sibling }
+    if {$nearest eq "" || [distance_to $sibling $centre] < [distance_to $nearest $centre]} { set nearest $sibling }
   }
   if {$nearest eq ""} { utl::error FLW 112 "no register of the clock of $name is in the layout" }
   set clock [[$nearest findITerm CLK] getNet]
