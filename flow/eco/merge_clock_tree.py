@@ -27,10 +27,38 @@ def flat_name(name):
     return re.sub(r"[^A-Za-z0-9]", "_", name.lstrip("\\"))
 
 
+def cone(design, net):
+    """The nets of a net's cone, back to registers, ports and macro outputs."""
+    seen = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in design.driver:
+            name, _ = design.driver[current]
+            master, pins = design.netlist.instances[name]
+            cell = design.library.get(master)
+            if not cell["leaf"]:
+                stack.extend(pins[p] for p in cell["inputs"])
+    return seen
+
+
 def same_function(design, first, second):
-    """Whether two nets compute the same function of the registers, ports and macro
-    outputs in their cones, by a decision diagram over those nets. Repair can rebuild the
-    enable of a copied clock gate into other gates than its original's."""
+    """Whether two nets compute the same function, by a decision diagram. Repair can
+    rebuild the enable of a copied clock gate into other gates than its original's. The
+    nets that both cones hold are taken as free inputs first, which proves the pair equal
+    whenever the rebuilt gates lie above such nets; where that does not settle it, the
+    diagram runs over the registers, ports and macro outputs of the cones."""
+    shared = cone(design, first) & cone(design, second)
+    shared -= {first, second}
+    if shared and diagram_equal(design, first, second, shared):
+        return True
+    return diagram_equal(design, first, second, set())
+
+
+def diagram_equal(design, first, second, cuts):
     diagrams = cone_patch.Diagrams(cone_patch.DIAGRAM_LIMIT)
     variables = {}
     done = {}
@@ -45,7 +73,7 @@ def same_function(design, first, second):
             key = design.hasher.keys[design.net_id(current)]
             if key[0] == "const":
                 done[current] = cone_patch.Function(diagrams, key[1])
-            elif current not in design.driver or design.library.get(
+            elif current in cuts or current not in design.driver or design.library.get(
                     design.netlist.instances[design.driver[current][0]][0])["leaf"]:
                 index = variables.setdefault(design.net_id(current), len(variables))
                 done[current] = cone_patch.Function(diagrams, diagrams.node(index, 0, 1))
