@@ -25,8 +25,9 @@ set route_hold_margin -0.1
 
 # Hold margin on the extracted wires. Per end at FF, sign-off's own extraction read run 12
 # a median 0.6 ps below the flow's, and only 39 of 23,051 ends by more than 5 ps (at most
-# 8.6, all of them scan inputs). At 5 ps only 14 ends of run 12 would have been padded.
-set extracted_hold_margin 5
+# 8.6, all of them scan inputs). On run 22 a scan input that read +5.46 ps here read
+# -0.09 ps at sign-off; 249 ends of run 22 lay under 7 ps.
+set extracted_hold_margin 7
 
 # detailed routing
 set detailed_route_threads 8
