@@ -250,8 +250,19 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 113,449
      - 41,583
      - r22_admission.rst
+   * - 22
+     - run 21's netlist, floorplan and placement; macro clock leaf buffers within 2 um of a strap of each supply; ``scan_en`` upsizing after route repair's routes; 7 ps hold margin on the extracted wires
+     - GDS, whole sign-off run
+     - +16.5 (extracted), +22.7 (sign-off)
+     - 0
+     - +20.0 (SS), +7.1 (FF); +1.2 at sign-off
+     - 12,676
+     - 0
+     - 113,947
+     - 41,583
+     - r23_ir_drop.rst
 
-ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs. r21_admission.rst records the admission and ``DESC_CMD`` mends of R21, run 20, ECO 1 and ECO 2 on it and their sign-off runs, and r22_admission.rst the admission mends of R22, run 21, ECO 1 and ECO 2 on it and their sign-off runs.
+ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs. r21_admission.rst records the admission and ``DESC_CMD`` mends of R21, run 20, ECO 1 and ECO 2 on it and their sign-off runs, r22_admission.rst the admission mends of R22, run 21, ECO 1 and ECO 2 on it and their sign-off runs, and r23_ir_drop.rst the static IR drop at the macro clock leaves, run 22, ECO 1 and ECO 2 on it and their sign-off runs.
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
