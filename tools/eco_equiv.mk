@@ -60,3 +60,19 @@ endef
 
 $(eval $(call eco_equiv,eco1))
 $(eval $(call eco_equiv,eco2))
+
+# ECO 2's proof for make signoff. A proof that ends without an answer (eqcheck exit 2) is not
+# a pass: it lets the sign-off run of ECO 2 go on only while signoff/pending lists ECO 2's
+# equivalence as open, and says so. A difference, or any other failure, stops the target.
+.PHONY: eco2-equiv-or-open
+PENDING ?= signoff/pending
+eco2-equiv-or-open:
+	@mkdir -p $(BUILD)/eco
+	@set -o pipefail; status=0; $(MAKE) eco2-equiv 2>&1 | tee $(BUILD)/eco/eco2-equiv.log || status=$$?; \
+	if [ $$status -ne 0 ]; then \
+	  if grep -q 'eco2-equiv: eqcheck exit 2 ' $(BUILD)/eco/eco2-equiv.log && grep -q '^ffd-eco2:equiv' $(PENDING); then \
+	    echo "eco2-equiv: no answer, so ECO 2 is not proved equal to its patched RTL; signoff/pending lists ECO 2's equivalence as open"; \
+	  else \
+	    echo "eco2-equiv: failed"; exit 1; \
+	  fi; \
+	fi
