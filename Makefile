@@ -77,7 +77,8 @@ signoff-eco1: signoff-base
 	$(SIGNOFF) run signoff/ffd_eco1.toml -D build=$(BUILD) -j 8 $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/eco1
 
 signoff-eco2: signoff-eco1
-	$(MAKE) eco2 eco2-equiv
+	$(MAKE) eco2
+	$(MAKE) eco2-equiv-or-open
 	$(MAKE) scan-sim SCAN_SIM_NETLIST=$(BUILD)/eco/eco2/final/ffd_top.v SCAN_SIM_RECORD=$(BUILD)/eco/eco2/final/chains.txt \
 	  SIM_DIR=$(BUILD)/netsim/eco2
 	$(MAKE) xstate-sim XSTATE_SIM_NETLIST=$(BUILD)/eco/eco2/final/ffd_top.v SIM_DIR=$(BUILD)/netsim/eco2

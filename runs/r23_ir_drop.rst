@@ -54,7 +54,7 @@ On the first build of run 22, ECO 2 stopped in its patch stage with 437 cells ad
 
 ``make eco1-equiv`` then stopped in the clock tree fold: repair had rebuilt the enable of the copies of ``u_back.u_dict.u_hold_gate`` into an inverted NOR3 of an OR3 and an OR4, against the original's OR3x4 of an OR3x2 and an OR4x1 over the same eight nets, and the decision diagram over the registers and ports of both cones outgrew its limit. flow/eco/merge_clock_tree.py now compares the two over the nets that both cones hold first. It folded 583 copied gates and 938 clock buffers in 10 s, and a copy of the netlist with that copy's enable moved to the NOR3's output, or to one of the eight shared nets, still stopped it.
 
-On run 22 (final build), ECO 1 and ECO 2 route with no violation and move no base cell; ``make eco1-equiv`` proves ECO 1's routed netlist equal to its patched RTL (eqcheck exit 0 after 63 s), and the scan shift and four-state simulations pass on both routed netlists.
+On run 22 (final build), ECO 1 and ECO 2 route with no violation and move no base cell; ``make eco1-equiv`` proves ECO 1's routed netlist equal to its patched RTL (63 s), and the scan shift and four-state simulations pass on both routed netlists.
 
 .. list-table::
    :header-rows: 1
