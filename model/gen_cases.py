@@ -310,7 +310,7 @@ def workload_input_rate(case, rng):
             assert not result.status and not result.dropped
 
     # p14: templates whose copies and increments make the presence map longer than a
-    # byte, so the port can't place the ID and the input register finds it; p15 sends two
+    # byte, so the port finds the ID further into the window; p15 sends two
     # with maps of three bytes in turn, p16 four with maps of 2, 4, 6 and 8 bytes, and p17
     # four with maps of 5, 7, 9 and 10 bytes, each message with its ID and every field
     # present in 5 to 7 bytes.
@@ -337,6 +337,66 @@ def workload_input_rate(case, rng):
             result = phase.send(message, rng=rng, fill_noise=True)
             assert not result.status and not result.dropped
             sent += 1
+    workload_id_streams(case, rng)
+
+
+def workload_id_streams(case, rng):
+    """ID-sending streams of more templates than the window queue keeps, of three-byte IDs and of two-byte maps."""
+    def long_template(index, template_id, number, copies=False):
+        descriptors = []
+        for s in range(64):
+            op = COPY if copies and s % 8 == 0 else rng.choice((DELTA, NONE))
+            descriptors.append(Descriptor(rng.choice((UINT64, INT64)), op, False, (64 * number + s) % 16,
+                                          48 + (64 * number + s) // 16))
+        return Template(index, template_id, 154 + 8 * number, descriptors)
+
+    def short_template(index, template_id, first_row, first_bank):
+        return Template(index, template_id, first_row,
+                        [Descriptor(UINT64, NONE, False, first_bank + s, 36) for s in range(6)])
+
+    # Table entries 1 to 15 are loaded again. The IDs from 16,384 on take three bytes.
+    rounds = [long_template(1 + number, 40 + number, number) for number in range(6)]
+    wide_ids = [long_template(7 + number, 20000 + number, 6 + number) for number in range(4)]
+    copies = [long_template(11 + number, 46 + number, 10 + number, copies=True) for number in range(2)]
+    shorts = [short_template(13, 300, 250, 0), short_template(14, 20100, 251, 8), short_template(15, 20101, 252, 0)]
+    loads = case.phase()
+    load(loads, rounds + wide_ids + copies + shorts, lambda d: (rng.randint(0, 1 << 20), False))
+
+    def send_long(phase, template, low, high, ends=None):
+        while True:
+            values = [value_of_length(rng, d, rng.randint(low, high)) for d in template.descriptors]
+            message = encode_message(template.descriptors, values, template_id=template.template_id)
+            if ends is None or max(sum(b >> 7 for b in message[i:i + WINDOW_BYTES])
+                                   for i in range(0, len(message), WINDOW_BYTES)) <= ends:
+                break
+        result = phase.send(message, rng=rng, fill_noise=True)
+        assert not result.status and not result.dropped
+        return message
+
+    # fields of 5 to 7 bytes: six templates in turn, two with three-byte IDs, two with two-byte maps
+    for turn, count in ((rounds, 60), (wide_ids[:2], 40), (copies, 40)):
+        phase = case.phase()
+        for number in range(count):
+            message = send_long(phase, turn[number % len(turn)], 5, 7, ends=8)
+            map_length = next(i for i, b in enumerate(message) if b & 0x80) + 1
+            assert map_length == (2 if turn is copies else 1)
+
+    # one-window messages: IDs of two and three bytes, then both of three
+    for turn in (shorts[:2], shorts[1:]):
+        phase = case.phase()
+        for number in range(200):
+            template = turn[number % 2]
+            message = encode_message(template.descriptors, [rng.randint(0, 126) for _ in range(6)],
+                                     template_id=template.template_id)
+            assert message[0] == 0xC0 and len(message) == 7 + len(integer_bytes(template.template_id, False))
+            result = phase.send(message)
+            assert not result.status and not result.dropped
+
+    # the workload with IDs, fields of 1 to 3 bytes
+    for turn in (rounds, wide_ids):
+        phase = case.phase()
+        for number in range(200):
+            send_long(phase, turn[number % len(turn)], 1, 3)
 
 
 # fields
@@ -434,6 +494,8 @@ def gen_fields(rng):
     fields_partial_groups(case, rng)
     mixes = fields_string_mixes(case, rng, wide, strings)
     fields_late_windows(case, rng, strings, mixes)
+    fields_new_strings(case, rng)
+    fields_short_strings(case, rng)
     return case
 
 
@@ -655,6 +717,53 @@ def fields_late_windows(case, rng, strings, mixes):
     phase = case.phase()
     for number in range(4 * len(turn)):
         send_strings(phase, turn[number % len(turn)], True)
+
+
+def fields_new_strings(case, rng):
+    """A string template loaded after all the others, its stream sent plain, with bytes past the end and with IDs."""
+    def field(s):
+        if s % 4 == 0:
+            return Descriptor(ASCII, NONE, False, (s // 4) % 2, 9)
+        return Descriptor(UINT64, NONE, False, s % 16, 3)
+
+    template = Template(26, 36, 100, [field(s) for s in range(32)])
+    loads = case.phase()
+    ConfigWriter(loads).load_template(template)
+
+    # one set of values for all three phases, windows of 7, 8, 8, 8 and 1 fields
+    stream = [[random_string(rng, 4) if d.is_string else value_of_length(rng, d, 4) for d in template.descriptors]
+              for _ in range(20)]
+    for every_id, noise in ((False, False), (False, True), (True, False)):
+        phase = case.phase()
+        for number, values in enumerate(stream):
+            send_id = every_id or number == 0
+            message = encode_message(template.descriptors, values,
+                                     template_id=template.template_id if send_id else None)
+            result = phase.send(message, rng=rng, fill_noise=noise)
+            assert not result.status and not result.dropped
+        assert [word >> 24 for word in phase.wmap] == [7, 8, 8, 8, 1] * len(stream)
+
+
+def fields_short_strings(case, rng):
+    """The string template of p4 cut to 24 fields, so that a message starts every fourth window."""
+    def field(s):
+        if s % 4 == 0:
+            return Descriptor(ASCII, NONE, False, (s // 4) % 2, 9)
+        return Descriptor(UINT64, NONE, False, s % 16, 3)
+
+    template = Template(27, 37, 104, [field(s) for s in range(24)])
+    loads = case.phase()
+    ConfigWriter(loads).load_template(template)
+
+    # 20 messages back to back, the ID in the first only, windows of 7, 8, 8 and 1 fields
+    phase = case.phase()
+    for number in range(20):
+        values = [random_string(rng, 4) if d.is_string else value_of_length(rng, d, 4) for d in template.descriptors]
+        message = encode_message(template.descriptors, values,
+                                 template_id=template.template_id if number == 0 else None)
+        result = phase.send(message)
+        assert not result.status and not result.dropped
+    assert [word >> 24 for word in phase.wmap] == [7, 8, 8, 1] * 20
 
 
 # header
@@ -1258,7 +1367,88 @@ def gen_core_reset(rng):
     p3.sacrifice(sacrificial_message(short, rng))
     values = [random_value(rng, d, 1.0, 0.0) for d in once.descriptors]
     p3.send(encode_message(once.descriptors, values, template_id=82))
+
+    # the scan_en check ends in a core reset
+    case.core_reset()
+    core_reset_constants(case, rng)
+    core_reset_cold(case, rng)
     return case
+
+
+def core_reset_constants(case, rng):
+    """Second windows behind 48 constants of their own message, before and after a core reset that keeps the rows."""
+    def split(number):
+        descriptors = [Descriptor(UINT64, NONE, False, s, 100 + number) for s in range(8)]
+        descriptors += [Descriptor(UINT64, CONSTANT, False, s % 16, 110 + number) for s in range(8, 56)]
+        descriptors += [Descriptor(UINT64, NONE, False, s - 48, 100 + number) for s in range(56, 64)]
+        return Template(5 + number, 83 + number, 8 + 8 * number, descriptors)
+
+    templates = [split(number) for number in range(6)]
+    loads = case.phase()
+
+    # The testbench's writes across the core resets leave these unknown to the model.
+    for number in range(2):
+        loads.write(REG_DICT_DATA + 4 * number, 0, expect_ok=True)
+    loads.write(REG_DICT_FLAGS, 0, expect_ok=True)
+    load(loads, templates, lambda d: (rng.getrandbits(64), False))
+
+    # map 0xC0, the ID and eight fields in exactly one window, eight one-byte fields in the next
+    def message(template):
+        head = [4] * 8
+        while sum(head) > WINDOW_BYTES - 2:
+            head[head.index(max(head))] -= 1
+        values = [value_of_length(rng, d, n) for d, n in zip(template.descriptors[:8], head)]
+        values += [ABSENT] * 48 + [rng.randint(0, 126) for _ in range(8)]
+        data = encode_message(template.descriptors, values, template_id=template.template_id)
+        assert data[0] == 0xC0 and len(data) == WINDOW_BYTES + 8
+        return data
+
+    pairs = [message(templates[number % 2]) for number in range(20)]
+    rounds = [message(templates[number % 6]) for number in range(60)]
+
+    def send(stream, first):
+        phase = case.phase()
+        if first:
+            phase.sacrifice(sacrificial_message(templates[0], rng))
+        for data in stream:
+            result = phase.send(data)
+            assert not result.status and not result.dropped
+
+    send(pairs, True)
+    send(rounds, False)
+
+    # The testbench resets the idle core. Only the table's valid bits are written
+    # again, so the rows and their constants were written before the reset.
+    case.core_reset()
+    validate = case.phase()
+    writer = ConfigWriter(validate)
+    for template in templates:
+        writer.template(template)
+    send(pairs, True)
+    send(rounds, False)
+
+
+def core_reset_cold(case, rng):
+    """First messages of templates without constants in rows that held constants before both resets."""
+    # The testbench asserts both resets at once, as at power-up. The table entries
+    # and rows of the constant templates are written again with 64 plain fields.
+    case.core_reset()
+    templates = [Template(5 + number, 83 + number, 8 + 8 * number, [Descriptor(UINT64)] * 64)
+                 for number in range(6)]
+    loads = case.phase()
+    writer = ConfigWriter(loads)
+    for template in templates:
+        writer.load_template(template)
+
+    # eight windows of eight field ends, every message with its ID
+    stream = case.phase()
+    stream.sacrifice(sacrificial_message(templates[0], rng))
+    for template in templates:
+        lengths = lengths_for_windows(rng, 2)
+        values = [value_of_length(rng, d, n) for d, n in zip(template.descriptors, lengths)]
+        result = stream.send(encode_message(template.descriptors, values, template_id=template.template_id))
+        assert not result.status and not result.dropped
+    assert len(stream.windows) == 1 + 8 * len(templates) and all(word >> 24 == 8 for word in stream.wmap[1:])
 
 
 # APB reset

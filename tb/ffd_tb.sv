@@ -918,6 +918,49 @@ module ffd_tb;
     end_phase();
   endtask
 
+  // Core reset of an idle block with the window stream idle too, for 60 ns. The
+  // phase's APB operations then validate the templates again and write no row,
+  // so the descriptor rows behind them were written before the reset.
+  localparam real LONE_RESET_NS = 60.0;
+
+  task automatic lone_reset_phase();
+    @(negedge clk_core);
+    if (s_axis_tready !== 1'b1 || rec_valid !== 1'b0) fail("lone reset: the block was not idle");
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    $display("lone reset: core reset asserted at cycle %0d", cycle);
+    #(LONE_RESET_NS);
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    $display("lone reset: core reset released at cycle %0d", cycle);
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+    run_phase();
+  endtask
+
+  // Both resets at once for at least 60 ns, with the block and the window stream
+  // idle, released as at power-up. Only this clears what follows the descriptor
+  // RAM, which either reset alone leaves as it was.
+  task automatic cold_reset_phase();
+    @(negedge clk_core);
+    if (s_axis_tready !== 1'b1 || rec_valid !== 1'b0) fail("cold reset: the block was not idle");
+    #(period_ns / 4.0);
+    core_rst_n = 1'b0;
+    apb_rst_n = 1'b0;
+    $display("cold reset: both resets asserted at cycle %0d", cycle);
+    #(LONE_RESET_NS);
+    @(negedge clk_apb);
+    #2.0;
+    apb_rst_n = 1'b1;
+    @(negedge clk_core);
+    #(period_ns / 4.0);
+    core_rst_n = 1'b1;
+    drop_pending = 1'b1;
+    $display("cold reset: both resets released at cycle %0d", cycle);
+    repeat (HANDSHAKE_CYCLES) @(posedge clk_apb);
+    apb_check(1'b0, ADDR_ID, ID_VALUE, 1'b0, "ID after the cold reset");
+    run_phase();
+  endtask
+
   // An ID read is timed so that its answer would raise apb_pready in the cycle
   // after the APB edge at which the APB reset takes hold. A first read gives the
   // edge, counted from the setup edge, at which apb_pready is seen. The second
@@ -1685,7 +1728,7 @@ module ffd_tb;
   // fields the latency limit. In p5 the windows of at most eight field ends,
   // fewer than the sequencer can take, must enter at one a cycle, but for the
   // CLOSE_CYCLES that a first window closes the port when it sends the ID of a
-  // template that the port does not know, as here, where the map is long. In p7 to
+  // template that the port does not know, as the first message here does. In p7 to
   // p9 a third of the fields are absent, which issue in groups but take no bytes.
   localparam int STREAM_GOAL = 7000 * LANES / 8;
 
@@ -1693,22 +1736,32 @@ module ffd_tb;
   // each template is not known on the port and closes it until its header is
   // in, and a template's group rate counts above LANES / 2 only once one of its
   // messages has issued, so the figures count from the message after the first
-  // of each (p12, p13) or from the one after that (p11). In p11 the windows of
-  // the two long templates in turn, each at most LANES field ends, must then
-  // enter at one a cycle; in p12 (two one-window templates in turn) and p13
-  // (one, its ID in the first message only) a message must enter every two
-  // cycles at most. From p15 on the templates' maps (three bytes in p15, 2, 4,
-  // 6 and 8 in p16, 5, 7, 9 and 10 in p17) are longer than the port can read
-  // past, so the ID of a first window is found in the input register a cycle
-  // later, and each message may take one cycle more than its windows.
+  // of each template, and the checks of one window a cycle from the round after
+  // that. Windows of at most LANES field ends must then enter at one a cycle:
+  // p11 (two long templates in turn), p15 to p17 (maps of 3 bytes in p15, 2, 4,
+  // 6 and 8 in p16, 5, 7, 9 and 10 in p17), p19 (six templates in turn), p20
+  // (IDs of three bytes) and p21 (maps of two bytes). One-window messages must
+  // enter every two cycles at most: p12 (two templates in turn), p13 (one, its ID
+  // in the first message only), p22 (IDs of two and three bytes) and p23 (both
+  // of three). In p24 (six templates in turn) and p25 (four with IDs of three
+  // bytes) the fields from that message to the phase's last record must meet
+  // STREAM_GOAL.
   task automatic input_rate_figures();
     int templates;
     int warm;
     int messages = 0;
     int first_window = -1;
+    int windows;
     longint entry;
-    templates = (phase == 13) ? 1 : (phase >= 16) ? 4 : 2;
-    warm = (phase == 11 || phase >= 15) ? templates + 1 : templates;
+    longint span;
+    longint rate;
+    case (phase)
+      13: templates = 1;
+      16, 17, 25: templates = 4;
+      19, 24: templates = 6;
+      default: templates = 2;
+    endcase
+    warm = (phase == 11 || (phase >= 15 && phase <= 21)) ? templates + 1 : templates;
     for (int w = 0; w < n_win; w++) begin
       if (message_start(w)) begin
         if (messages == warm) first_window = w;
@@ -1716,17 +1769,71 @@ module ffd_tb;
       end
     end
     if (first_window < 0) case_error($sformatf("phase %0d has no message after the first of each template", phase));
+    windows = n_win - first_window;
     entry = window_cycle[n_win - 1] - window_cycle[first_window] + 1;
     $display("phase %0d: from message %0d on, %0d windows of %0d messages entered in %0d cycles (%0d.%03d cycles a message)",
-             phase, warm, n_win - first_window, messages - warm, entry,
+             phase, warm, windows, messages - warm, entry,
              entry / (messages - warm), (entry * 1000 / (messages - warm)) % 1000);
-    if (phase == 11 && entry > n_win - first_window)
-      miss($sformatf("%0d windows took %0d cycles to enter, one a cycle expected", n_win - first_window, entry));
-    if (phase >= 15 && entry > n_win - first_window + messages - warm)
-      miss($sformatf("%0d windows of %0d messages took %0d cycles to enter, one a cycle and one more a message expected",
-                     n_win - first_window, messages - warm, entry));
-    if ((phase == 12 || phase == 13) && entry > 2 * (messages - warm))
-      miss($sformatf("%0d one-window messages took %0d cycles to enter, two a message at most", messages - warm, entry));
+    if (phase == 24 || phase == 25) begin
+      span = record_cycle[n_rec - 1] - window_cycle[first_window];
+      rate = (longint'(n_rec - records_before[first_window]) * 1000) / span;
+      $display("phase %0d: from message %0d on, %0d fields per 1,000 cycles", phase, warm, rate);
+      if (rate < STREAM_GOAL) miss($sformatf("%0d fields per 1,000 cycles from message %0d on, goal %0d", rate, warm,
+                                             STREAM_GOAL));
+    end else if (phase inside {12, 13, 22, 23}) begin
+      if (entry > 2 * (messages - warm))
+        miss($sformatf("%0d one-window messages took %0d cycles to enter, two a message at most", messages - warm, entry));
+    end else if (entry > windows) begin
+      miss($sformatf("%0d windows took %0d cycles to enter, one a cycle expected", windows, entry));
+    end
+  endtask
+
+  // p11 of core_reset, after both resets: p10 wrote rows 8 to 55, which held
+  // mandatory constants before, again with plain fields, and no mark of a
+  // constant outlives both resets, so the first message of each template is
+  // charged at its header only its map's clear bits, not the descriptors it has
+  // yet to send. Each message after the dropped one must then enter one window
+  // a cycle but for the CLOSE_CYCLES that its ID closes the port, which does not
+  // know the template, and one cycle in which the template's rate still counts
+  // LANES / 2, since none of its groups has issued.
+  task automatic cold_start_figures();
+    int message = 0;
+    int first_window = 0;
+    int checked = 0;
+    int over = 0;
+    int windows;
+    int bound;
+    longint entry;
+    longint total = 0;
+    if (!wmap_loaded) case_error($sformatf("p%0d_wmap.hex not found", phase));
+    for (int w = 0; w < n_win; w++) begin
+      if (message_start(w)) first_window = w;
+      if (window_words[w][288]) begin
+        if (message > 0 || !flag_sacrificial) begin
+          windows = w - first_window + 1;
+          if (windows < 2 || !window_words[first_window][6])
+            case_error($sformatf("message %0d has no window after its first or does not send its ID", message));
+          for (int i = first_window; i <= w; i++) begin
+            if (int'(wmap_words[i][31:24]) > LANES)
+              case_error($sformatf("window %0d ends more than %0d fields", i, LANES));
+          end
+          entry = window_cycle[w] - window_cycle[first_window] + 1;
+          bound = windows + CLOSE_CYCLES + 1;
+          total += entry;
+          checked++;
+          $display("cold start: message %0d, %0d windows entered in %0d cycles, at most %0d", message, windows, entry,
+                   bound);
+          if (entry > bound) begin
+            over++;
+            miss($sformatf("message %0d: %0d windows took %0d cycles to enter, at most %0d", message, windows, entry,
+                           bound));
+          end
+        end
+        message++;
+      end
+    end
+    if (checked == 0) case_error("no first message of a template to time after the cold reset");
+    $display("cold start: %0d first messages entered in %0d cycles, %0d over their bound", checked, total, over);
   endtask
 
   task automatic stream_figures();
@@ -1804,6 +1911,8 @@ module ffd_tb;
       else if (test_name == "apb_reset" && number == 1) apb_reset_traffic();
       else if (test_name == "apb_reset" && number == 3) apb_reset_command();
       else if (test_name == "core_reset" && number == 3) scan_enable_phase();
+      else if (test_name == "core_reset" && number == 7) lone_reset_phase();
+      else if (test_name == "core_reset" && number == 10) cold_reset_phase();
       else if (test_name == "banks" && (number == 2 || number == 3)) stalled_reads();
       else if (test_name == "banks" && number == 4) dict_write_race();
       else if (test_name == "banks" && number >= 6) stalled_row_reads();
@@ -1812,8 +1921,11 @@ module ffd_tb;
       if (test_name == "workload" && number == 1) workload_figures();
       if (test_name == "workload" && number >= 3 && n_win > 0) stream_figures();
       if (test_name == "fields" && n_win > 0) fields_latency();
+      if (test_name == "core_reset" && number >= 5 && n_win > 0) fields_latency();
+      if (test_name == "core_reset" && number == 11) cold_start_figures();
     end
-    if (test_name == "workload" && n_phases < 2) case_error("the workload has no phase 1");
+    if (test_name == "workload" && n_phases < 26) case_error("the workload run ends before phase 25");
+    if (test_name == "core_reset" && n_phases < 12) case_error("the core_reset run ends before phase 11");
 
     repeat (4 * DRAIN_CYCLES) @(posedge clk_core);
     $display("%0d transfers, %0d of them empty, %0d stalled cycles", transfers, empty_transfers, stall_cycles);
