@@ -110,7 +110,7 @@ Window stream
 
 A message is a run of windows that ends with ``s_axis_tlast``. Every message starts at byte 0 of a window. All 32 bytes of a window without ``tlast`` belong to the message, whatever ``tkeep`` says. On the window with ``tlast``, the message holds bytes 0 to ``n-1``, where ``n`` is the index of the lowest clear bit of ``tkeep`` (32 when all are set), so only a contiguous mask from byte 0 is meaningful. A last window with ``n`` = 0 ends the message with no further bytes.
 
-``s_axis_tready`` comes from a register, gated with the synchronized core reset. It is low from the second core edge after ``core_rst_n`` falls, where the core reset takes hold, until the reset has ended, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more work than it can issue in time (for example two cycles after a window of 32 one-byte fields). The work is counted in descriptors: a window's stop bits as it arrives (a last window's only where ``tkeep`` is set), and at a message's last window the rest of the message's descriptors, rounded up to whole groups, against the descriptors per group of the templates in flight, which strings lower. The block keeps what it measured of the templates of the last four messages: the descriptors per group, and how many descriptors of the last message took no bytes (constants and absent fields), which lie ahead of a message's later windows. A first window whose template is known at the port (it omits the template ID, or sends an ID of one or two bytes behind a one-byte presence map that the block has seen, or a longer map's ID, one cycle later) is charged those descriptors, and ``tready`` is low for the cycle after it if there are any or if the template issues fewer descriptors a group; a known one-window message that sends its ID also takes ``tready`` low for one cycle. A first window that sends the ID of a template that the block does not know takes ``tready`` low for three cycles, until its header is decoded, and is charged every descriptor of its message not yet seen, or only its presence map's clear bits when the descriptor rows around the template's hold no mandatory constant. ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A window offered from that edge on waits for the release, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
+``s_axis_tready`` comes from a register, gated with the synchronized core reset. It is low from the second core edge after ``core_rst_n`` falls, where the core reset takes hold, until the reset has ended, while the window queue has no room for the windows that can arrive before the next ``tready`` takes effect, and for a cycle or more after the block has accepted more work than it can issue in time (for example two cycles after a window of 32 one-byte fields). The work is counted in descriptors: a window's stop bits as it arrives (a last window's only where ``tkeep`` is set), and at a message's last window the rest of the message's descriptors, rounded up to whole groups, against the descriptors per group of the templates in flight, which strings lower. The block keeps what it measured of the templates of the last six messages: the descriptors per group, and how many descriptors of the last message took no bytes (constants and absent fields), which lie ahead of a message's later windows. At four descriptors a group (a string in every fourth field) it lets less work wait than at eight, because a window of eight fields then takes two or three groups of its own. A first window whose template is known at the port (it omits the template ID, or sends an ID of one to three bytes up to 0xFFFF, behind a presence map of up to ten bytes, that the block has seen) is charged those descriptors, and ``tready`` is low for the two cycles after it if there are any or if the template issues fewer descriptors a group; a known one-window message that sends its ID takes ``tready`` low for one cycle. A first window that sends the ID of a template that the block does not know takes ``tready`` low for three cycles, until its header is decoded, and is charged every descriptor of its message not yet seen, or only its presence map's clear bits when the descriptor rows around the template's hold no mandatory constant. ``tvalid`` may stay high across any number of windows. The first accepted window after a core reset starts dropping: windows are discarded up to and including the next window with ``tlast``, because the parser may have been in mid-message. A window offered from that edge on waits for the release, so a parser that was idle when the reset took hold loses one message, the first it offers from then on.
 
 Encoding
 --------
@@ -319,7 +319,7 @@ Template table
    Field ``s`` of a template is column ``s mod 8`` of row ``first + s / 8``, modulo 256. When two valid templates share an ID, the lower index is used. A template of 64 fields spans eight rows.
 
 Reset values
-   Core reset clears ``ERR_STATUS``, ``ERR_MASK``, the valid bits of the template table, ``DESC_ROW``, ``DICT_SEL`` and the stored template ID. The other template fields, the staging words, the descriptor RAMs and the dictionary keep their contents and are undefined after power-up, so firmware loads every entry that its templates use.
+   Core reset clears ``ERR_STATUS``, ``ERR_MASK``, the valid bits of the template table, ``DESC_ROW``, ``DICT_SEL`` and the stored template ID. The other template fields, the staging words, the descriptor RAMs and the dictionary keep their contents and are undefined after power-up, so firmware loads every entry that its templates use. The block's record of which descriptor rows hold a mandatory constant follows the descriptor RAM and is cleared only when both resets are asserted together, as at power-up. After that, a row that firmware does not write again counts as free of constants, so a template on such rows can have its first message charged too little.
 
 The APB slave adds no wait state of its own but takes the core's answer across the clock boundary. A register access lasts at most five APB cycles, setup phase included, with ``clk_core`` at 1.0 GHz. ``DESC_CMD`` and ``DICT_CMD`` add their wait for the RAM port.
 

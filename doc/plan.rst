@@ -73,18 +73,18 @@ Window queue
 
 Windows wait in a queue between LOC and SEQ. A field belongs to the window that holds its stop bit. The sequencer's field pointer runs across the two oldest windows of a message, so a group takes the next fields that have arrived whatever window they are in, and a field that starts in the older window and ends in the newer one is simply a straddling field (R2). A window is popped once every field with bytes in it has issued. A field that started more than one window back is over 32 bytes long and can only be an error, so it needs no bytes.
 
-``s_axis_tready`` for a cycle is registered in the cycle before, so the queue must hold the windows that can arrive before a full queue takes ``tready`` down (R3). The ingress admits windows no faster than their descriptors issue, so a window of up to eight fields never waits behind more than one group of older fields (R10). Because ``tready`` is registered, the count of a window's fields must be known in the cycle the window is accepted, or the window behind a long one is admitted blind. The admission therefore counts the stop bits of the window on the port itself (a 32-input population count ahead of the ``tready`` register), keeps the number of descriptors accepted beyond one group a cycle, and takes ``tready`` down while that excess is above two groups. After a window of 32 one-byte fields ``tready`` falls for two cycles, and the windows of eight fields behind it measure 11 cycles. Two slower rules back it up: the queue's room for the windows in flight, and the fields not yet issued against a limit of seven groups.
+``s_axis_tready`` for a cycle is registered in the cycle before, so the queue must hold the windows that can arrive before a full queue takes ``tready`` down (R3). The ingress admits windows no faster than their descriptors issue, so a window of up to eight fields never waits behind more than one group of older fields (R10). Because ``tready`` is registered, the count of a window's fields must be known in the cycle the window is accepted, or the window behind a long one is admitted blind. The admission therefore counts the stop bits of the window on the port itself (a 32-input population count ahead of the ``tready`` register) and keeps the number of descriptors accepted beyond one group a cycle. ``tready`` falls while that excess, with the window on the port, is above the room that the rate leaves: three groups, less the groups beyond the first that a window of ``LANES`` fields can take at that rate. A group takes one string at most, so at four descriptors a group (a string in every fourth field) a window of eight fields takes two groups, or three when it starts inside one, and the room is one group; at ``LANES`` descriptors a group it is two. After a window of 32 one-byte fields ``tready`` falls for two cycles, and the windows of eight fields behind it measure 11 cycles. Two slower rules back it up: the queue's room for the windows in flight, and the fields not yet issued against a limit of seven groups.
 
 A descriptor that takes no bytes (a constant or an absent field) still takes a lane, so the excess counts descriptors, and a window's stop bits stand for its descriptors only as it arrives. The port counts a last window's stop bits only where ``tkeep`` is set, so that bytes past a message's end hold no window back and cause no bubble at the next message's start. At a message's last window the rest of the message's descriptors are added, rounded up to whole groups with the presence map and template ID, because a group never spans two messages and the next message waits behind all of them. A one-window message of 64 constants, for example, is charged eight groups, and a short window behind it measures 10 cycles in the testbench's ``fields`` run.
 
-A message's descriptors without bytes lie ahead of its own later windows as well, wherever the template has them. The queue therefore keeps an entry for each template of the last four messages, with its table index, its group rate, and, from each message's close, its last descriptor, the number of its descriptors that took no bytes and the template ID's bytes as the port saw them. A first window's template is known at the port when the window omits the ID (the template of the message before), when it sends an ID of one or two bytes behind a one-byte presence map whose bytes an entry holds, or, one cycle later, when the input register finds such an ID behind a longer map. A known template's descriptors without bytes are charged in the cycle after its first window, and ``tready`` is low for that cycle when there are any or when the template's rate is below the current one. A first window whose template is not known closes the port until its header is written, three cycles, and is then charged from the entry of its table index, or, for a template seen for the first time, with every descriptor of the message not yet seen, which the later windows' stop bits add to again. The descriptor store marks each block of eight rows into which a row with a mandatory constant has been written since the core reset; when neither the block of the template's first row nor the next one is marked, the template's only descriptors without bytes are absent fields, and the charge is the presence map's clear bits instead. The workload run, whose first message comes right after the configuration, measures 7,025 fields per 1,000 cycles with this bound. A one-window message whose template is known by its ID is charged its rounded count in the next cycle, with the port closed for that cycle. In the ``fields`` run, windows behind 48 constants of their own message measure 10 to 11 cycles, with two templates in turn or one, and the last windows of the streams with a third of their fields absent at most 11.
+A message's descriptors without bytes lie ahead of its own later windows as well, wherever the template has them. The queue therefore keeps an entry for each template of the last six messages, with its table index, its group rate, and, from each message's close, its last descriptor, the number of its descriptors that took no bytes and its template ID as the port read it. A first window's template is known at the port when the window omits the ID (the template of the message before), or when an entry holds the ID that it sends: the port takes the byte after the presence map's last (a map of up to ten bytes) and reads an ID of one to three bytes that fits 16 bits. A known template's descriptors without bytes are charged two cycles after its first window, which keeps the entry's lookup off the port's path, and ``tready`` is low for those two cycles when there are any or when the template's rate is below the current one. A first window whose template is not known closes the port until its header is written, three cycles, and is then charged from the entry of its table index, or, for a template seen for the first time, with every descriptor of the message not yet seen, which the later windows' stop bits add to again. The descriptor store marks each block of eight rows into which a row with a mandatory constant has been written. The marks follow the RAM, which neither reset alone clears, so only the two resets together, as at power-up, clear them. When neither the block of the template's first row nor the next one is marked, the template's only descriptors without bytes are absent fields, and the charge is the presence map's clear bits instead. The workload run, whose first message comes right after the configuration, measures 7,025 fields per 1,000 cycles with this bound. A one-window message whose template is known by its ID is charged its rounded count in the next cycle, with the port closed for that cycle. In the ``fields`` run, windows behind 48 constants of their own message measure 10 to 11 cycles, with two templates in turn or one, and the last windows of the streams with a third of their fields absent at most 11. The ``core_reset`` run measures the same streams of six such templates again after a core reset alone, at most 11 cycles.
 
-The excess drains at a rate kept for each template: the fewest descriptors that a full group of that template took. A group is full when it takes ``LANES`` descriptors or a string ends it, since a string takes two lanes and a group takes one string at most; a template whose messages end in their first group without a full one counts ``LANES``. A rate counts above ``LANES`` / 2 only once a message of the template has ended, because a message's first full group can hold more descriptors than the groups after it (a string at the end of eight lanes). The admission drains at the lower rate of the message being issued and the newest one taken, and a template without a rate, or any template after a configuration write, counts ``LANES`` / 2. In the ``fields`` run, windows of eight 4-byte fields with one or two strings measure at most 12 cycles, also with random bytes past the end of each last window and with every string template in turn. The excess counts only the bytes of a message (the kept run of a last window), because the bytes past a message's end are free.
+The excess drains at a rate kept for each template: the fewest descriptors that a full group of that template took. A group is full when it takes ``LANES`` descriptors or a string ends it, since a string takes two lanes and a group takes one string at most; a template whose messages end in their first group without a full one counts ``LANES``. A rate counts above ``LANES`` / 2 only once a message of the template has ended, because a message's first full group can hold more descriptors than the groups after it (a string at the end of eight lanes). The admission drains at the lower rate of the message being issued and the newest one taken, and a template without a rate, or any template after a configuration write, counts ``LANES`` / 2. In the ``fields`` run, windows of eight 4-byte fields with one or two strings measure at most 12 cycles, also with random bytes past the end of each last window and with every string template in turn, and the messages of 24 and 32 fields with a string in every fourth measure 11. The smaller room slows such streams: 20 messages of 32 fields take 249 cycles where three groups of room took 217. The excess counts only the bytes of a message (the kept run of a last window), because the bytes past a message's end are free.
 
 Throughput
 ^^^^^^^^^^
 
-The peak is one group of ``LANES`` fields per cycle. A 64-field message of integer fields needs eight groups. The sequencer may take one bubble at a message start when ``LANES`` is 8 or more, to fetch the next template's first descriptor row, so such a message takes nine cycles and the block decodes 64,000 / 9 = 7,111 fields per 1,000 cycles against the goal of 7,000. The input side carries 32 bytes a cycle, so a message of eight windows arrives in eight cycles and the queue absorbs the bubble. When the next message's header is in the queue before the last group issues, its first row is fetched ahead and there is no bubble, so the streams with a third of the fields absent, three windows a message, decode about 7,800 fields per 1,000 cycles. Messages that send their template ID enter at the input's rate once their templates are known: in the ``workload`` run, 64-field messages of two templates in turn, about 12 windows each, enter at one window a cycle from the fourth message on, and one-window messages of six fields take two cycles each with their IDs and 1.2 without. The first message of a template takes three closed cycles and its later windows wait for its whole descriptor count.
+The peak is one group of ``LANES`` fields per cycle. A 64-field message of integer fields needs eight groups. The sequencer may take one bubble at a message start when ``LANES`` is 8 or more, to fetch the next template's first descriptor row, so such a message takes nine cycles and the block decodes 64,000 / 9 = 7,111 fields per 1,000 cycles against the goal of 7,000. The input side carries 32 bytes a cycle, so a message of eight windows arrives in eight cycles and the queue absorbs the bubble. When the next message's header is in the queue before the last group issues, its first row is fetched ahead and there is no bubble, so the streams with a third of the fields absent, three windows a message, decode about 7,800 fields per 1,000 cycles. Messages that send their template ID enter at the input's rate once their templates are known: in the ``workload`` run, 64-field messages of two and of six templates in turn, about 12 windows each, with IDs of one or three bytes or maps of up to ten bytes, enter at one window a cycle from the second round of messages, one-window messages of six fields take two cycles each with IDs of one to three bytes and 1.2 without, and messages of six templates in turn with fields of 1 to 3 bytes decode about 7,700 fields per 1,000 cycles. The first message of a template takes three closed cycles and its later windows wait for its whole descriptor count.
 
 Message header
 --------------

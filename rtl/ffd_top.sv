@@ -168,6 +168,7 @@ module ffd_top #(
   ffd_front #(.LANES(LANES)) u_front (
     .clk            (clk_core),
     .rst            (core_rst),
+    .cold_rst       (core_rst & core_peer_rst),
     .scan_en        (scan_en),
     .s_axis_tdata   (s_axis_tdata),
     .s_axis_tkeep   (s_axis_tkeep),

@@ -8,6 +8,7 @@ module ffd_front
 ) (
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    cold_rst,
   input  logic                    scan_en,
   input  logic [255:0]            s_axis_tdata,
   input  logic [31:0]             s_axis_tkeep,
@@ -45,9 +46,7 @@ module ffd_front
   logic [5:0]    port_count;
   logic [5:0]    port_kept_count;
   logic          port_key_ok;
-  logic [14:0]   port_key;
-  logic          in_key_ok;
-  logic [14:0]   in_key;
+  logic [15:0]   port_key;
   logic          queue_ready;
 
   logic          loc_valid;
@@ -122,9 +121,7 @@ module ffd_front
     .port_count    (port_count),
     .port_kept_count (port_kept_count),
     .port_key_ok   (port_key_ok),
-    .port_key      (port_key),
-    .key_ok        (in_key_ok),
-    .key           (in_key)
+    .port_key      (port_key)
   );
 
   ffd_front_locator u_locator (
@@ -192,8 +189,6 @@ module ffd_front
     .port_id_sent (s_axis_tdata[6]),
     .port_key_ok  (port_key_ok),
     .port_key     (port_key),
-    .in_key_ok    (in_key_ok),
-    .in_key       (in_key),
     .port_count   (port_count),
     .port_kept_count (port_kept_count),
     .ready        (queue_ready),
@@ -241,6 +236,7 @@ module ffd_front
   ) u_desc (
     .clk          (clk),
     .rst          (rst),
+    .cold_rst     (cold_rst),
     .scan_en      (scan_en),
     .adv          (adv),
     .header_valid (header_valid),

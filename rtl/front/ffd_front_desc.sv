@@ -15,6 +15,7 @@ module ffd_front_desc
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         cold_rst,
   input  logic         scan_en,
   input  logic         adv,
   input  logic         header_valid,
@@ -141,9 +142,10 @@ module ffd_front_desc
 
   // Blocks of eight rows into which a row holding a mandatory constant, a
   // descriptor that takes no bytes whatever the presence map says, has been
-  // written since the core reset, for the admission to tell a template's first
-  // message from one that can have such descriptors. A block keeps its mark
-  // when its rows are written again.
+  // written, for the admission to tell a template's first message from one
+  // that can have such descriptors. A block keeps its mark when its rows are
+  // written again. The marks follow the RAM, which a core reset alone or an
+  // APB reset alone leaves as it was, so only both resets at once clear them.
   logic write_const;
 
   always_comb begin
@@ -155,7 +157,7 @@ module ffd_front_desc
   end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (cold_rst) begin
       const_blocks <= '0;
     end else if (ram_write & write_const) begin
       const_blocks[ram_address[7:3]] <= 1'b1;

@@ -18,9 +18,7 @@ module ffd_front_input (
   output logic [5:0]   port_count,
   output logic [5:0]   port_kept_count,
   output logic         port_key_ok,
-  output logic [14:0]  port_key,
-  output logic         key_ok,
-  output logic [14:0]  key
+  output logic [15:0]  port_key
 );
 
   logic        accept;
@@ -92,26 +90,27 @@ module ffd_front_input (
     end
   end
 
-  // The same for the window in the register, whatever the map's length (up
-  // to ten bytes): the byte after the map's last, and the one after it when
-  // the ID is two bytes long.
+  // Template ID of a first window on the port, for the admission to know the
+  // template: the ID follows the map's last byte (a set stop bit in one of the
+  // first ten bytes) and counts only when it ends within three bytes and fits
+  // 16 bits.
   always_comb begin
-    logic seen;
+    logic        seen;
+    logic [23:0] id_bytes;
     seen = 1'b0;
-    key_ok = 1'b0;
-    key = '0;
+    id_bytes = '0;
     for (int b = 0; b < 10; b++) begin
-      if (data[8 * b + 7] & ~seen) begin
-        key_ok = data[6] & (data[8 * b + 15] | data[8 * b + 23]);
-        key = data[8 * b + 15] ? {8'd0, data[8 * b + 8 +: 7]} : {1'b1, data[8 * b + 8 +: 7], data[8 * b + 16 +: 7]};
-      end
-      seen = seen | data[8 * b + 7];
+      id_bytes = id_bytes | ((s_axis_tdata[8 * b + 7] & ~seen) ? s_axis_tdata[8 * b + 8 +: 24] : 24'd0);
+      seen = seen | s_axis_tdata[8 * b + 7];
+    end
+    port_key_ok = s_axis_tdata[6] & seen & (id_bytes[7] | id_bytes[15] | (id_bytes[23] & (id_bytes[6:2] == 5'd0)));
+    if (id_bytes[7]) begin
+      port_key = {9'd0, id_bytes[6:0]};
+    end else if (id_bytes[15]) begin
+      port_key = {2'd0, id_bytes[6:0], id_bytes[14:8]};
+    end else begin
+      port_key = {id_bytes[1:0], id_bytes[14:8], id_bytes[22:16]};
     end
   end
-
-  // Template ID bytes of a first window whose presence map is one byte and
-  // whose ID is one or two bytes, for the admission to know the template
-  assign port_key_ok = s_axis_tdata[7] & s_axis_tdata[6] & (s_axis_tdata[15] | s_axis_tdata[23]);
-  assign port_key = s_axis_tdata[15] ? {8'd0, s_axis_tdata[14:8]} : {1'b1, s_axis_tdata[14:8], s_axis_tdata[22:16]};
 
 endmodule

@@ -3,8 +3,8 @@
 // Windows wait here between the locator and the sequencer, in a ring that is
 // written once per window and read at its two oldest entries. tready is
 // registered and rises only while the ring has room for every window that can
-// still arrive, and while the work accepted and not yet issued stays within
-// three groups at the rate of the templates in flight. That work is counted in
+// still arrive, and while the work accepted and not yet issued stays within a
+// room set by the rate of the templates in flight. That work is counted in
 // descriptors: the stop bits of each window as it arrives, and at a message's
 // end the rest of its descriptors up to whole groups, so that a window never
 // waits behind more than one group of older fields.
@@ -17,7 +17,7 @@ module ffd_front_queue
   parameter int IDLE_CYCLES = 2,
   parameter int LANES = 8,
   parameter int DEFAULT_RATE = LANES / 2,
-  parameter int RATE_ENTRIES = 4
+  parameter int RATE_ENTRIES = 6
 ) (
   input  logic          clk,
   input  logic          rst,
@@ -28,9 +28,7 @@ module ffd_front_queue
   input  logic          port_last,
   input  logic          port_id_sent,
   input  logic          port_key_ok,
-  input  logic [14:0]   port_key,
-  input  logic          in_key_ok,
-  input  logic [14:0]   in_key,
+  input  logic [15:0]   port_key,
   input  logic [5:0]    port_count,
   input  logic [5:0]    port_kept_count,
   output logic          ready,
@@ -94,7 +92,8 @@ module ffd_front_queue
   logic [9:0]    excess_sum;
   logic [9:0]    in_stops;
   logic [9:0]    excess_left;
-  logic [7:0]    rate_triple;
+  logic [7:0]    rate_room;
+  logic [9:0]    room_plus;
   logic [9:0]    port_room;
   logic          count_fits;
   logic          kept_fits;
@@ -110,19 +109,17 @@ module ffd_front_queue
   logic [3:0]              t_rate [RATE_ENTRIES];
   logic [3:0]              t_known_rate [RATE_ENTRIES];
   logic [RATE_ENTRIES-1:0] t_learned;
-  logic [8:0]              t_unseen [RATE_ENTRIES];
+  logic [5:0]              t_unseen [RATE_ENTRIES];
   logic [5:0]              t_last_desc [RATE_ENTRIES];
   logic [RATE_ENTRIES-1:0] t_key_ok;
-  logic [14:0]             t_key [RATE_ENTRIES];
+  logic [15:0]             t_key [RATE_ENTRIES];
   logic [RATE_ENTRIES-1:0] t_plain;
   logic [RATE_ENTRIES-1:0] t_charged;
   logic [TW-1:0]           t_victim;
   logic [RATE_ENTRIES-1:0] seq_hit;
-  logic [RATE_ENTRIES-1:0] head_hit;
   logic [RATE_ENTRIES-1:0] write_hit;
   logic [RATE_ENTRIES-1:0] current_hit;
   logic [RATE_ENTRIES-1:0] port_match;
-  logic [RATE_ENTRIES-1:0] late_match;
   logic          seq_known;
   logic          seq_sure;
   logic [3:0]    seq_cached;
@@ -139,15 +136,7 @@ module ffd_front_queue
   logic          port_hit;
   logic          port_plain;
   logic [4:0]    port_index;
-  logic [3:0]    port_rate;
-  logic [8:0]    port_unseen;
   logic [5:0]    port_last_desc;
-  logic          late_hit;
-  logic          late_plain;
-  logic [4:0]    late_index;
-  logic [3:0]    late_rate;
-  logic [8:0]    late_unseen;
-  logic [5:0]    late_last_desc;
   logic          rate_alloc;
   logic          learn_alloc;
 
@@ -168,9 +157,13 @@ module ffd_front_queue
   logic          current_ok;
   logic [4:0]    current_index;
   logic          current_key_ok;
-  logic [14:0]   current_key;
+  logic [15:0]   current_key;
   logic          kept_first;
   logic          hit_first;
+  logic          hit_late;
+  logic          hit_last_late;
+  logic          hit_plain_late;
+  logic [3:0]    current_rate;
   logic          miss_first;
   logic [1:0]    miss_pipe;
   logic          kept_known;
@@ -196,7 +189,7 @@ module ffd_front_queue
   logic [6:0]    message_groups;
   logic [8:0]    message_total;
   logic [8:0]    message_charged;
-  logic [8:0]    charge_raw;
+  logic [10:0]   charge_net;
   logic [8:0]    message_descriptors;
   logic [8:0]    unseen_raw;
   logic [8:0]    charged_before;
@@ -211,11 +204,10 @@ module ffd_front_queue
   logic [8:0]    header_charge;
   logic          learn;
   logic [8:0]    learn_unseen;
-  logic [8:0]    upfront;
-  logic [8:0]    prepaid;
+  logic [6:0]    upfront;
+  logic [6:0]    prepaid;
   logic [8:0]    close_charge;
   logic [9:0]    fast_sum;
-  logic [9:0]    fast_left;
 
   logic [PW-1:0] start_q [DEPTH];
   logic [PW-1:0] start_head;
@@ -307,8 +299,8 @@ module ffd_front_queue
   // descriptors or a string ends it, and a template whose messages end in
   // their first group without a full one counts LANES); at each message's
   // close, its last descriptor and how many of its descriptors took no bytes;
-  // and the template ID's bytes (one or two) as the port or the input
-  // register saw them. A template without a rate counts DEFAULT_RATE, and
+  // and the template ID as the port read it. A template without a rate counts
+  // DEFAULT_RATE, and
   // every entry is dropped when the template table or a descriptor row is
   // written.
   assign head_index = header_q[read_index].table_index;
@@ -321,55 +313,43 @@ module ffd_front_queue
     write_unseen = '0;
     current_unseen = '0;
     port_index = '0;
-    port_rate = '0;
-    port_unseen = '0;
     port_last_desc = '0;
-    late_index = '0;
-    late_rate = '0;
-    late_unseen = '0;
-    late_last_desc = '0;
+    current_rate = '0;
     for (int k = 0; k < RATE_ENTRIES; k++) begin
       seq_hit[k] = t_valid[k] & (t_index[k] == seq_index);
-      head_hit[k] = t_valid[k] & (t_index[k] == head_index);
       write_hit[k] = t_valid[k] & (t_index[k] == write_header.table_index);
       current_hit[k] = t_valid[k] & (t_index[k] == current_index);
-      port_match[k] = t_valid[k] & t_learned[k] & t_key_ok[k] & (t_key[k] == port_key);
+      port_match[k] = t_learned[k] & t_key_ok[k] & (t_key[k] == port_key);
       // a rate counts above DEFAULT_RATE once a message of the template has
       // ended, or while no string was near its groups
       t_known_rate[k] = ~t_rate_set[k] ? 4'(DEFAULT_RATE)
                       : (t_rate_sure[k] | ~t_rate_text[k] | (t_rate[k] < 4'(DEFAULT_RATE))) ? t_rate[k] : 4'(DEFAULT_RATE);
       seq_cached = seq_cached | ((seq_hit[k] & t_rate_set[k]) ? t_rate[k] : 4'd0);
-      head_cached = head_cached | (head_hit[k] ? t_known_rate[k] : 4'd0);
+      head_cached = head_cached | (seq_hit[k] ? t_known_rate[k] : 4'd0);
       write_cached = write_cached | (write_hit[k] ? t_known_rate[k] : 4'd0);
-      write_unseen = write_unseen | ((write_hit[k] & t_learned[k]) ? t_unseen[k] : 9'd0);
-      current_unseen = current_unseen | ((current_hit[k] & t_learned[k]) ? t_unseen[k] : 9'd0);
+      write_unseen = write_unseen | ((write_hit[k] & t_learned[k]) ? {3'b000, t_unseen[k]} : 9'd0);
+      current_unseen = current_unseen | ((current_hit[k] & t_learned[k]) ? {3'b000, t_unseen[k]} : 9'd0);
       port_index = port_index | (port_match[k] ? t_index[k] : 5'd0);
-      port_rate = port_rate | (port_match[k] ? t_known_rate[k] : 4'd0);
-      port_unseen = port_unseen | (port_match[k] ? t_unseen[k] : 9'd0);
       port_last_desc = port_last_desc | (port_match[k] ? t_last_desc[k] : 6'd0);
-      late_match[k] = t_valid[k] & t_learned[k] & t_key_ok[k] & (t_key[k] == in_key);
-      late_index = late_index | (late_match[k] ? t_index[k] : 5'd0);
-      late_rate = late_rate | (late_match[k] ? t_known_rate[k] : 4'd0);
-      late_unseen = late_unseen | (late_match[k] ? t_unseen[k] : 9'd0);
-      late_last_desc = late_last_desc | (late_match[k] ? t_last_desc[k] : 6'd0);
+      current_rate = current_rate | (current_hit[k] ? t_known_rate[k] : 4'd0);
       // a template whose first window can pass without a closed cycle
-      t_charged[k] = t_unseen[k] != 9'd0;
+      t_charged[k] = t_unseen[k] != 6'd0;
       t_plain[k] = ~t_charged[k] & (t_known_rate[k] >= rate);
     end
   end
 
+  // an entry holds a rate, what a closed message measured, or both
+  assign t_valid = t_rate_set | t_learned;
+
   assign seq_known = |(seq_hit & t_rate_set);
   assign seq_sure = |(seq_hit & t_rate_sure);
-  assign head_known = |head_hit;
+  // read only at a first window, where the sequencer's template is the head's
+  assign head_known = |seq_hit;
   assign write_known = |write_hit;
   assign write_learned = |(write_hit & t_learned);
   assign current_learned = |(current_hit & t_learned);
   assign port_hit = port_key_ok & (|port_match);
   assign port_plain = port_key_ok & (|(port_match & t_plain));
-  // A first window whose ID the port could not place is looked up again in
-  // the input register, where the whole map is seen.
-  assign late_hit = in_valid & in_first & miss_pipe[0] & in_key_ok & (|late_match);
-  assign late_plain = |(late_match & t_plain);
 
   assign rate_update = group_valid & (group_full | group_end);
   assign rate_measured = ~group_full ? (seq_known ? seq_cached : 4'(LANES))
@@ -386,7 +366,6 @@ module ffd_front_queue
 
   always_ff @(posedge clk) begin
     if (rst | config_done) begin
-      t_valid <= '0;
       t_rate_set <= '0;
       t_rate_sure <= '0;
       t_rate_text <= '0;
@@ -395,18 +374,16 @@ module ffd_front_queue
       t_victim <= '0;
     end else begin
       if (rate_alloc | learn_alloc) begin
-        t_victim <= t_victim + 1'b1;
+        t_victim <= (t_victim == TW'(RATE_ENTRIES - 1)) ? '0 : t_victim + 1'b1;
       end
       for (int k = 0; k < RATE_ENTRIES; k++) begin
         if (rate_alloc & (t_victim == TW'(k))) begin
-          t_valid[k] <= 1'b1;
           t_rate_set[k] <= 1'b1;
           t_rate_sure[k] <= rate_sure;
           t_rate_text[k] <= group_text;
           t_learned[k] <= 1'b0;
           t_key_ok[k] <= 1'b0;
         end else if (learn_alloc & (t_victim == TW'(k))) begin
-          t_valid[k] <= 1'b1;
           t_rate_set[k] <= 1'b0;
           t_rate_sure[k] <= 1'b0;
           t_rate_text[k] <= 1'b0;
@@ -438,7 +415,8 @@ module ffd_front_queue
         t_rate[k] <= rate_measured;
       end
       if ((learn_alloc & (t_victim == TW'(k))) | (learn & current_hit[k])) begin
-        t_unseen[k] <= learn_unseen;
+        // a message with bytes has fewer than 64 descriptors without
+        t_unseen[k] <= (learn_unseen > 9'd63) ? 6'd63 : learn_unseen[5:0];
         t_last_desc[k] <= message_last_desc;
         t_key[k] <= current_key;
       end
@@ -447,8 +425,8 @@ module ffd_front_queue
 
   // The admission drains at the lower rate of the message being issued and
   // the newest message taken. A first window whose template is known on the
-  // port sets the newest rate at once, and the header of the newest first
-  // window sets it again when it is written.
+  // port sets the newest rate a cycle later, and the header of the newest
+  // first window sets it again when it is written.
   always_ff @(posedge clk) begin
     if (rst) begin
       firsts_pending <= '0;
@@ -467,10 +445,8 @@ module ffd_front_queue
       newest_rate <= 4'(DEFAULT_RATE);
     end else begin
       seq_index_q <= seq_index;
-      if (hit_first) begin
-        newest_rate <= port_rate;
-      end else if (late_hit) begin
-        newest_rate <= late_rate;
+      if (hit_late) begin
+        newest_rate <= (|current_hit) ? current_rate : 4'(DEFAULT_RATE);
       end else if (newest_write) begin
         newest_rate <= write_rate;
       end else if (rate_update & (seq_index == newest_index)) begin
@@ -478,10 +454,8 @@ module ffd_front_queue
       end else if (config_done) begin
         newest_rate <= 4'(DEFAULT_RATE);
       end
-      if (hit_first) begin
-        newest_index <= port_index;
-      end else if (late_hit) begin
-        newest_index <= late_index;
+      if (hit_late) begin
+        newest_index <= current_index;
       end else if (newest_write) begin
         newest_index <= write_header.table_index;
       end
@@ -524,21 +498,36 @@ module ffd_front_queue
   // Stop bits accepted beyond one group a cycle, as if every window reached
   // the sequencer at once. The register trails by the window in the input
   // register, so the port's own count only meets a compare on its way to
-  // tready: the window behind waits for two groups at most.
-  assign rate_triple = {4'd0, rate, 1'b0} + {5'd0, rate};
+  // tready. The room is three groups less the groups beyond the first that a
+  // window of LANES fields can take at the rate, since a group takes one
+  // string at most: the window behind waits for two groups at most at LANES
+  // descriptors a group, and for one at four.
+  always_comb begin
+    rate_room = '0;
+    room_plus = '0;
+    for (int r = 1; r <= LANES; r++) begin
+      if (rate == 4'(r)) begin
+        rate_room = ((LANES + r - 1) / r >= 4) ? 8'd0 : 8'(r * (4 - (LANES + r - 1) / r));
+        room_plus = 10'(rate_room) + 10'(r);
+      end
+    end
+  end
+
   assign in_stops = ~in_valid ? 10'd0 : (in_close & (charge_left > {3'b000, in_count})) ? {1'b0, charge_left} : {4'd0, in_count};
-  assign excess_sum = {1'b0, excess} + in_stops + {1'b0, close_charge} + {1'b0, upfront};
+  assign excess_sum = {1'b0, excess} + in_stops + {1'b0, close_charge} + {3'b000, upfront};
   assign excess_left = (excess_sum > {6'd0, rate}) ? excess_sum - {6'd0, rate} : 10'd0;
-  assign port_room = {2'b00, rate_triple} - excess_left;
+  assign port_room = {2'b00, rate_room} - excess_left;
   assign count_fits = {4'd0, port_count} <= port_room;
   assign kept_fits = {4'd0, port_kept_count} <= port_room;
 
   // The template of a first window is known on the port when the window keeps
   // the template of the message before, or when it sends a template ID whose
-  // bytes an entry holds. Such a window is charged in the next cycle the
-  // descriptors without bytes that the template's last message had, since
-  // they lie ahead of the message's later windows, and the port closes for
-  // that cycle if there are any, or if the template's rate is lower. A first
+  // bytes an entry holds. Such a window is charged the descriptors without
+  // bytes that the template's last message had, since they lie ahead of the
+  // message's later windows, and the port closes if there are any, or if the
+  // template's rate is lower: for a cycle when the window keeps the template,
+  // and for two when it sends the ID, whose entry is read a cycle later, off
+  // the port's path. A first
   // window whose template is not known closes the port until its header is
   // written, and is then charged from the entry of its table index, or with
   // all its descriptors not yet seen when there is none.
@@ -554,7 +543,7 @@ module ffd_front_queue
   // whether there is a charge, found without the subtraction, for the tready register
   assign learn_charged = in_close ? (unseen_raw > {3'b000, in_count}) : (unseen_raw != 9'd0);
   assign kept_charged = learn ? learn_charged : |(current_hit & t_learned & t_charged);
-  assign first_hold = miss_first | (hit_first & ~port_plain) | (late_hit & ~late_plain)
+  assign first_hold = miss_first | (hit_first & ~port_plain)
                     | (kept_first & ~port_last & kept_known & kept_charged);
   assign header_rest = ({3'b000, write_header.last_desc} + 9'd3 > message_charged)
                      ? {3'b000, write_header.last_desc} + 9'd3 - message_charged : 9'd0;
@@ -583,14 +572,14 @@ module ffd_front_queue
   assign message_total = {2'b00, message_groups} + {7'd0, message_id_sent} + 9'd1;
   assign message_groups_only = {2'b00, message_groups} + 9'd1;
   assign charged_before = in_first ? 9'd0 : message_charged;
-  assign charge_raw = (message_total > charged_before) ? message_total - charged_before : 9'd0;
+  // the charge before and after the prepaid part, as one sum
+  assign charge_net = {2'b00, message_total} - {2'b00, charged_before} - {4'b0000, prepaid};
   // the same without the rounding to whole groups, which only pads the last group
   assign message_descriptors = {3'b000, message_last_desc} + {7'd0, message_id_sent} + 9'd2;
   assign unseen_raw = (message_descriptors > charged_before) ? message_descriptors - charged_before : 9'd0;
-  assign charge_left = (charge_raw > prepaid) ? charge_raw - prepaid : 9'd0;
+  assign charge_left = charge_net[10] ? 9'd0 : charge_net[8:0];
   // the charge left covers the window in the input register and the one on the port
   assign fast_sum = port_first ? excess_sum + {1'b0, message_groups_only} : {1'b0, excess} + {1'b0, charge_left};
-  assign fast_left = (fast_sum > {6'd0, rate}) ? fast_sum - {6'd0, rate} : 10'd0;
   // the last window is written into the queue two cycles after it is taken
   assign slow_done = close_stage[2];
   assign close_charge = slow_done & header_known ? charge_left : 9'd0;
@@ -605,18 +594,18 @@ module ffd_front_queue
       upfront <= '0;
       prepaid <= '0;
     end else begin
-      if (port_first_accept & ~port_last & (kept_first | hit_first)) begin
-        upfront <= hit_first ? port_unseen : kept_known ? kept_unseen : 9'd0;
-      end else if (late_hit & ~closing) begin
-        upfront <= late_unseen;
+      if (kept_first & ~port_last & kept_known) begin
+        upfront <= kept_unseen[6:0];
+      end else if (hit_late & ~hit_last_late) begin
+        upfront <= current_unseen[6:0];
       end else if (header_arrives & ~write_window.drop & ~closing) begin
-        upfront <= header_charge;
+        upfront <= header_charge[6:0];
       end else begin
         upfront <= '0;
       end
       if (port_first_accept) begin
         prepaid <= '0;
-      end else if (upfront != 9'd0) begin
+      end else if (upfront != 7'd0) begin
         prepaid <= upfront;
       end
     end
@@ -634,6 +623,9 @@ module ffd_front_queue
       message_charged <= '0;
       current_ok <= 1'b0;
       current_key_ok <= 1'b0;
+      hit_late <= 1'b0;
+      hit_last_late <= 1'b0;
+      hit_plain_late <= 1'b0;
     end else begin
       if (port_accept) begin
         port_first <= port_last;
@@ -641,26 +633,23 @@ module ffd_front_queue
       in_first <= port_first_accept;
       in_close <= close_fast | close_known;
       close_stage <= {close_stage[1:0], close_slow};
-      miss_pipe <= {miss_pipe[0] & ~late_hit, miss_first};
-      ids_pending <= ids_pending + 2'(miss_first) - 2'(id_written_miss | late_hit);
-      if (config_write | miss_first) begin
+      miss_pipe <= {miss_pipe[0], miss_first};
+      ids_pending <= ids_pending + 2'(miss_pipe[0]) - 2'(id_written_miss);
+      if (config_write) begin
         header_known <= 1'b0;
-      end else if (hit_first | late_hit) begin
-        header_known <= 1'b1;
+        current_ok <= 1'b0;
+      end else if (port_first_accept & port_id_sent) begin
+        header_known <= port_hit;
+        current_ok <= port_hit;
       end else if (header_arrives) begin
         header_known <= ~write_window.drop;
-      end
-      if (config_write | miss_first) begin
-        current_ok <= 1'b0;
-      end else if (hit_first | late_hit) begin
-        current_ok <= 1'b1;
-      end else if (header_arrives) begin
         current_ok <= ~write_window.drop;
       end
+      hit_late <= hit_first;
+      hit_last_late <= port_last;
+      hit_plain_late <= port_plain;
       if (port_first_accept & port_id_sent) begin
         current_key_ok <= port_key_ok;
-      end else if (in_valid & in_first & miss_pipe[0]) begin
-        current_key_ok <= in_key_ok;
       end
       if (in_valid & in_first) begin
         message_charged <= {3'b000, in_count};
@@ -673,20 +662,14 @@ module ffd_front_queue
   always_ff @(posedge clk) begin
     if (port_first_accept & port_id_sent) begin
       current_key <= port_key;
-    end else if (in_valid & in_first & miss_pipe[0]) begin
-      current_key <= in_key;
     end
-    if (hit_first) begin
+    if (port_first_accept & port_id_sent) begin
       current_index <= port_index;
-    end else if (late_hit) begin
-      current_index <= late_index;
     end else if (header_arrives) begin
       current_index <= write_header.table_index;
     end
-    if (hit_first) begin
+    if (port_first_accept & port_id_sent) begin
       message_last_desc <= port_last_desc;
-    end else if (late_hit) begin
-      message_last_desc <= late_last_desc;
     end else if (header_arrives) begin
       message_last_desc <= write_header.last_desc;
     end
@@ -701,9 +684,9 @@ module ffd_front_queue
       excess <= '0;
     end else begin
       ready <= (windows_next <= (CW + 3)'(DEPTH)) & (backlog <= {1'b0, limit}) & ~close_slow & ~close_known
-             & (~closing | slow_done) & ~first_hold & ((ids_pending == 2'd0) | late_hit)
-             & (excess_left <= {2'b00, rate_triple}) & (~port_accept | (port_last ? kept_fits : count_fits))
-             & (~close_fast | (fast_left <= {2'b00, rate_triple}));
+             & (~closing | slow_done) & ~first_hold & ~(hit_late & ~hit_plain_late) & ~miss_pipe[0] & (ids_pending == 2'd0)
+             & (excess_sum <= room_plus) & (~port_accept | (port_last ? kept_fits : count_fits))
+             & (~close_fast | (fast_sum <= room_plus));
       excess <= excess_left[8:0];
     end
   end
