@@ -16,6 +16,7 @@
     "rtl/front/ffd_front_input.sv",
     "rtl/front/ffd_front_locator.sv",
     "rtl/front/ffd_front_queue.sv",
+    "rtl/front/ffd_front_map_clear.sv",
     "rtl/front/ffd_front_header.sv",
     "rtl/front/ffd_front_desc.sv",
     "rtl/front/ffd_front_issue.sv",

@@ -44,19 +44,31 @@ endef
 $(eval $(call eco_tree,eco1,$(ECO_TREE_FILES),cp -r $(ECO_TREE) $(ECO_BUILD)/eco1/src/))
 $(eval $(call eco_tree,eco2,$(ECO_BUILD)/eco1/design.json $(ECO_BUILD)/eco1/src.sha256,cp -r $(ECO_BUILD)/eco1/src/. $(ECO_BUILD)/eco2/src/))
 
+# The revisions build the header's count of clear map bits for the times that the
+# base's synthesis saw at its ports, so that it comes out with the base's gates, which
+# the ECO layouts keep (tools/synth.tcl). The base's synthesis writes those times.
+ECO_BASE_BORDERS = $(BUILD)/flow/synth/borders.txt
+
+.PHONY: eco-base-borders
+eco-base-borders:
+	@test -f $(ECO_BASE_BORDERS) \
+	  || { echo "eco-base-borders: $(ECO_BASE_BORDERS) is missing (make synth writes it in build/)"; exit 1; }
+
 # Synthesis of a patched copy, by the base's script and settings. The file list comes
 # from the copy's design.json, whose paths are absolute, so sources.py runs beside it.
 define eco_synth
 $(ECO_BUILD)/$(1)/synth/inputs.sha256: $(ECO_BUILD)/$(1)/design.json tools/synth.tcl flow/sources.py \
-  flow/settings/cells.tcl $(wildcard constraints/*.sdc) eco-src-force
-	@$(ECO_SRC_STAMP) $$@ --text '$$(SYNTH_RUN)' --text '$$(SYNTH_VERSION)' --text '$$(ECO_SRC_PLATFORM)' $$(filter-out eco-src-force,$$^) \
+  flow/settings/cells.tcl $(wildcard constraints/*.sdc) eco-base-borders eco-src-force
+	@$(ECO_SRC_STAMP) $$@ --text '$$(SYNTH_RUN)' --text '$$(SYNTH_VERSION)' --text '$$(ECO_SRC_PLATFORM)' \
+	  $$(filter-out eco-src-force eco-base-borders,$$^) $(ECO_BASE_BORDERS) \
 	  $$$$(find $(ECO_BUILD)/$(1)/src/rtl -name '*.sv' | sort)
 
 $(ECO_BUILD)/$(1)/synth/ffd_top.v: $(ECO_BUILD)/$(1)/synth/inputs.sha256
 	@mkdir -p $(ECO_BUILD)/$(1)/synth
 	cd $(ECO_BUILD)/$(1) && $(ECO_SRC_PYTHON) $(CURDIR)/flow/sources.py synth/sources.f
 	@start=$$$$(date +%s); \
-	PLATFORM_DIR=$$(ECO_SRC_PLATFORM) $$(SYNTH_RUN) $(ECO_BUILD)/$(1)/synth/sources.f $(ECO_BUILD)/$(1)/synth > $(ECO_BUILD)/$(1)/synth/synth.log 2>&1 \
+	PLATFORM_DIR=$$(ECO_SRC_PLATFORM) $$(SYNTH_RUN) $(ECO_BUILD)/$(1)/synth/sources.f $(ECO_BUILD)/$(1)/synth $(ECO_BASE_BORDERS) \
+	  > $(ECO_BUILD)/$(1)/synth/synth.log 2>&1 \
 	  || { tail -n 30 $(ECO_BUILD)/$(1)/synth/synth.log; exit 1; }; \
 	echo "$(1) synth $$$$(( $$$$(date +%s) - start )) s"
 	@cat $(ECO_BUILD)/$(1)/synth/cell_counts.txt

@@ -37,8 +37,7 @@ module ffd_front_header
   logic [9:0]  map_open;
   logic [9:0]  map_end;
   logic [69:0] map_next;
-  logic [6:0]  map_bits_next;
-  logic [6:0]  map_ones_next;
+  logic [6:0]  absent_next;
   logic [7:0]  id_byte_next [11];
   logic [10:0] id_kept_next;
   logic        id_rest_next;
@@ -103,16 +102,11 @@ module ffd_front_header
 
   // Clear map bits, the template ID's included: no more of a message's
   // fields than these can be absent.
-  always_comb begin
-    map_bits_next = '0;
-    map_ones_next = '0;
-    for (int b = 0; b < 10; b++) begin
-      map_bits_next = map_bits_next | (map_end[b] ? 7'(7 * (b + 1)) : 7'd0);
-    end
-    for (int i = 0; i < 70; i++) begin
-      map_ones_next = map_ones_next + {6'd0, map_next[i]};
-    end
-  end
+  ffd_front_map_clear u_map_clear (
+    .map_end (map_end),
+    .map     (map_next),
+    .clear   (absent_next)
+  );
 
   // up to ten template ID bytes after the map, and an eleventh to tell a
   // long ID from a cut one
@@ -145,7 +139,7 @@ module ffd_front_header
 
   always_ff @(posedge stage_clk) begin
     pmap <= map_next;
-    absent_max <= map_bits_next - map_ones_next;
+    absent_max <= absent_next;
     map_found <= |map_stop;
     map_long <= ~(|map_stop) & in_kept[10];
     id_present <= in_data[6];
