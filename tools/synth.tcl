@@ -1,5 +1,5 @@
-# Synthesis of ffd_top: gatesyn tools/synth.tcl SOURCES.f OUT_DIR
-lassign $argv sources_list out_dir
+# Synthesis of ffd_top: gatesyn tools/synth.tcl SOURCES.f OUT_DIR [BASE_BORDERS]
+lassign $argv sources_list out_dir base_borders
 
 set_thread_count 6
 
@@ -48,6 +48,13 @@ set include_args {}
 foreach dir $includes { lappend include_args -include $dir }
 read_rtl -top ffd_top {*}$include_args {*}$sources
 
+# The count of clear map bits is built as a block of its own. An ECO layout keeps the
+# start's gates for it, and sign-off proves the layout against the revision's own
+# synthesis, which must then build the same gates: two adder trees of 70 bits left
+# that proof undecided. The block is built for the times at its ports, which the rest
+# of the design moves, so an ECO revision takes those of the base (BASE_BORDERS).
+set_keep_hierarchy -ports ffd_front_map_clear
+
 # Registers keep their names and polarity, and none is merged, so that the
 # equivalence check and the scan swap find every one of them.
 set_register_policy keep
@@ -58,10 +65,22 @@ read_sdc -read_dir /opt/signoff constraints/ffd_func.sdc
 # The bounds of synthesis and layout are sourced into the script itself, where a command
 # that fails stops the run; read_sdc would only warn.
 source constraints/ffd_implementation.sdc
+
+# times at the block's ports, from the base's run
+set borders_args {}
+if {$base_borders ne ""} {
+  if {![file isfile $base_borders]} {
+    puts stderr "ERROR: the base's block borders $base_borders are missing"
+    exit 1
+  }
+  set borders_args [list -borders $base_borders]
+}
+
 # High effort doubles the run time here but comes about 100 ps nearer the clock, with 5%
 # fewer cells.
-synthesize -effort high -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages {*}$borders_args
 report_results
+report_borders > $out_dir/borders.txt
 
 # Every cell must be a library cell: a black box or an unbuilt module stops here.
 set unmapped {}
@@ -75,7 +94,9 @@ if {[llength $unmapped]} {
   exit 1
 }
 
-write_netlist $out_dir/ffd_top.v
+# Layout, scan, the ECO edit and the proofs read one flat module, so the block goes in
+# flat too, its cells and nets named under its instance.
+write_netlist -flat -paths $out_dir/ffd_top.v
 
 # cell counts by kind and threshold
 set kinds {flops 0 clock_gates 0 buffers 0 inverters 0 ties 0 macros 0 logic 0}
