@@ -38,7 +38,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
  
    ffd_front_input u_input (
      .clk           (clk),
-@@ -158,6 +161,7 @@
+@@ -157,6 +160,7 @@
      .trailing         (loc_trailing),
      .template_table   (template_table),
      .header           (hdr_header),
@@ -46,7 +46,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .absent_max       (hdr_absent_max),
      .drop             (hdr_drop),
      .push             (hdr_push),
-@@ -199,6 +203,7 @@
+@@ -197,6 +201,7 @@
      .write_fields (loc_fields),
      .write_window (write_window),
      .write_header (hdr_header),
@@ -54,7 +54,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .write_absent (hdr_absent_max),
      .const_blocks (const_blocks),
      .write_count  (loc_count),
-@@ -226,6 +231,7 @@
+@@ -224,6 +229,7 @@
      .c_window     (c_window),
      .header_valid (header_valid),
      .header       (header),
@@ -62,7 +62,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .header_pop   (header_pop)
    );
  
-@@ -242,6 +248,7 @@
+@@ -241,6 +247,7 @@
      .adv          (adv),
      .header_valid (header_valid),
      .header       (header),
@@ -70,7 +70,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
      .header_pop   (header_pop),
      .row0         (row0),
      .row1         (row1),
-@@ -254,7 +261,8 @@
+@@ -253,7 +260,8 @@
      .desc_wdata   (desc_wdata),
      .desc_ack     (desc_ack),
      .desc_rdata   (desc_rdata),
@@ -80,7 +80,7 @@ diff -ruN a/rtl/front/ffd_front.sv b/rtl/front/ffd_front.sv
    );
  
    ffd_front_issue #(
-@@ -309,6 +317,7 @@
+@@ -308,6 +316,7 @@
        err_event[ERR_NO_TEMPLATE_ID] <= hdr_no_id;
        err_event[ERR_PMAP_LONG] <= hdr_map_long;
        err_event[ERR_FIELD_LONG] <= long_event | hdr_id_long;
@@ -101,7 +101,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
  module ffd_front_desc
    import ffd_pkg::*;
    import ffd_front_pkg::*;
-@@ -19,6 +20,7 @@
+@@ -20,6 +21,7 @@
    input  logic         adv,
    input  logic         header_valid,
    input  header_t      header,
@@ -109,7 +109,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    output logic         header_pop,
    output row_t         row0,
    output row_t         row1,
-@@ -31,7 +33,8 @@
+@@ -32,7 +34,8 @@
    input  logic [255:0] desc_wdata,
    output logic         desc_ack,
    output logic [255:0] desc_rdata,
@@ -119,7 +119,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
  );
  
    logic         fetch_clk;
-@@ -58,6 +61,7 @@
+@@ -59,6 +62,7 @@
    logic         slot_first;
    logic         slot_last;
    logic [68:0]  map;
@@ -127,7 +127,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    logic [6:0]   field_count;
    logic [15:0]  template_id;
    logic [2:0]   last_column;
-@@ -81,6 +85,10 @@
+@@ -82,6 +86,10 @@
    logic [6:0]   field [8];
    logic [3:0]   consume_total;
    logic [3:0]   conflict [8];
@@ -138,7 +138,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    row_t         row_next;
  
    // packed, because each row has a clock gate of its own
-@@ -235,6 +243,26 @@
+@@ -237,6 +245,26 @@
      end
    end
  
@@ -165,7 +165,7 @@ diff -ruN a/rtl/front/ffd_front_desc.sv b/rtl/front/ffd_front_desc.sv
    // message field number of each byte-consuming descriptor
    always_comb begin
      field[0] = field_count;
-@@ -286,11 +314,13 @@
+@@ -288,11 +316,13 @@
    always_ff @(posedge fetch_clk) begin
      if (start) begin
        map <= header.pmap[69:1];
@@ -195,12 +195,12 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
    logic [9:0]  map_end;
    logic [69:0] map_next;
 +  logic [3:0]  map_last_next;
-   logic [6:0]  map_bits_next;
-   logic [6:0]  map_ones_next;
+   logic [6:0]  absent_next;
    logic [7:0]  id_byte_next [11];
-@@ -114,6 +116,14 @@
-     end
-   end
+   logic [10:0] id_kept_next;
+@@ -108,6 +110,14 @@
+     .clear   (absent_next)
+   );
  
 +  // index of the map's last byte
 +  always_comb begin
@@ -213,18 +213,18 @@ diff -ruN a/rtl/front/ffd_front_header.sv b/rtl/front/ffd_front_header.sv
    // up to ten template ID bytes after the map, and an eleventh to tell a
    // long ID from a cut one
    always_comb begin
-@@ -145,6 +155,7 @@
+@@ -139,6 +149,7 @@
  
    always_ff @(posedge stage_clk) begin
      pmap <= map_next;
 +    map_last <= map_last_next;
-     absent_max <= map_bits_next - map_ones_next;
+     absent_max <= absent_next;
      map_found <= |map_stop;
      map_long <= ~(|map_stop) & in_kept[10];
 diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
 --- a/rtl/front/ffd_front_queue.sv
 +++ b/rtl/front/ffd_front_queue.sv
-@@ -38,6 +38,7 @@
+@@ -37,6 +37,7 @@
    input  field_t [31:0] write_fields,
    input  window_t       write_window,
    input  header_t       write_header,
@@ -232,7 +232,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    input  logic [6:0]    write_absent,
    input  logic [31:0]   const_blocks,
    input  logic [5:0]    write_count,
-@@ -65,6 +66,7 @@
+@@ -64,6 +65,7 @@
    output window_t       c_window,
    output logic          header_valid,
    output header_t       header,
@@ -240,7 +240,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    input  logic          header_pop
  );
  
-@@ -76,6 +78,7 @@
+@@ -75,6 +77,7 @@
    field_t [DEPTH-1:0][31:0] fields_q;
    window_t [DEPTH-1:0]      window_q;
    header_t [DEPTH-1:0]      header_q;
@@ -248,7 +248,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
    logic [DEPTH-1:0][5:0]    count_q;
  
    logic [PW-1:0] read_index;
-@@ -244,6 +247,7 @@
+@@ -239,6 +242,7 @@
        fields_q[e] <= write_fields;
        window_q[e] <= write_window;
        header_q[e] <= write_header;
@@ -256,7 +256,7 @@ diff -ruN a/rtl/front/ffd_front_queue.sv b/rtl/front/ffd_front_queue.sv
        count_q[e] <= write_count;
      end
    end
-@@ -297,6 +301,7 @@
+@@ -292,6 +296,7 @@
  
    assign header_valid = start_used != '0;
    assign header = header_q[start_q[start_head]];

@@ -22,7 +22,7 @@ diff -ruN a/design.json b/design.json
 diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
 --- a/tb/ffd_tb.sv
 +++ b/tb/ffd_tb.sv
-@@ -33,6 +33,10 @@
+@@ -32,6 +32,10 @@
    // accesses wait a little longer than that.
    localparam int HANDSHAKE_CYCLES = 12;
  
@@ -33,7 +33,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    // register offsets
    localparam logic [11:0] ADDR_ID = 12'h000;
    localparam logic [11:0] ADDR_ERR_STATUS = 12'h008;
-@@ -115,6 +119,7 @@
+@@ -114,6 +118,7 @@
  
    // run settings
    string test_name = "";
@@ -41,7 +41,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    string cases_dir = "tests/cases";
    int seed = 1;
    bit random_ready = 1'b0;
-@@ -288,7 +293,7 @@
+@@ -283,7 +288,7 @@
        if (!file_exists(path)) case_error($sformatf("%s not found", path));
        $readmemh(path, apb_words);
        for (int i = 0; i < n_apb; i++) begin
@@ -50,7 +50,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
            case_error($sformatf("%s line %0d is not an operation (%016h)", path, i, apb_words[i]));
        end
        if (n_apb < MAX_APB && apb_words[n_apb] != '1) case_error($sformatf("%s holds more than %0d lines", path, n_apb));
-@@ -736,6 +741,10 @@
+@@ -711,6 +716,10 @@
        kind = apb_words[i][63:56];
        address = apb_words[i][43:32];
        data = apb_words[i][31:0];
@@ -61,7 +61,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
        write = kind == 8'h01 || kind == 8'h02;
        apb_transfer(write, address, data, read_data, error);
        case (kind)
-@@ -752,6 +761,13 @@
+@@ -727,6 +736,13 @@
      apb_idle();
    endtask
  
@@ -75,7 +75,7 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
    // single checked access outside the case files
    task automatic apb_check(input bit write, input logic [11:0] address, input logic [31:0] data, input bit refused,
                             input string when);
-@@ -1742,39 +1758,22 @@
+@@ -1867,39 +1883,22 @@
        miss($sformatf("a window of up to eight fields took %0d cycles, limit %0d", largest, LATENCY_LIMIT));
    endtask
  
@@ -123,10 +123,10 @@ diff -ruN a/tb/ffd_tb.sv b/tb/ffd_tb.sv
      for (int number = 0; number < n_phases; number++) begin
        phase = number;
        load_phase(number);
-@@ -1798,6 +1797,58 @@
-       if (test_name == "fields" && n_win > 0) fields_latency();
+@@ -1928,6 +1927,58 @@
      end
-     if (test_name == "workload" && n_phases < 2) case_error("the workload has no phase 1");
+     if (test_name == "workload" && n_phases < 26) case_error("the workload run ends before phase 25");
+     if (test_name == "core_reset" && n_phases < 12) case_error("the core_reset run ends before phase 11");
 +  endtask
 +
 +  // A second case (+then=NAME) starts from a core reset, as the first one did
