@@ -51,15 +51,20 @@ estimate_parasitics -global_routing
 slack_line "after repair, routes updated"
 
 # The updated routes can stretch a net of the scan_en tree past the slew limit: its driver
-# takes the next size, and the resized cells are placed and routed again.
+# takes the next size, and the resized cells are placed and routed again. Those routes can
+# stretch a net above them in turn, so this repeats until nothing is over or nothing grows.
 unset_dont_touch $tree
-global_route -start_incremental -allow_congestion
-if {[upsize_scan_enable_tree $scan_enable_slew_limit $scan_enable_sizes]} {
-  detailed_placement
-  check_placement -verbose
+for {set round 0} {$round < $scan_enable_reroutes} {incr round} {
+  global_route -start_incremental -allow_congestion
+  set upsized [upsize_scan_enable_tree $scan_enable_slew_limit $scan_enable_sizes]
+  if {$upsized} {
+    detailed_placement
+    check_placement -verbose
+  }
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  if {!$upsized || [lindex [scan_enable_worst_slew] 1] <= $scan_enable_slew_limit} break
 }
-global_route -end_incremental
-estimate_parasitics -global_routing
 slack_line "after the scan_en tree's upsizing"
 check_scan_enable_tree $scan_enable_fanout $scan_enable_slew_limit
 check_constraints

@@ -20,6 +20,8 @@ set scan_enable_reach 40
 # Worst slew on the tree (ps) as estimated before routing, well inside the library's 320 ps
 # because the routed wires read slower than the estimate.
 set scan_enable_slew_limit 160
+# rounds of upsizing and rerouting after route repair
+set scan_enable_reroutes 4
 # sizes a tree buffer may take when a repair behind the tree stretches its net past that
 set scan_enable_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
 
