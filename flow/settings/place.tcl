@@ -6,4 +6,4 @@ set place_density 0.62
 # 15,240 and 33,850 tracks of overflow at global routing; seed 5's repair left -235 ps on
 # detoured bank inputs, and seed 1 routed with no violation and met every clock and timing
 # target (run 21).
-set place_seed 1
+set place_seed 4
