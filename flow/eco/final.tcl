@@ -51,7 +51,8 @@ if {[llength $endpoint_pins]} {
   report_checks -path_delay min -scenes ff -to $endpoint_pins -group_path_count 20 -digits 1 >> $reports/timing_endpoints.rpt
 }
 
-# The views stand, so that a revision over the cell limit can still be looked at.
+# A revision over the cell limit is finished all the same: sign-off's goal
+# eco_cells_changed judges it.
 if {[llength $new_cells] > $eco_cell_limit} {
-  utl::error FLW 130 "[llength $new_cells] cells added, over the limit of $eco_cell_limit"
+  utl::warn FLW 130 "[llength $new_cells] cells added, over the limit of $eco_cell_limit"
 }

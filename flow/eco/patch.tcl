@@ -509,8 +509,10 @@ set new_cells [lmap name $new_cells { expr {[$block findInst $name] eq "NULL" ? 
 lassign [start_changes] moved resized
 set added [expr {[llength $new_cells] + [llength $repair_cells]}]
 utl::report "edit: $added cells added, [llength $removed] removed, [llength $moved] moved, [llength $resized] resized"
+# Over the limit the layout goes on, so that sign-off's goal eco_cells_changed judges it
+# with the rest of the revision.
 if {$added + [llength $moved] > $eco_cell_limit} {
-  utl::error FLW 110 "$added cells added and [llength $moved] moved, over the limit of $eco_cell_limit"
+  utl::warn FLW 110 "$added cells added and [llength $moved] moved, over the limit of $eco_cell_limit"
 }
 
 # registers and ports behind the new cells, for the slack of the touched paths
