@@ -1,7 +1,7 @@
 Bastia-FFD integration
 ======================
 
-Bastia-FFD (``ffd_top``) is a flat hard block of 293.814 x 147.960 um in ASAP7. It decodes FAST 1.1 messages from the session parser on its west edge and hands records to the book builder on its east edge. Firmware reaches it over APB on the south edge. The chip carries four copies, one per feed port. This note is for the owner of the chip's top level. It says what we hand over, how the views were made, and what the top must provide at the block's pins. What the ports and registers do is specified in the Bastia-FFD interface (doc/interface.rst).
+Bastia-FFD (``ffd_top``) is a flat hard block of 293.976 x 147.960 um in ASAP7. It decodes FAST 1.1 messages from the session parser on its west edge and hands records to the book builder on its east edge. Firmware reaches it over APB on the south edge. The chip carries four copies, one per feed port. This note is for the owner of the chip's top level. It says what we hand over, how the views were made, and what the top must provide at the block's pins. What the ports and registers do is specified in the Bastia-FFD interface (doc/interface.rst).
 
 Views
 -----
@@ -35,7 +35,7 @@ Every rule is stamped by the content of its inputs, like the flow's stages, so a
 
 ``scripts/check_views.py`` runs last in each revision. It reads the routed DEF and fails when the LEF's name, size, pins, directions, uses, layers or pin shapes differ from the DEF's design, die and ports, or when a Liberty model's cell, pins, directions or supply pins differ from its ports. ``make check-views-mutant`` gives it an abstract with a pin dropped, a pin moved to M3 and a width of 100 um, and a model with ``rec_ready`` renamed and ``s_axis_tlast`` turned into an output. The target passes only when the check fails on all six faults.
 
-The figures of this document come from the views that ``make views`` made at commit 7309e4f from run 22 (the base, RTL of R22, runs/r23_ir_drop.rst) and from ECO 2 on it (the final revision), unless a paragraph names another build. The final stage of run 22 reads +16.5 ps of setup and +20.0 ps of hold at SS and +7.1 ps of hold at FF in ``func``. The sessions ran beside three sign-off runs and took the times below for the base (the final revision's corner sessions took 32 to 37 s).
+The figures of this document come from the views that ``make views`` made at commit 93a6763 from run 23 (the base: RTL of R24 and placement seed 4, section Layout of the run note "R24: admission behind strings, after a core reset and for IDs the port could not place; ECO 2's count proved") and from ECO 2 on it (the final revision), unless a paragraph names another build. The final stage of run 23 reads -0.6 ps of setup and +17.5 ps of hold at SS and +7.1 ps of hold at FF in ``func``, and that of ECO 2 -1.1 ps, +17.8 ps and +6.4 ps. The sessions took the times below for the base (the final revision's corner sessions took 26 to 37 s).
 
 .. list-table::
    :header-rows: 1
@@ -46,32 +46,32 @@ The figures of this document come from the views that ``make views`` made at com
      - output
      - size
    * - abstract and netlist
-     - 3 s
+     - 2 s
      - LEF, Verilog
-     - 0.2 MB, 16.7 MB
+     - 0.2 MB, 16.8 MB
    * - SS, TT, FF
-     - 56 s, 48 s, 26 s
+     - 37 s, 35 s, 33 s
      - Liberty, SPEF
-     - 3.0 MB, 133.5 MB each
+     - 3.0 to 3.1 MB, 129.8 MB each
    * - ``func``, ``shift``
-     - 26 s, 28 s
+     - 25 s, 24 s
      - SDC
-     - 0.50 MB, 0.41 MB
+     - 0.52 MB, 0.41 MB
    * - GDS copy
      - under 1 s
      - GDS
-     - 263.1 MB
+     - 251.6 MB
 
 The check of the base views printed::
 
-    build/flow/final/ffd_top.def: ffd_top, die 293.814 x 147.960 um, 1188 signal ports, supplies VDD VSS
-    build/views/base/ffd_top.lef: ffd_top, 293.814 x 147.960 um, 1190 pins, supplies VDD VSS on M7
+    build/flow/final/ffd_top.def: ffd_top, die 293.976 x 147.960 um, 1188 signal ports, supplies VDD VSS
+    build/views/base/ffd_top.lef: ffd_top, 293.976 x 147.960 um, 1190 pins, supplies VDD VSS on M7
     build/views/base/ffd_top_ss.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
     build/views/base/ffd_top_tt.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
     build/views/base/ffd_top_ff.lib: cell ffd_top, 1188 pins, supply pins VDD VSS
     check_views: passed
 
-The broken copies failed as they must (``make check-views-mutant`` on run 22's base views)::
+The broken copies failed as they must (``make check-views-mutant`` on run 22's base views, not repeated on run 23)::
 
     .../mutant/ffd_top.lef: ffd_top, 100.000 x 147.960 um, 1189 pins, supplies VDD VSS on M7
       FAIL size 100.000 x 147.960 um, die 293.814 x 147.960 um
@@ -85,11 +85,11 @@ The broken copies failed as they must (``make check-views-mutant`` on run 22's b
       FAIL directions that differ: 1 (s_axis_tlast output for input)
     check_views: FAILED
 
-As a test outside ``make``, made on release 1.0 and not repeated on run 22, run 16's base netlist, SS and FF SPEF and written SDC were read with the kit's SS and FF cell libraries in a plain OpenSTA session on two threads, without our scripts or the sign-off helper. In ``func`` it found the final stage's worst paths. Hold matched (+24.5 ps at SS, and +5.0 ps against +5.1 ps at FF on the same path), and setup at SS read +16.9 ps against +15.9 ps on the same path into the tready register. The 1.0 ps comes from the port budget's reference register. The written SDC takes the register nearest the mean arrival at all three corners, and the final stage, which has only SS and FF loaded, took one whose clock arrives 1.0 ps later at SS. In ``shift`` the session gave +774.5 ps of setup at SS and +6.5 ps of hold at FF. OpenSTA read the three models, and OpenROAD the abstract and the models, without an error. The final views of run 22 were made by ``make views-final`` from ECO 2's routed database on run 22, and their check passed with the same die, 1,188 signal ports and 1,190 LEF pins as the base. On run 12 the final revision's rules were run once on a scratch folder that linked to the base layout (3 min 28 s). Their check passed, and the abstract, netlist, models, SDC and GDS equalled the base's byte for byte (the SPEF files were not compared).
+As a test outside ``make``, made on release 1.0 and not repeated on run 22, run 16's base netlist, SS and FF SPEF and written SDC were read with the kit's SS and FF cell libraries in a plain OpenSTA session on two threads, without our scripts or the sign-off helper. In ``func`` it found the final stage's worst paths. Hold matched (+24.5 ps at SS, and +5.0 ps against +5.1 ps at FF on the same path), and setup at SS read +16.9 ps against +15.9 ps on the same path into the tready register. The 1.0 ps comes from the port budget's reference register. The written SDC takes the register nearest the mean arrival at all three corners, and the final stage, which has only SS and FF loaded, took one whose clock arrives 1.0 ps later at SS. In ``shift`` the session gave +774.5 ps of setup at SS and +6.5 ps of hold at FF. OpenSTA read the three models, and OpenROAD the abstract and the models, without an error. The final views of run 23 were made by ``make views-final`` from ECO 2's routed database on run 23, and their check passed with the same die, 1,188 signal ports and 1,190 LEF pins as the base. On run 12 the final revision's rules were run once on a scratch folder that linked to the base layout (3 min 28 s). Their check passed, and the abstract, netlist, models, SDC and GDS equalled the base's byte for byte (the SPEF files were not compared).
 
-Each corner's model is written in a layout session that loads only that corner's libraries, since a session with several corners loaded gives the fast model the slow corner's clock-to-output and hides hold misses at the top. In the final revision's models (ECO 2 of run 22), the clock-to-output arc of ``rec_valid`` reads 279.6 to 498.6 ps over its table at FF, 347.7 to 617.5 ps at TT and 471.5 to 832.2 ps at SS.
+Each corner's model is written in a layout session that loads only that corner's libraries, since a session with several corners loaded gives the fast model the slow corner's clock-to-output and hides hold misses at the top. In the final revision's models (ECO 2 of run 23), the clock-to-output arc of ``rec_valid`` reads 257.2 to 500.3 ps over its table at FF, 313.8 to 589.9 ps at TT and 417.9 to 758.0 ps at SS.
 
-Hold inside the block is thin at FF. Sign-off's whole runs of run 22 read +1.2 ps on the base and on ECO 1 and +1.1 ps on the final revision. The sign-off command's own notes on closing ASAP7 blocks of this size report hold inside a block 4 to 6 ps worse in flat timing of the top than in the block alone. The top should therefore time the block flat at FF (its netlist, ``ffd_top_ff.spef`` and ``ffd_top_func.sdc``) before it relies on the FF model's internal margin, and we would take a miss found there as a block ECO of delay cells on the paths named.
+Hold inside the block is thin at FF. Sign-off's whole runs of run 23 read +2.9 ps on the base, +2.8 ps on ECO 1 and +1.9 ps on the final revision. The sign-off command's own notes on closing ASAP7 blocks of this size report hold inside a block 4 to 6 ps worse in flat timing of the top than in the block alone. The top should therefore time the block flat at FF (its netlist, ``ffd_top_ff.spef`` and ``ffd_top_func.sdc``) before it relies on the FF model's internal margin, and we would take a miss found there as a block ECO of delay cells on the paths named.
 
 Pins
 ----
@@ -119,7 +119,7 @@ Every signal pin is on the die edge, and the north edge has none. Pins lie on th
      - M5
      - ``clk_core``, ``core_rst_n``, ``clk_apb``, ``apb_rst_n``, ``apb_psel``, ``apb_penable``, ``apb_pwrite``, ``apb_paddr[0:11]``, ``apb_pwdata[0:31]``, ``apb_prdata[0:31]``, ``apb_pready``, ``apb_pslverr``, ``irq_error``, ``scan_en``, then ``scan_in[c]`` and ``scan_out[c]`` for each chain ``c``
      - 119
-     - west half only, x 4.14 to 146.32 um
+     - west half only, x 4.14 to 146.41 um
 
 The pin shapes are 0.084 x 0.024 um on M4, 0.070 x 0.032 um on M6 and 0.024 x 0.084 um on M5. The exact shapes are in the LEF.
 
@@ -128,14 +128,14 @@ The block routes signals on M2 to M7 and keeps its supply at or below M7, so the
 Supplies
 --------
 
-``VDD`` and ``VSS`` are the block's M7 straps, 27 of each, 0.544 um wide, running north to south from y 2.151 to 145.809 um. The pairs repeat every 10.8 um, with ``VSS`` centred at x = 4.16 + 10.8 k um and ``VDD`` 0.8 um east of it (k = 0 to 26). The top joins them from M8 through V7 vias. The block's static IR drop is 1.51% (10.5 mV) on ``VSS`` and 1.59% (11.1 mV) on ``VDD`` in the sign-off runs of run 22 and its ECOs, both at string bank 1's macro (x 287.36, y 16.08 um), an estimate with the grid fed along its M7 straps, against the limit of 2% per rail. The drop of the top's own grid down to M7 adds to it.
+``VDD`` and ``VSS`` are the block's M7 straps, 27 of each, 0.544 um wide, running north to south from y 2.151 to 145.809 um. The pairs repeat every 10.8 um, with ``VSS`` centred at x = 4.16 + 10.8 k um and ``VDD`` 0.8 um east of it (k = 0 to 26). The top joins them from M8 through V7 vias. The block's static IR drop is 1.51% (10.5 mV) on ``VSS`` and 1.59% (11.1 mV) on ``VDD`` in the sign-off runs of run 23 and its ECOs, both at string bank 1's macro (x 287.36, y 16.08 um), an estimate with the grid fed along its M7 straps, against the limit of 2% per rail. The drop of the top's own grid down to M7 adds to it.
 
 Clocks
 ------
 
-``clk_core`` enters on M5 at the south edge 4.14 um from the southwest corner, and ``clk_apb`` 9.90 um from it. The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``, and ``clk_apb`` at 100 MHz in both.
+``clk_core`` enters on M5 at the south edge 4.14 um from the southwest corner, and ``clk_apb`` 9.95 um from it. The two clocks are asynchronous. ``clk_core`` runs at 1.0 GHz in ``func`` and at 100 MHz in ``shift``, and ``clk_apb`` at 100 MHz in both.
 
-The insertion delay at SS, from the flow's clock report of the base revision (``build/flow/final/clock_report.rpt`` of run 22), is the mean of the early and late rising arrival at each clock pin with the 5% derates, measured from the clock port with the SDC's BUFx2 driver on it.
+The insertion delay at SS, from the flow's clock report of the base revision (``build/flow/final/clock_report.rpt`` of run 23), is the mean of the early and late rising arrival at each clock pin with the 5% derates, measured from the clock port with the SDC's BUFx2 driver on it.
 
 .. list-table::
    :header-rows: 1
@@ -149,30 +149,30 @@ The insertion delay at SS, from the flow's clock report of the base revision (``
      - skew (ps)
    * - ``clk_core``
      - registers
-     - 16,910
-     - 281.3
-     - 344.0
-     - 62.8
+     - 16,983
+     - 248.7
+     - 314.0
+     - 65.3
    * - ``clk_core``
      - SRAM clock pins
      - 42
-     - 268.7
-     - 287.1
-     - 18.4
+     - 250.4
+     - 263.2
+     - 12.8
    * - ``clk_core``
      - tready register, late on purpose
      - 1
-     - 328.4
-     - 328.4
+     - 299.8
+     - 299.8
      -
    * - ``clk_apb``
      - registers
      - 92
-     - 127.1
-     - 132.0
-     - 4.9
+     - 141.5
+     - 148.0
+     - 6.4
 
-The mean register arrival of ``clk_core`` is 306.7 ps. The SRAM clock pins are clocked 19.6 to 38.0 ps ahead of that mean by design, and the register behind ``s_axis_tready`` is clocked 21.7 ps after the mean (the tree aims at 20 ps) so that the stop-bit count of the window on the port meets setup. That register is within the 350 ps insertion target like every other sink. The timing models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, without a driver. At a rising input slew of 0 ps run 22's base models give 239.6 to 326.0 ps for ``clk_core`` at SS, 187.8 to 255.6 ps at TT and 159.2 to 218.2 ps at FF, and 91.9 to 101.0 ps, 72.5 to 79.4 ps and 62.0 to 67.8 ps for ``clk_apb``.
+The mean register arrival of ``clk_core`` is 281.8 ps. The SRAM clock pins are clocked 18.6 to 31.4 ps ahead of that mean by design, and the register behind ``s_axis_tready`` is clocked 18.1 ps after the mean (the tree aims at 20 ps) so that the stop-bit count of the window on the port meets setup. That register is within the 350 ps insertion target like every other sink. The timing models carry the clock tree as ``min_clock_tree_path`` and ``max_clock_tree_path`` on each clock pin, without a driver. At a rising input slew of 0 ps run 23's base models give 205.2 to 281.8 ps for ``clk_core`` at SS, 165.2 to 223.7 ps at TT and 142.8 to 194.7 ps at FF, and 106.9 to 119.8 ps, 83.0 to 92.7 ps and 69.9 to 77.9 ps for ``clk_apb``.
 
 Port budgets
 ------------
@@ -224,7 +224,7 @@ The ports that a mode leaves idle (scan ports in ``func``, stream, record and AP
 
 The timing models hold the block's derates (5% on cells and wires, 10% on the SRAM macros) in the setup and hold checks of the inputs only. Their clock-to-output arcs and clock tree paths are written without them. We saw this on run 12 by writing the SS model once more with every derate set to 1, where the checks changed and those arcs did not. On run 16 (release 1.0; not measured again on run 22), with the port drivers left out as in the model, the block's own timer puts ``rec_valid`` 473.2 ps after the clock edge at SS with the derates and 450.7 ps without, and the SS model gives 451.1 ps. The top should therefore derate the cell delays of the block's instance by 5%, early and late (``set_timing_derate -cell_delay`` on the instance), which brings those arcs to the block's own figures and leaves the checks as they are.
 
-The models cover ``func`` only. They leave out path exceptions with ``-to``, so they time ``scan_out`` as a plain clock-to-output arc of ``clk_core`` or ``clk_apb``, where our SDC bounds it by 1 ns, and the top should treat ``scan_out`` as idle in ``func``. For shift timing across the boundary, the top reads the netlist, a SPEF and ``ffd_top_shift.sdc``. Every input goes straight to a register and every output comes straight from one, so the models have setup, hold and clock-to-output arcs only and no path through the block. The ``area`` of the model is the area of the cells and macros in their Liberty files (25,352 um\ :sup:`2` in run 22's base, 25,402 in its final revision). The footprint is the LEF's.
+The models cover ``func`` only. They leave out path exceptions with ``-to``, so they time ``scan_out`` as a plain clock-to-output arc of ``clk_core`` or ``clk_apb``, where our SDC bounds it by 1 ns, and the top should treat ``scan_out`` as idle in ``func``. For shift timing across the boundary, the top reads the netlist, a SPEF and ``ffd_top_shift.sdc``. Every input goes straight to a register and every output comes straight from one, so the models have setup, hold and clock-to-output arcs only and no path through the block. The ``area`` of the model is the area of the cells and macros in their Liberty files (25,333 um\ :sup:`2` in run 23's base, 25,391 in its final revision). The footprint is the LEF's.
 
 The written SDC names register clock pins of the netlist as the reference of each port delay, so it is read with ``ffd_top.v`` and not with the model.
 
@@ -249,7 +249,7 @@ At power-up we assert both resets with both clocks running, release them, and wa
 Scan
 ----
 
-The block has full scan with 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_apb``. No chain mixes clocks, and every ``scan_in`` reaches its first flop through a delay cell for hold. Mode ``func`` has ``scan_en`` low. Mode ``shift`` has ``scan_en`` high and both clocks at 10 ns from the tester. The scan flops have only an inverted output, so a chain of odd length inverts its data. In the base revision (the stitching record of run 22, ``build/flow/scan_stitch/chains.txt``) chains 2, 4, 7, 9, 12 and 14 hold 1,128 flops and do not invert, the other chains on ``clk_core`` hold 1,127 flops and invert, and chain 15 holds 92 flops and does not invert. The 8 flops of ECO 1 and the 38 of ECO 2 join existing chains, so the final revision's chains differ from the base's, and the test patterns of one revision do not fit the other. In ECO 2's record (``build/eco/eco2/final/chains.txt`` on run 22) chains 2, 4, 5, 6, 12 and 14 hold 1,128, 1,128, 1,162, 1,128, 1,128 and 1,128 flops and do not invert, chains 0, 1, 3, 7, 8, 9, 10, 11 and 13 hold 1,127 to 1,135 flops and invert, and chain 15 is unchanged.
+The block has full scan with 16 chains, 0 to 14 on ``clk_core`` and 15 on ``clk_apb``. No chain mixes clocks, and every ``scan_in`` reaches its first flop through a delay cell for hold. Mode ``func`` has ``scan_en`` low. Mode ``shift`` has ``scan_en`` high and both clocks at 10 ns from the tester. The scan flops have only an inverted output, so a chain of odd length inverts its data. In the base revision (the stitching record of run 23, ``build/flow/scan_stitch/chains.txt``) chains 3, 7, 11 and 14 hold 1,133 flops and invert, the other chains on ``clk_core`` hold 1,132 flops and do not invert, and chain 15 holds 92 flops and does not invert. The 8 flops of ECO 1 and the 38 of ECO 2 join existing chains, so the final revision's chains differ from the base's, and the test patterns of one revision do not fit the other. In ECO 2's record (``build/eco/eco2/final/chains.txt`` on run 23) chains 3, 7, 11 and 14 hold 1,135, 1,133, 1,133 and 1,133 flops and invert, the other chains on ``clk_core`` hold 1,132 to 1,156 flops and do not invert, and chain 15 is unchanged.
 
 Registers
 ---------
@@ -259,4 +259,4 @@ The register map is in the Bastia-FFD interface, section Registers. The base rev
 Estimates
 ---------
 
-The 22 SRAM macros have a typical Liberty view only. The SS and FF sessions read that view for the macros, under the SDC's 10% derate, so every figure of a path into or out of a macro at SS or FF is an estimate. The port arcs of the models do not pass through a macro, but the block's own closure does (the ``minimum_period`` of ``clk_core`` in run 22's SS models is 983.5 ps for the base and 983.4 ps for the final revision), and so does the clock tree's balance between the macros and the registers. Power and IR drop rest on the stated 1.5 mW of each macro. ASAP7 has one set of RC rules, so the three SPEF files carry the same parasitics (about a hundred values differ in their last digits) and the corners differ by their cell libraries alone.
+The 22 SRAM macros have a typical Liberty view only. The SS and FF sessions read that view for the macros, under the SDC's 10% derate, so every figure of a path into or out of a macro at SS or FF is an estimate. The port arcs of the models do not pass through a macro, but the block's own closure does (the ``minimum_period`` of ``clk_core`` in run 23's SS models is 976.8 ps for the base and 994.5 ps for the final revision), and so does the clock tree's balance between the macros and the registers. Power and IR drop rest on the stated 1.5 mW of each macro. ASAP7 has one set of RC rules, so the three SPEF files carry the same parasitics (66 to 88 values differ in their last digits between two corners) and the corners differ by their cell libraries alone.

@@ -223,7 +223,7 @@ Each macro input needs 50 ps of hold at every corner (55 ps with the 10% derate 
 Clock tree and power
 ^^^^^^^^^^^^^^^^^^^^
 
-The ``clk_core`` tree starts at the southwest corner and must reach the northeast string banks and the east-edge record registers within 350 ps at SS, with at most 80 ps of skew. The cap holds for every sink, the tready register with its deliberate clock delay included. The tree's nets above the leaves run on M6 and M7 with a non-default rule, and its buffers and the clock gates are SLVT, which takes a few ps off each level. Macro clock pins are taken off the tree before CTS and joined to the register tree after, so that they are balanced with the registers that talk to them. Each joins through a leaf buffer of its own, which switches every cycle and so draws the most current of the cells near it: it stands within 2 um of an M5 strap of each supply that crosses its row, since the rows of a channel between two banks can be crossed by a single strap of a supply. Clock gates sit one per pipeline stage and lane and one per register group.
+The ``clk_core`` tree starts at the southwest corner and must reach the northeast string banks and the east-edge record registers within 350 ps at SS, with at most 80 ps of skew. The cap holds for every sink, the tready register with its deliberate clock delay included. The tree's nets above the leaves run on M6 and M7 with a non-default rule, and its buffers and the clock gates are SLVT, which takes a few ps off each level. Macro clock pins are taken off the tree before CTS and joined to the register tree after, so that they are balanced with the registers that talk to them. Each joins through a leaf buffer of its own, which switches every cycle and so draws the most current of the cells near it: the tree stage places it within 2 um of an M5 strap of each supply that crosses its row, since the rows of a channel between two banks can be crossed by a single strap of a supply, and legalization leaves it within 2.5 um (2.46 um at most on run 23). Clock gates sit one per pipeline stage and lane and one per register group.
 
 The tready register counts the stop bits of the window on the port, and that count takes more than the 600 ps that the input budget leaves. Its clock therefore comes 20 ps after the mean register arrival, and setup repair may use SLVT on the count's cone to close the rest. An earlier layout delayed that clock by 60 ps with LVT cells on the cone, which put the register at 358.6 ps.
 

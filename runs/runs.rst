@@ -261,8 +261,19 @@ RTL freeze is declared at commit 59b4d95, the RTL of run 11 and of the whole sig
      - 113,947
      - 41,583
      - r23_ir_drop.rst
+   * - 23
+     - RTL of R24 (room by rate, six entries, IDs of up to three bytes behind any map, marks kept over a reset alone, the clear-bit count as a block); core three sites wider; ``scan_en`` upsizing repeated after route repair; placement seed 4 (seeds 1 to 3: 494 router violations, -2.0 ps)
+     - GDS, whole sign-off run
+     - -0.6 (extracted), +7.2 (sign-off)
+     - -0.6
+     - +17.5 (SS), +7.1 (FF); +2.9 at sign-off
+     - 10,330
+     - 0
+     - 113,856
+     - 41,606
+     - r24_admission.rst
 
-ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs. r21_admission.rst records the admission and ``DESC_CMD`` mends of R21, run 20, ECO 1 and ECO 2 on it and their sign-off runs, r22_admission.rst the admission mends of R22, run 21, ECO 1 and ECO 2 on it and their sign-off runs, and r23_ir_drop.rst the static IR drop at the macro clock leaves, run 22, ECO 1 and ECO 2 on it and their sign-off runs.
+ECO 1 and ECO 2 were built on run 16's routed database (r17_ecos_on_run16.rst). The recorded and release sign-off runs of the base, ECO 1 and ECO 2, which make release 1.0, are in r18_release.rst. r19_clock_check.rst records the clock check that now holds the tready register, and r20_port_defects.rst the port defects mended after the release, runs 17 to 19 and the sign-off runs of run 19 and its ECOs. r21_admission.rst records the admission and ``DESC_CMD`` mends of R21, run 20, ECO 1 and ECO 2 on it and their sign-off runs, r22_admission.rst the admission mends of R22, run 21, ECO 1 and ECO 2 on it and their sign-off runs, r23_ir_drop.rst the static IR drop at the macro clock leaves, run 22, ECO 1 and ECO 2 on it and their sign-off runs, and r24_admission.rst the admission mends of R24, the clear-bit count block, run 23, ECO 1 and ECO 2 on it and their sign-off runs.
 
 The whole sign-off run on run 11 (configuration signoff/ffd.toml with its files pointed at run 11's views, eight jobs, 94 minutes) ended SIGNOFF FAIL with 26 checks passed and slack, electrical and record failed. Its main lines:
 
